@@ -1,0 +1,171 @@
+# =============================================================================
+# Makefile : flow stages, checks and continuous integration
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+DESIGN   ?= fec_lane
+THREADS  ?= 8
+PYTHON   ?= python3
+NICE     ?= nice -n 10
+DECODERS ?=
+
+export TMPDIR := /tmp
+
+# -----------------------------------------------------------------------------
+# Level settings
+# -----------------------------------------------------------------------------
+# A trial value of DECODERS builds in a folder of its own and leaves the
+# RTL default alone.
+BUILD   := build/$(DESIGN)$(if $(DECODERS),/decoders_$(DECODERS))
+PARAMS  := $(if $(DECODERS),DECODERS=$(DECODERS))
+RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+SDC     := constraints/$(DESIGN).sdc
+SETUP   := flow/$(DESIGN)/setup.tcl
+LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+CONFIG  := signoff/$(DESIGN).toml
+
+export FLOW_DESIGN  := $(DESIGN)
+export FLOW_BUILD   := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_PARAMS  := $(PARAMS)
+export FLOW_RTL     := $(RTL)
+
+OPENROAD = $(NICE) openroad -no_init -threads $(THREADS) -exit
+
+# $(call run,LOG,COMMAND): the tool's output goes to its log, and its tail
+# to the terminal when it fails.
+define run
+	@mkdir -p $(BUILD)/logs
+	@echo "[$(DESIGN)] $(notdir $(1))"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "FAILED: see $(1)"; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Content hashes
+# -----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each hash file is rewritten only when its value moves, and the stage's
+# output depends on it alone.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/hash/1_synth: FORCE
+	$(call content_hash,$(RTL) flow/synth.tcl flow/lib/platform.tcl $(SETUP),$(PARAMS))
+
+$(BUILD)/hash/2_floorplan: $(BUILD)/1_synth.v FORCE
+	$(call content_hash,$< $(LIBRARY) $(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl)
+
+$(BUILD)/hash/3_1_gplace: $(BUILD)/2_floorplan.odb FORCE
+	$(call content_hash,$< $(LIBRARY) $(SETUP) $(SDC) flow/$(DESIGN)/place.tcl)
+
+$(BUILD)/hash/3_place: $(BUILD)/3_1_gplace.odb FORCE
+	$(call content_hash,$< $(LIBRARY) $(SETUP) $(SDC) flow/$(DESIGN)/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+$(BUILD)/1_synth.v: $(BUILD)/hash/1_synth
+	$(call run,$(BUILD)/logs/1_synth.log,$(NICE) yosys -c flow/synth.tcl)
+	@$(PYTHON) flow/unit_cells.py $(BUILD)/reports/synth_units.json | tee $(BUILD)/reports/synth_units.txt
+	@$(PYTHON) flow/vt_share.py --report $@ | tee $(BUILD)/reports/synth_vt.txt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/hash/2_floorplan
+	$(call run,$(BUILD)/logs/2_floorplan.log,$(OPENROAD) flow/$(DESIGN)/floorplan.tcl)
+
+$(BUILD)/3_1_gplace.odb: $(BUILD)/hash/3_1_gplace
+	$(call run,$(BUILD)/logs/3_1_gplace.log,FLOW_STEP=global $(OPENROAD) flow/$(DESIGN)/place.tcl)
+
+$(BUILD)/3_place.odb: $(BUILD)/hash/3_place
+	$(call run,$(BUILD)/logs/3_place.log,FLOW_STEP=detail $(OPENROAD) flow/$(DESIGN)/place.tcl)
+
+.PHONY: synth floorplan gplace place
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+gplace:    $(BUILD)/3_1_gplace.odb
+place:     $(BUILD)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# check-gates: no unconstrained endpoint, no SDC name that matches nothing,
+# legal macros, every supply pin on the grid. check-floorplan: the placed
+# design and the settings against the floorplan targets.
+CHECK_DB ?= $(BUILD)/3_1_gplace.odb
+
+.PHONY: check-gates check-floorplan check-gates-fails check-floorplan-fails
+check-gates: $(CHECK_DB)
+	$(call run,$(BUILD)/logs/check_gates.log,FLOW_CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_gates.tcl)
+	@grep "^FLOW-CHECK" $(BUILD)/logs/check_gates.log
+
+check-floorplan: $(CHECK_DB)
+	$(call run,$(BUILD)/logs/check_floorplan.log,FLOW_CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/$(DESIGN)/check_floorplan.tcl)
+	@grep "^FLOW-CHECK" $(BUILD)/logs/check_floorplan.log
+
+# The gates must fail on overlapping macros, a cell off the supply net, an
+# SDC name that matches nothing and an output without a delay.
+check-gates-fails: $(CHECK_DB)
+	@mkdir -p $(BUILD)/logs
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_BAD_DB=$(BUILD)/bad_gates.odb \
+	  $(OPENROAD) tests/cases/bad_gates.tcl > $(BUILD)/logs/bad_gates.log 2>&1
+	@if FLOW_CHECK_DB=$(BUILD)/bad_gates.odb FLOW_CHECK_SDC=tests/cases/bad_constraints.sdc \
+	    $(OPENROAD) flow/check_gates.tcl > $(BUILD)/logs/check_bad_gates.log 2>&1; then \
+	  echo "check-gates passed a bad layout"; exit 1; fi
+	@grep "^FLOW-CHECK" $(BUILD)/logs/check_bad_gates.log | cut -c1-150
+
+# The floorplan check must fail on a layout with a port off the spine edge
+# and a data SRAM turned the wrong way.
+check-floorplan-fails: $(CHECK_DB)
+	@mkdir -p $(BUILD)/logs
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_BAD_DB=$(BUILD)/bad_floorplan.odb \
+	  $(OPENROAD) tests/cases/bad_floorplan.tcl > $(BUILD)/logs/bad_floorplan.log 2>&1
+	@if FLOW_CHECK_DB=$(BUILD)/bad_floorplan.odb $(OPENROAD) flow/$(DESIGN)/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_bad_floorplan.log 2>&1; then \
+	  echo "check-floorplan passed a bad floorplan"; exit 1; fi
+	@grep "^FLOW-CHECK" $(BUILD)/logs/check_bad_floorplan.log
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+.PHONY: early
+early: $(CHECK_DB)
+	signoff run $(CONFIG) --early $(CHECK_DB)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# ci-place: the partition through global placement, its gates and floorplan
+# targets, and the early sign-off run on the placed database.
+.PHONY: ci ci-place ci-bench
+ci-place:
+	$(MAKE) DESIGN=fec_lane check-gates check-floorplan early
+
+ci-bench:
+	signoff run signoff/fec_lane.toml --only lock,design,bench
+
+ci: ci-bench ci-place
+
+# -----------------------------------------------------------------------------
+# Trials
+# -----------------------------------------------------------------------------
+# Synthesis of the partition at every accepted DECODERS value, four runs at
+# a time, with a table of cells per unit.
+.PHONY: decoders
+decoders:
+	$(MAKE) -j4 $(foreach value,3 4 5 6,build/fec_lane/decoders_$(value)/1_synth.v.done)
+
+build/fec_lane/decoders_%/1_synth.v.done: FORCE
+	$(MAKE) DESIGN=fec_lane DECODERS=$* synth
+
+.PHONY: clean
+clean:
+	rm -rf build/$(DESIGN)

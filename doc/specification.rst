@@ -1,0 +1,699 @@
+=============================
+rectorite-fec specification
+=============================
+
+1 Design
+========
+
+rectorite-fec is the receive-side staircase FEC decoder of one bonded die-to-die optical link.
+Eight lanes each deliver one block-aligned 64-bit word per cycle from the PCS, 512 Gb/s coded in
+total at 1.0 GHz. Every lane carries its own staircase stream and is decoded by its own partition,
+``fec_lane``, which is hardened once and placed eight times. The top, ``rectorite_fec``, registers
+every port, strips the parity, packs the 111-bit payload rows onto a 512-bit bus to the fabric
+(444 Gb/s), counts corrections and uncorrectable blocks, and holds a 32-bit AXI4-Lite control port.
+The design is implemented in ASAP7 and holds about 212,000 placed instances and 112 SRAM macros.
+
+The design has two levels, which the following table lists. The cell counts are the plan's
+estimates until the first synthesis (section 12.2).
+
+=========  =================  ==========================  ===================  =============================================
+Level      Module             Instances                   Planned cells (own)  Macros
+=========  =================  ==========================  ===================  =============================================
+partition  ``fec_lane``       ``u_lane0`` to ``u_lane7``  25,000               8 ``fakeram_256x64``, 6 ``fakeregfile_64x64``
+top        ``rectorite_fec``  one                         12,000               the eight partitions
+=========  =================  ==========================  ===================  =============================================
+
+``fec_lane`` has one parameter, ``DECODERS``, the number of component decoders. It is planned at 4,
+accepted from 3 to 6, and set after the first synthesis to come nearest the planned cell count. The
+top instantiates the partition with no parameter override.
+
+2 Code
+======
+
+2.1 Blocks and codewords
+------------------------
+
+A block is 128 x 128 bits. Codeword i of boundary (B-1, B) is row i of block B (the row part)
+together with column i of block B-1 (the column part). A boundary is named by its row block B. Every
+codeword is a 256-bit extended double-error-correcting BCH codeword over GF(2^8), with primitive
+polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02.
+
+Every bit of a codeword has a fixed polynomial exponent, which the following table gives.
+
+=========================================  ========  ========================
+Bit of codeword i                          Exponent  Role
+=========================================  ========  ========================
+column part, row k of column i of B-1      254 - k   information (254 to 127)
+row part, column c of row i of B, c < 111  126 - c   information (126 to 16)
+row part, column c, 111 <= c <= 126        126 - c   BCH parity (15 to 0)
+row part, column 127                       none      overall even parity
+=========================================  ========  ========================
+
+The BCH parity is the remainder of the information polynomial (exponents 254 to 16) divided by
+g(x) = m1(x) m3(x). Column 127 is the XOR of the other 255 bits. Columns 0 to 110 of every row are
+its 111 payload bits. Every codeword of one boundary shares exactly one bit with every codeword of
+each neighbouring boundary, and none with any other codeword.
+
+2.2 Syndrome
+------------
+
+A syndrome has 17 bits. Bits 7 to 0 hold S1, the sum of alpha^e over the set bits. Bits 15 to 8
+hold S3, the sum of alpha^3e. Bit 16 is P, the parity of all 256 bits. A set bit at column 127 of
+the row part contributes 0x10000 alone. The syndrome of a codeword is the XOR of the contributions
+of its set bits, so a flip changes it by exactly that bit's contribution.
+
+2.3 Decode rules
+----------------
+
+The component decoder corrects up to two errors and detects three, because the minimum distance is
+6. It maps a syndrome to its flips as the following table gives.
+
+=========  ========  ===  ========================================================
+S1         S3        P    Outcome
+=========  ========  ===  ========================================================
+0          0         0    no error
+0          0         1    one error, at column 127 of the row part
+nonzero    S1^3      1    one error, at exponent log(S1)
+nonzero    S1^3      0    two errors, at exponent log(S1) and column 127
+nonzero    not S1^3  0    two errors, at exponents log(X1) and log(X2) (see below)
+any other                 uncorrectable, nothing flipped
+=========  ========  ===  ========================================================
+
+For two errors with S3 unequal to S1^3, let c = 1 + S3 / S1^3. The decode fails when the trace of c
+is 1. Otherwise y solves y^2 + y = c, X1 = S1 y and X2 = X1 + S1. An exponent from 127 to 254 is row
+254 - e of the column part, and one from 0 to 126 is column 126 - e of the row part. A decode also
+fails when any of its flips would land in the all-zero start block or in a block that is not valid.
+
+2.4 Stream start
+----------------
+
+The block before the first block of a stream is the all-zero block, so the first block's row
+codewords are formed with a zero column part. No flip is ever applied to the zero block. A lane
+decodes its first block after synchronization against the zero block only when ``cfg_zero_start``
+is 1 (section 4.3).
+
+2.5 Error rate
+--------------
+
+The highest specified raw bit error rate is 1.0e-3, about 16 errored bits in a block. The plan
+estimates that this rate leaves about 29 nonzero codewords in each new boundary, and that it is
+decoded without residual errors. The reference model's load run over 10,000 blocks gives the
+figures that the design is held to.
+
+3 Lane word mapping
+===================
+
+Lane word w (0 to 255) of a block holds row w/2 (integer division). Bit b of the word is column
+64(w mod 2) + b. Word 2r therefore holds columns 0 to 63 of row r, and word 2r+1 holds columns 64 to
+127, so row r is complete when word 2r+1 has landed. Lane k uses bits 64k+63 to 64k of
+``lane_data``. Word 0 of every block carries ``lane_sob``.
+
+4 Lane partition
+================
+
+4.1 Window and rotation
+-----------------------
+
+Every lane has eight data SRAMs (256 x 64, single port) and six syndrome banks (64 x 64, one read
+and one write port). The block with sequence number n is held in data SRAM n mod 8, and sequence
+numbers count modulo 16. At any time one SRAM is landing (L), six form the window from the newest
+complete block W6 to the oldest W1, and one is leaving (X).
+
+Every valid input word is written to L at its word index, and the word with the same index of X,
+seven blocks older, is read in the same cycle. That word leaves corrected after a fixed latency,
+which the Interface specification gives, so words leave in order and at the input's rate. The window SRAMs see no other traffic than
+flips, which reach them by read-modify-write.
+
+A word passes the four stages that the following table gives. Every port of the partition is a
+flop, and the lane state is updated in the port stage, so the landing stage sees the state after its
+own word.
+
+=====  =======  =============================================================================
+Cycle  Stage    Work
+=====  =======  =============================================================================
+n      pins     ``in_valid``, ``in_sob``, ``in_data``
+n+1    port     synchronization, word index, landing and leaving SRAM
+n+2    landing  write into L, read of X at the same index, row syndrome, column accumulators
+n+3    view     leaving word corrected by flips held for it, row flag, formation to the banks
+n+4    pins     ``out_valid``, ``out_sob``, ``out_data``, ``out_row_bad``
+=====  =======  =============================================================================
+
+A rotation takes place when word 255 of L has landed. L becomes W6, every window block moves one
+place older, W1 becomes X, and X becomes the next L.
+
+Each bank holds one boundary, two codewords in a word. Codeword 2a sits in bits 16 to 0 of bank
+word a and codeword 2a+1 in bits 48 to 32. The other bits are never written, and every write is
+masked to the codewords that it changes. Five banks hold the decodable boundaries
+(W1, W2) to (W5, W6), and the sixth holds the forming boundary (W6, L). The bank of a boundary is
+given by a pointer that advances modulo 6 at every rotation. At a rotation the forming boundary
+becomes decodable, boundary (W1, W2) is released, and its bank becomes the new forming bank.
+
+4.2 Valid bits and release
+--------------------------
+
+Every data SRAM has a valid bit, and a second bit marks the SRAM that stands for the all-zero start
+block. The landing block counts as valid once its first word has landed after synchronization.
+Reset, memory BIST, ``cfg_enable`` = 0 and a synchronization error clear every valid bit, so a
+partial block never becomes valid. A boundary is decodable when its row block is valid and its
+column block is valid or is the zero block.
+
+At a rotation the row flags of the released boundary (W1, W2) are taken from its codeword states
+(section 4.5). A row is flagged when its codeword is not ZERO, and every row is flagged when the
+boundary was never decodable. No bank is read for the release. The flagged rows belong to W2, which
+leaves at the following rotation, so the flags reach the output one rotation after the release.
+``out_row_bad`` marks every word of a flagged row, and ``stat_uncorrectable`` pulses with
+``out_sob`` of a leaving block that has any row flagged. ``out_valid`` is asserted only for words
+of a valid leaving block.
+
+4.3 Synchronization
+-------------------
+
+A lane that is not synchronized ignores input until a valid word with ``in_sob`` arrives, which it
+takes as word 0 of its first block. Once synchronized, ``in_sob`` must come exactly with word 0 of
+every block. A lane advances only on valid words, and the PCS may leave gaps of any length.
+
+Two errors break synchronization. A valid word with ``in_sob`` at any other word index clears every
+valid bit and is itself taken as word 0 of a new first block. A valid word at index 0 without
+``in_sob`` clears every valid bit, and the lane waits for the next ``in_sob``. Reset, BIST and
+``cfg_enable`` = 0 also leave the lane waiting for the next ``in_sob``. Every decision on a word,
+including ``cfg_enable``, is taken in its port stage. An ``in_sob`` away from word 0 ends the
+partial block with a rotation, so the new first block lands in the next SRAM and a fresh forming
+bank starts.
+
+The block before a first block is the all-zero block when ``cfg_zero_start`` is 1, and the first
+boundary is then formed, decoded and released as any other. With ``cfg_zero_start`` = 0 that
+boundary is never decodable, so every row of the first block leaves flagged and the block is
+counted as uncorrectable. ``cfg_zero_start`` is sampled when the lane takes word 0 of a first block.
+
+4.4 Syndrome engine and formation
+---------------------------------
+
+The syndrome engine computes the row syndrome of each row of L as the row completes. It accumulates
+the column syndromes of L in a 128 x 17 set by Horner's rule, because rows arrive in order. A second
+128 x 17 set, the held set, holds the column syndromes of W6 as a row-ordered shift register that
+gives up the column part of codeword r as row r of L lands. At a rotation the accumulators load the
+held set. When W6 is the zero block the held part is zero.
+
+Codeword r of the forming boundary is formed when row r of L is complete, as an XOR
+read-modify-write of the held column syndrome and the row syndrome into the forming bank. The
+engine forms at most one codeword every two cycles. The formation of row 127 reaches the banks in
+the cycle of the rotation and still belongs to the boundary that was forming.
+
+4.5 Codeword states
+-------------------
+
+Each of the 768 codewords of the six banks has a 2-bit state, which the following table defines.
+
+=======  =========================================================================
+State    Meaning
+=======  =========================================================================
+STALE    in the forming bank since the rotation and not yet written, reads as zero
+ZERO     syndrome is zero
+PENDING  syndrome is nonzero and has changed since the last decode
+FAILED   syndrome is nonzero and its last decode failed
+=======  =========================================================================
+
+Every write to a bank word sets the state of the written codeword from its new value, to ZERO or
+PENDING. A failed decode sets FAILED, so a codeword is decoded again only after a flip has changed
+it. At a rotation every codeword of the new forming bank becomes STALE.
+
+Formation and crossing updates into the forming boundary are both XOR read-modify-writes, and a
+STALE codeword is read as zero. The result is therefore the same in either order, and a delta that
+reaches a codeword before its formation is kept. The forming boundary's codewords are never
+selected for decoding until the rotation makes them decodable.
+
+4.6 Decode phases
+-----------------
+
+Two decodes of neighbouring boundaries in the loop at once could flip one bit twice. Every
+boundary therefore belongs to the phase given by the parity of its row block's sequence number.
+Neighbouring boundaries always differ in parity, and a rotation never moves a boundary to the
+other phase. The scheduler selects codewords of one phase only. It keeps its phase while that
+phase has work and changes when only the other phase has some, once the loop has drained.
+Formations go to the forming boundary, which is never selected, so they never hold back a phase
+change.
+
+A decode of boundary (B-1, B) flips bits of row i of B and of column i of B-1. Each flip of bit
+(B, r, c) is applied exactly once to the data and once to each of the two codewords that hold it,
+codeword r of (B-1, B) and codeword c of (B, B+1). The decoding codeword is cleared by a masked
+write of zero, which is exact because no codeword in the loop receives a crossing update. The
+crossing update is an XOR read-modify-write of the bit's contribution into a bank of the other
+phase or the forming bank. Every update is an XOR delta, so a bank always equals the syndromes of
+the corrected data. Operations carry the sequence number of their boundary, and those that reach a
+released boundary are dropped.
+
+4.7 Decode loop
+---------------
+
+The scheduler selects up to ``DECODERS`` PENDING codewords of the current phase a cycle. Each
+selection read returns the two codewords of one bank word. The loop from selection to the crossing
+write-back takes at most 10 cycles without contention, which the following table breaks down.
+
+============================================  ======
+Step                                          Cycles
+============================================  ======
+select and bank address                       1
+bank read and syndrome register               1
+decode (S1 cubed, ratio, root table, checks)  4
+crossing codeword address and delta           1
+crossing bank read                            1
+XOR and bank write                            1
+spare                                         1
+============================================  ======
+
+Each bank has one read and one write port. Update reads take priority over selection reads, and
+two read-modify-writes of one bank word never overlap, because the update unit serializes them.
+The update unit issues one flip a cycle, decodes of (W1, W2) and (W2, W3) first. Each decoder owns
+two decode slots, and a slot is held from selection until its last flip has been issued. ``cfg_correct`` = 0 stops new selections. Decodes already in the loop complete,
+and codewords stay PENDING, so their rows are flagged at release.
+
+4.8 Flip path and cut-offs
+--------------------------
+
+Every flip enters the flip queue of its data SRAM, which holds 8 flips. The data memory interface
+takes the head of each queue, reads the word in the next cycle and writes it back with the bit
+inverted in the cycle after, so an SRAM takes one flip every two cycles. A flip for the landing SRAM
+or for an SRAM that holds no valid block is dropped. A decode reserves room for two flips in the
+queues of both of its blocks, so a full queue stalls the selection of codewords that could flip its
+block. The output stage takes the queue of W1 once word 254 of L has been accepted, and the queue of
+X from the rotation on, into a store of 4 flips, and applies each flip to its word as the word
+leaves. A flip for word w is applied when it enters the store no later than the cycle in which word
+w is read. ``stat_flips`` counts every inverted bit once.
+
+No flip may reach a word that has already left, and no update may be lost on a released boundary.
+Two cut-offs, counted in words of L, ensure both:
+
+- the scheduler selects no codeword of (W1, W2) or (W2, W3) once word 240 of L has landed,
+- the data memory interface starts no read-modify-write on W1 once word 253 has landed.
+
+From word 208 the scheduler selects codewords of (W1, W2) and (W2, W3) one at a time, and only when
+no decode of that boundary is in flight, which keeps the queue of W1 short at the cut-off. The
+cut-off at word 240 leaves 16 words, more than the 10-cycle loop, for every selected decode to
+deliver its flips and crossing updates before the rotation. Nothing aimed at W1 or (W1, W2) is
+outstanding at a rotation, which an assertion checks.
+
+4.9 Units
+---------
+
+The partition contains the units that the following table lists. The cell counts are the plan's
+estimates and add up to about 32,000 at four decoders, above the planned 25,000. The hold buffers
+of the macro inputs (about 1,060 pins at 50 ps of hold) come on top after placement. The first
+synthesis counts every unit, ``DECODERS`` is then set to come nearest 25,000, and the planned size
+is corrected here if the count is still off. No function is cut to reach it.
+
+=====================  ==========================================================  ======
+Unit                   Function                                                    Cells
+=====================  ==========================================================  ======
+syndrome engine        row syndromes, Horner column accumulators, held set         10,000
+component decoders     ``DECODERS`` pipelined decoders, one codeword a cycle each  10,000
+scheduler              codeword states, phases, selection, cut-offs, bank reads    3,500
+syndrome update unit   own clears, crossing read-modify-writes                     2,000
+data memory interface  landing writes, leaving reads, flip read-modify-writes      3,500
+output stage           leaving words, queued flips, row flags                      1,000
+memory BIST            March C- on all 14 macros                                   1,500
+control                lane state, reset, port registers, clock-gate enables       500
+=====================  ==========================================================  ======
+
+5 Top
+=====
+
+The top registers every lane, fabric and control port in the spine, so its own registers carry the
+port budgets. For each
+lane it assembles the two words of a row, strips the 17 parity columns, and writes the row with its
+index and flag into the FIFO of its slot. Slot k carries the rows of lanes k and k+4 through a
+two-row FIFO (section 12.5) and sends at most one row a cycle. When both lanes complete a row in
+the same cycle, lane k's row is sent first. Rows of one lane leave in order. A row is sent only when
+both of its words have left the lane.
+
+The top also holds a saturating 32-bit count of corrected bits and of uncorrectable blocks for each
+lane, the AXI4-Lite slave with its register file, the BIST control, the ``axi_clk`` divider with the
+``ctl_clk`` forwarding buffer, and the reset synchronizers. The counters sit beside the register
+file at the west end of the spine. The ports, the fabric slot and the registers are specified in
+the Interface specification.
+
+6 Idle and clock gating
+=======================
+
+With no valid input a lane holds its window, and the top holds its rows and counts. Every register
+that holds still in idle is behind a clock gate, and each gate stays open while work for its unit
+is in flight. The following table gives the enable of each gate.
+
+==========================================  =============================================
+Registers                                   Gate enable
+==========================================  =============================================
+syndrome engine, data memory, output stage  valid input, or a formation or flip in flight
+component decoders                          a codeword PENDING, or a decode in the loop
+codeword states                             their write strobes
+syndrome update unit                        an update queued or in flight
+memory BIST                                 BIST running
+top port registers and row assemblers       ``lane_valid`` of their lane
+fabric FIFO rows                            their write
+fabric output register                      a row at the FIFO head, or a slot valid
+counters                                    a nonzero increment, or a clear
+==========================================  =============================================
+
+In idle only the clock tree above the gates, the lane state, the control domain and leakage draw
+power. Every gate is the integrated clock-gating cell behind the ``clock_gate`` wrapper, with
+``scan_en`` as its test enable.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are synchronous, and none is asynchronous to another. The following table gives their
+sources and periods in each mode.
+
+============  ===========================================  ======  =====================
+Clock         Source                                       func    shift
+============  ===========================================  ======  =====================
+``core_clk``  port ``core_clk``                            1.0 ns  10.0 ns
+``axi_clk``   clock gate on ``core_clk``, enabled every    2.0 ns  equal to ``core_clk``
+              other cycle
+``ctl_clk``   ``axi_clk`` forwarded to output ``ctl_clk``  2.0 ns  as ``axi_clk``
+============  ===========================================  ======  =====================
+
+The gate passes every second high phase of ``core_clk``, so ``axi_clk`` is high for 0.5 ns of its
+2.0 ns period. ``test_mode`` holds the gate open. Uncertainty is 30 ps for setup and 8 ps for hold
+on every clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+Power and IR drop are computed at TT.
+
+The control-port master is clocked by ``ctl_clk``, and the control port is timed against
+``ctl_clk`` at its pin. The phase of the divider after a reset therefore never has to be known
+outside the block. Every register of the control domain is clocked by ``axi_clk``, and the counters
+and all lane logic by ``core_clk``. No crossing between the two has a synchronizer. Every path from
+one domain to the other runs flop to flop and is timed as a synchronous path of one core cycle. A
+request from the control domain (a counter clear or a BIST start) lasts one ``axi_clk`` cycle and
+acts only in the first core cycle of it.
+
+7.2 Modes
+---------
+
+The design has two modes. In ``func`` the clocks run as above with ``scan_en`` and ``test_mode``
+at 0. In ``shift`` both are 1, every clock equals ``core_clk`` at 100 MHz, and the scan chains
+shift (section 9).
+
+7.3 Resets
+----------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asserted asynchronously. Each passes through a
+two-stage reset synchronizer in its own domain and then through two plain flops, and only the
+output of those flops drives synchronous resets and the divider, so the assertion is seen
+synchronously. The top gives each partition its own registered copy of the core reset, and the
+partition registers it once more at its port. Every other flop is reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset. Every clock gate in front of a reset register is open
+during reset.
+
+The following table gives what a reset of one domain alone does and its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Lanes, top datapath, counters, the core part of the BIST control and the divider are reset.
+       ``axi_clk`` and ``ctl_clk`` stop low, so the control domain freezes with its state and
+       resumes after the release. CTRL, BIST_DONE and BIST_FAIL keep their values. A BIST that
+       runs is stopped and ends with BIST_DONE at 0.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles while ``axi_clk`` runs
+     - The AXI4-Lite slave, the register file and the control part of the BIST control return to
+       their reset values, and CTRL becomes 0x0000_03FF. The lanes keep running with the reset CTRL
+       value, and the counters keep their values. A BIST that runs finishes in the lanes without a
+       result.
+
+The core reset reaches the top's registers at the third ``core_clk`` edge after ``core_rst_n``
+falls and the partitions' registers at the fifth, and ``axi_clk`` stops within three edges. The
+minimum of 16 cycles then holds every register in reset for at least 11 cycles, longer than the
+10-cycle decode loop. After ``core_rst_n`` rises, ``axi_clk`` restarts at the sixth ``core_clk``
+edge, and the lanes take the words presented in the cycle that ends at that edge and later.
+
+The control-port reset reaches its registers at the third ``axi_clk`` edge after ``axi_rst_n``
+falls, so the minimum of 4 cycles leaves one to spare. An ``axi_rst_n`` that overlaps a core reset
+is held by its synchronizer until ``axi_clk`` runs again, so it still takes effect, at the third
+``axi_clk`` edge after the core reset ends. After
+``axi_rst_n`` rises, the ready outputs of the control port rise at the fifth ``axi_clk`` edge.
+
+A reset of both domains leaves the whole design at its reset values. The memories are not cleared,
+and the cleared valid bits keep their contents from being used. During a reset no port accepts a
+transfer. The following table gives what every port does.
+
+===========================  ================================  ==========================
+Port                         During ``core_rst_n``             During ``axi_rst_n`` alone
+===========================  ================================  ==========================
+``lane_*``                   ignored                           accepted and decoded
+``fab_valid``, ``fab_data``  0                                 normal traffic
+``ctl_clk``                  held low                          running
+AXI ready and valid outputs  frozen, with no ``ctl_clk`` edge  0
+AXI data and response        frozen                            0
+===========================  ================================  ==========================
+
+8 Memory BIST
+=============
+
+Memory BIST runs March C- on every macro, all 14 macros of a lane in parallel and all lanes at
+once, with all-zero and all-one words. The elements are up w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0 and up r0, 2,560 operations on the 256-word data SRAMs at one a cycle. The banks follow
+the same sequence at addresses below 64. Every read is compared one cycle later. BIST is started
+from a register in the top, and the result reports pass or fail for each of the 112 macros.
+
+The first operation reaches the macros two cycles after ``bist_start`` is on the partition's pin,
+the last 2,561 cycles after it, and ``bist_done`` rises with valid ``bist_fail`` 2,563 cycles after
+it. A run therefore takes about 2.6 us. ``bist_done`` and ``bist_fail`` clear when a start is taken
+and on reset, and hold until then.
+
+While BIST runs, and until the next ``in_sob`` after it, a lane ignores input, its output stays
+invalid, and every valid bit is cleared. A start while BIST runs is ignored. The fail bit of a
+macro is set when any read returns a word other than the one written.
+
+9 Scan
+======
+
+Every flop except the four stages of the two reset synchronizers is on a scan chain of at most
+2,500 flops. Each partition has four chains, brought straight to top-level ports, and the top has
+two of its own, 34 chains in all. In ``shift`` mode ``test_mode`` holds the ``axi_clk`` divider
+open and ``scan_en`` holds every clock gate open, so every flop shifts on ``core_clk``. The flow
+stitches the chains, and the RTL ties ``scan_out`` to 0.
+
+10 Floorplan
+============
+
+10.1 Partition
+--------------
+
+A partition is a rectangle of about 190 x 115 um at 54% utilization, where utilization is the area
+of standard cells and macros over the core area at synthesis (section 12.2). In the partition's own
+frame the spine edge is north. All of its ports lie on that edge on M5, the lane words in at the
+west, the corrected words and status out at the east, and clock, reset, configuration, BIST and
+test between them.
+
+The eight data SRAMs form one row along the south edge, the edge farthest from the spine. Their
+pins are on one short side, so neighbouring macros alternate between R0 and MY. Pairs of pin edges
+face each other across four shared pin channels of 13.5 um, the other neighbours stand back to
+back, and the two outer macros have their backs on the core edges. The six syndrome banks form a
+central row with the same pairing, and the decoders, scheduler and update unit are placed around
+them. The syndrome engine, port registers and output stage lie along the spine edge, where the lane
+words enter and leave.
+
+10.2 Top
+--------
+
+The top is about 810 x 274 um (section 12.3). Two rows of four partitions lie on either side of a
+horizontal spine 24 um tall. The south row holds lanes 0 to 3 in R0 and the north row lanes 4 to 7
+in MX, west to east, so lanes k and k+4 share column k and both face the spine. The channels
+between partitions and along the die edges are 10 um wide and hold only wires, repeaters, taps and
+fill. Soft blockages keep the top's own cells in the spine.
+
+The pins are placed by interface, as the following table gives.
+
+=================================================  =====  ======  ===================================================
+Pins                                               Edge   Layer   Position
+=================================================  =====  ======  ===================================================
+``lane_valid[k]``, ``lane_sob[k]``, lane k's data  south  M7      under column k, bits of lanes k and k+4 interleaved
+fabric slot k of ``fab_data``                      north  M7      above column k
+``fab_valid``                                      north  M7      west of slot 0
+control port, ``ctl_clk``, clocks, resets, test    west   M4, M6  across the spine, alternating layers
+=================================================  =====  ======  ===================================================
+
+10.3 Layers
+-----------
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. Lane and fabric wires cross the
+partitions on M7. M8 and M9 carry power only.
+
+11 Power grid and bumps
+=======================
+
+Bumps lie on a 50 um grid over the whole die in a checkerboard. The array holds as many columns and
+rows as fit with the whole 24 um pad inside the die, centred. Rows are lettered from the south edge
+and columns numbered from the west. A bump is VDD where its column and row indices add to an even
+number and VSS elsewhere, so both rails have bumps near every edge. At the derived outline the
+array is 16 columns by 5 rows, 40 bumps of each rail.
+
+Under each bump seven M9 fingers of its own rail run along its column to within 2 um of the
+neighbouring bump's fingers. The fingers join the M8 straps of their rail, which alternate VDD and
+VSS and span the die, with a strap of each rail on either side of every bump centre. M7 straps join
+the M8 straps to the partitions' M6 supply pins and to the top's own M5 and M6 straps in the spine.
+The following table gives the straps of both levels.
+
+=====  =====  ==========  ==========  ===========================================
+Layer  Level  Width (um)  Pitch (um)  Role
+=====  =====  ==========  ==========  ===========================================
+M1-M2  both   0.018       0.54        rails on the cell rows
+M5     both   0.12        5.4         straps, 2.7 over data SRAMs, 1.8 over banks
+M6     both   0.288       5.4         straps, the partition's supply pins
+M7     top    0.544       5.4         straps onto the partitions' M6
+M8     top    1.6         6.25        straps across the die
+M9     top    1.6         3.2         landing fingers, seven under each bump
+=====  =====  ==========  ==========  ===========================================
+
+The M5 straps over a macro cross every one of its M4 supply bars. The bump map and the grid
+definition are hand-off views.
+
+Macro power is taken as 1.5 mW for each 256 x 64 macro and 1.0 mW for each 64 x 64 macro, so
+every figure that rests on it is an estimate. The peak workload is all eight lanes at line rate
+at a raw error rate of 1.0e-3, and the workload run of the testbench gives its activity.
+
+12 Sizes and margins
+====================
+
+12.1 Throughput
+---------------
+
+A lane delivers one row every two cycles, and a row carries 111 payload bits. Eight lanes at
+1.0 GHz therefore give 8 x 111 bits every 2 ns, 444 Gb/s of payload from 512 Gb/s coded. The
+fabric bus carries at most one row a slot a cycle, four slots wide, so it has twice the payload rate
+that it needs.
+
+12.2 Partition outline
+----------------------
+
+The macro area comes from the kit's abstracts, as the following table gives.
+
+=====================  =====  =============  ==========
+Macro                  Count  Size (um)      Area (um2)
+=====================  =====  =============  ==========
+``fakeram_256x64``     8      16.72 x 42.00  5,617.9
+``fakeregfile_64x64``  6      8.36 x 28.00   1,404.5
+total                                        7,022.4
+=====================  =====  =============  ==========
+
+The average standard-cell area at synthesis is taken as 0.16 um2. The estimate assumes that a
+quarter of the cells are flops (``DFFHQNx1``, 0.292 um2) and that the rest average 0.115 um2,
+between an ``AO21x1`` (0.087 um2) and an ``XOR2xp5`` (0.131 um2), since the syndrome and decoder
+logic is mostly XOR. It is an estimate until the first synthesis. At the planned 25,000 cells the
+standard cells take 4,000 um2, so cells and macros take 11,022 um2, and 54% utilization needs a
+core of 20,412 um2.
+
+The core width is set by the data SRAM row, eight macros of 16.72 um and four pin channels of
+13.5 um, which the core of 187.92 um holds. The area then sets the core height at 108.6 um, rounded
+up to 110.16 um on the 2.16 um macro grid. Margins of 1.08 um at the sides and 2.16 um at top and
+bottom give an outline of 190.08 x 114.48 um. The data SRAMs take 42 um of the core height and the
+bank row 28 um, which leaves about 40 um for logic rows and the spine-edge units. The flow derives
+the height from the synthesized area by the same rule, so the outline follows the first synthesis.
+
+12.3 Top outline
+----------------
+
+The width is four partitions and five channels, 4 x 190.08 + 5 x 10 = 810.4 um. The height is two
+partitions, the spine and the two edge channels, 2 x 114.48 + 24 + 2 x 10 = 273 um, rounded to the
+row grid. The top's own 12,000 cells take about 1,900 um2 of the 19,000 um2 of the spine, which
+leaves room for the repeaters of the 512-bit merge. A lane input crosses about 130 um of M7 to its
+port register, about 12 ps of wire against a budget of about 480 ps.
+
+12.4 Decode loop
+----------------
+
+The 10-cycle loop is the cost of every phase change, since the scheduler waits for it to drain.
+Because crossing updates go only to the other phase, every flip has reached its crossing codeword
+before that codeword can next be selected. The loop also sets the word-240 cut-off, which leaves 16
+words before the rotation.
+
+The stage budget starts from the SRAM read. The kit's Liberty of the macros gives 218 ps from clock
+to output and 50 ps of setup, at 0.7 V and 25 C only, so sign-off derates it by 10% to about
+240 ps, and every macro timing figure is an estimate. About 680 ps of the 970 ps cycle then
+remain. An unsized RVT decoder stage took 943 ps at
+SS in the plan's budget check, so the decode stages rely on sizing and faster threshold cells within
+the SLVT limit.
+
+12.5 Fabric FIFO depth
+----------------------
+
+A row is complete only at an odd word, and a lane lands at most one word a cycle, so each lane
+completes at most one row in any two consecutive cycles. A slot therefore receives at most two rows
+in any two consecutive cycles and sends one a cycle. Let q be the occupancy after a cycle's arrivals
+and a the arrivals of the next cycle. If q is at most 2 and q + a at most 3, the next occupancy is
+at most max(q - 1, 0) + a, which is at most 2, and the same bound holds again for the cycle after.
+The bound starts from an empty FIFO, so two rows never overflow.
+
+12.6 Bank ports against the decode load
+---------------------------------------
+
+In one phase, selection reads and own clears use the banks of that phase, and crossing updates
+use the other three banks (two decodable banks and the forming bank, or three decodable banks). The
+two sets of ports never meet within a phase. Each target bank accepts one read-modify-write a cycle
+through its two ports, so the ports would sustain up to three crossings a cycle. The update unit
+issues one flip a cycle, each with its crossing update, so it sets the bound at 256 flips in a
+block time, or at least 128 correcting decodes, since a decode makes at most two flips. The
+decoders take up to four codewords a cycle, 1,024 in a block time, against 640 codewords in one
+pass over the five decodable boundaries.
+
+At 1.0e-3 a block has about 16 errored bits, and each needs one flip when it is corrected. The plan
+estimates about 29 nonzero codewords in each new boundary, so the load is a few tens of decodes and
+about 16 flips a block time, well inside both bounds. The reference model's load run replaces these
+estimates. The worst burst, four two-error decodes retiring together, queues eight flips, which
+the update unit issues in eight cycles while the decode slots hold the selection back.
+
+12.7 IR drop
+------------
+
+Static drop is linear in current, so 3% at 1.25 times peak power is 2.4% at peak power. The drops
+of the two levels add, so the budget is split, 1.9% for the top and 0.5% for a partition. The
+partition takes the smaller share because its M6 supply pins are fed by the top's M7 straps at a
+fine pitch, so its own current travels only a few tens of micrometres. The top carries the current
+of all eight partitions from the bumps through M9, M8 and M7. At the TT supply of 0.7 V the shares
+are 13.3 mV and 3.5 mV.
+
+12.8 Idle power
+---------------
+
+Idle standard-cell power, with no valid input and the control port quiet, must be at most 15% of
+its peak value. Peak power is mostly clock. The plan estimated that 17,800 flops left clocked in
+idle cost 20% to 29% of peak, about 1.1% to 1.6% for every 1,000 flops. With the gates of section
+6, about 100 flops a lane (single-bit state, valid bits and output control) stay clocked, and about
+75 in the top (lane valid and lock flags, FIFO pointers, BIST flags, divider, resets and the control
+port's handshake flags), about 900 flops in all. They cost about 1% to 1.5% of peak, which leaves
+most of the 15% to the clock tree above the gates and to leakage. The idle run of the testbench and the first placed netlist measure the ratio.
+
+13 Targets
+==========
+
+The limits of each level are locked in its sign-off limits file. The following table names them,
+and the targets of the requirements, as this specification's targets.
+
+==============  ===================================================  =========================
+Target          Value                                                Measured by
+==============  ===================================================  =========================
+clock           ``core_clk`` 1.0 ns, ``axi_clk`` and ``ctl_clk``     ``signoff``, each level
+                2.0 ns, every clock 10.0 ns in ``shift``
+uncertainty     30 ps setup, 8 ps hold                               ``signoff``, each level
+corners         setup at SS, hold at SS and FF, 5% OCV               ``signoff``, each level
+lane inputs     input delay 450 ps, driver ``BUFx4_ASAP7_75t_R``,    ``signoff``, top
+                8 fF load
+fabric outputs  output delay 400 ps, same driver and load            ``signoff``, top
+control port    900 ps in and out against ``ctl_clk``                ``signoff``, top
+static IR drop  partition 0.5%, top 1.9% at peak power               ``signoff``, each level
+routing layers  partition M6, top M7, top supply layer M9            ``signoff``, each level
+cell limit      partition 50,000, top 24,000 (twice the plan)        ``signoff``, each level
+throughput      at least 444 Gb/s payload (``payload_gbps``)         ``signoff`` goal, top
+size            about 25,000 cells a partition, 12,000 of the top's  synthesis, project script
+idle power      at most 15% of peak standard-cell power              project script
+SLVT share      at most 32% of instances                             project script
+utilization     54% at the start, each partition                     project script
+memory BIST     every macro passes on the final netlist              testbench, gate level
+==============  ===================================================  =========================

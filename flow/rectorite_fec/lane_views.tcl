@@ -1,0 +1,108 @@
+# =============================================================================
+# lane_views.tcl : fec_lane abstract and timing model for the top
+# =============================================================================
+# One corner a session: with several corners loaded, every model would get
+# the slow corner's clock-to-output.
+set corner $::env(FLOW_CORNER)
+set source $::env(FLOW_LANE_DB)
+set views  $::env(FLOW_LANE_VIEWS)
+
+source flow/lib/platform.tcl
+source flow/fec_lane/setup.tcl
+file mkdir $views
+
+# -----------------------------------------------------------------------------
+# Views of the partition's own cells
+# -----------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [platform_cell_lefs $vt_list] {
+  read_lef $lef
+}
+foreach macro $macros {
+  read_lef [platform_macro_lef $macro]
+}
+source $::platform_dir/liberty_suppressions.tcl
+foreach lib [platform_cell_libs $vt_list $corner] {
+  read_liberty $lib
+}
+foreach macro $macros {
+  read_liberty [platform_macro_lib $macro $corner]
+}
+
+read_db $source
+source $layer_rc_tcl
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The partition's own SDC in its flow mode, without set_driving_cell: the
+# model would count the driving cell into every arc, and the top's own
+# drivers are timed there already.
+set stream [open $sdc_file]
+set text [read $stream]
+close $stream
+set kept {}
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    lappend kept $line
+  }
+}
+set model_sdc $views/fec_lane_$corner.sdc
+set stream [open $model_sdc w]
+puts $stream [join $kept \n]
+close $stream
+read_sdc $model_sdc
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# A routed partition brings its extracted parasitics; a placed one is
+# estimated from its placement.
+if {[info exists ::env(FLOW_LANE_SPEF)] && $::env(FLOW_LANE_SPEF) ne ""} {
+  read_spef $::env(FLOW_LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $views/fec_lane_$corner.lib
+
+# The partition routes M1 to M6, so every layer that it occupies is blocked
+# over its whole extent; M7 stays open for the top's wires across it.
+#
+# The drop analysis draws a macro's current at the centre of each supply pin
+# shape. Each strap pin is therefore cut into pieces one top M7 pitch long,
+# so that the partition's load spreads along its straps as it does in
+# silicon instead of gathering on one line down its middle.
+set piece 5.376
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  foreach net {VDD VSS} {
+    set port [$block findBTerm $net]
+    foreach pin [$port getBPins] {
+      set boxes {}
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      $pin setPlacementStatus FIRM
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set step [ord::microns_to_dbu $piece]
+        if {$x1 - $x0 >= $y1 - $y0} {
+          for {set x $x0} {$x < $x1} {set x [expr {$x + $step}]} {
+            odb::dbBox_create $pin $layer $x $y0 [expr {min($x + $step, $x1)}] $y1
+          }
+        } else {
+          for {set y $y0} {$y < $y1} {set y [expr {$y + $step}]} {
+            odb::dbBox_create $pin $layer $x0 $y [expr {min($y + $step, $y1)}] $y1
+          }
+        }
+      }
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $views/fec_lane.lef
+}

@@ -1,0 +1,108 @@
+// =============================================================================
+// bist_control.sv : memory BIST start, status and fail capture
+// =============================================================================
+
+module bist_control (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         axi_clk,
+  input  logic         axi_rst_n,
+  input  logic         scan_en,
+  input  logic         axi_first_half,
+  input  logic         start_write,
+  input  logic [7:0]   lane_done,
+  input  logic [111:0] lane_fail,
+  output logic         bist_start,
+  output logic         running,
+  output logic         busy,
+  output logic         done,
+  output logic         pass,
+  output logic [111:0] fail
+);
+
+  logic       start_request;
+  logic       start_accept;
+  logic       waiting;
+  logic       finish;
+  logic [7:0] armed;
+  logic       all_done;
+  logic       fail_clk;
+  logic       fail_enable;
+
+  // ---------------------------------------------------------------------------
+  // Core part
+  // ---------------------------------------------------------------------------
+  // The request lasts one axi_clk cycle and starts the lanes in its first
+  // core cycle only.
+  assign bist_start = start_request & axi_first_half;
+
+  // A lane's done from the previous run falls a few cycles after the start.
+  // A lane is armed once its done has been seen low, and only armed lanes
+  // count as finished.
+  assign all_done = &(armed & lane_done);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      running <= 1'b0;
+      armed   <= 8'd0;
+    end else begin
+      if (bist_start) begin
+        running <= 1'b1;
+        armed   <= 8'd0;
+      end else begin
+        running <= running & !all_done;
+        armed   <= armed | ~lane_done;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control part
+  // ---------------------------------------------------------------------------
+  // waiting keeps BIST_BUSY high from the request until the result is taken,
+  // across the cycles in which the core's running flag is not yet set or
+  // already clear. A core reset ends a run with every lane's done low, so the
+  // result is then taken as not done.
+  assign busy         = waiting | running;
+  assign start_accept = start_write & !busy;
+  assign finish       = waiting & !start_request & !running;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      start_request <= 1'b0;
+      waiting       <= 1'b0;
+      done          <= 1'b0;
+    end else begin
+      start_request <= start_accept;
+      if (start_accept) begin
+        waiting <= 1'b1;
+        done    <= 1'b0;
+      end else if (finish) begin
+        waiting <= 1'b0;
+        done    <= &lane_done;
+      end
+    end
+  end
+
+  assign fail_enable = start_accept | finish | !axi_rst_n;
+
+  clock_gate u_fail_gate (
+    .clk         (axi_clk),
+    .enable      (fail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (!axi_rst_n) begin
+      fail <= '0;
+    end else if (start_accept) begin
+      fail <= '0;
+    end else begin
+      fail <= lane_fail;
+    end
+  end
+
+  assign pass = done & (fail == '0);
+
+endmodule

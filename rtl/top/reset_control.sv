@@ -1,0 +1,73 @@
+// =============================================================================
+// reset_control.sv : reset synchronizers and partition reset copies
+// =============================================================================
+
+module reset_control (
+  input  logic       core_clk,
+  input  logic       axi_clk,
+  input  logic       core_rst_n,
+  input  logic       axi_rst_n,
+  output logic       core_reset_n,
+  output logic [7:0] lane_reset_n,
+  output logic       axi_reset_n,
+  output logic       axi_port_open
+);
+
+  logic       core_sync_n;
+  logic       core_stage_n;
+  logic       axi_sync_n;
+  logic       axi_stage_n;
+  logic [2:0] core_running;
+
+  // ---------------------------------------------------------------------------
+  // Core domain
+  // ---------------------------------------------------------------------------
+  reset_synchronizer u_core_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (core_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_stage_n <= core_sync_n;
+    core_reset_n <= core_stage_n;
+  end
+
+  // One copy a partition, placed at its reset pin. The copies are equal
+  // registers, so they are kept from being merged into one.
+  for (genvar k = 0; k < 8; k++) begin : g_lane_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_reset_n[k] <= core_reset_n;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control domain
+  // ---------------------------------------------------------------------------
+  reset_synchronizer u_axi_sync (
+    .clk         (axi_clk),
+    .async_rst_n (axi_rst_n),
+    .sync_rst_n  (axi_sync_n)
+  );
+
+  always_ff @(posedge axi_clk) begin
+    axi_stage_n <= axi_sync_n;
+    axi_reset_n <= axi_stage_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control port after a core reset
+  // ---------------------------------------------------------------------------
+  // axi_clk stops while the core is in reset, and an axi_rst_n asserted
+  // meanwhile reaches the plain flops only at the third axi_clk edge after
+  // the restart. The port therefore completes no handshake at the first
+  // three edges after a core reset. The last axi_clk edge before the stop
+  // comes after core_stage_n has fallen, so it always loads a 0 here.
+  always_ff @(posedge axi_clk) begin
+    core_running <= {core_running[1:0], core_stage_n};
+  end
+
+  assign axi_port_open = &core_running;
+
+endmodule

@@ -1,0 +1,1513 @@
+// =============================================================================
+// rectorite_fec_tb.sv : self-checking top-level testbench
+// =============================================================================
+
+module rectorite_fec_tb;
+
+  import fec_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+  real    period_ns = 1.0;
+  string  test_name = "workload";
+  longint seed      = 1;
+  int     fault_lane  = 5;
+  int     fault_index = 10;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+  logic         core_clk   = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         axi_rst_n  = 1'b0;
+  logic [7:0]   lane_valid = '0;
+  logic [7:0]   lane_sob   = '0;
+  logic [511:0] lane_data  = '0;
+  logic         fab_valid;
+  logic [511:0] fab_data;
+  logic         ctl_clk;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [33:0]  scan_in    = '0;
+  logic [33:0]  scan_out;
+
+  rectorite_fec dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .lane_valid  (lane_valid),
+    .lane_sob    (lane_sob),
+    .lane_data   (lane_data),
+    .fab_valid   (fab_valid),
+    .fab_data    (fab_data),
+    .ctl_clk     (ctl_clk),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  axi_lite_master u_master (
+    .core_clk    (core_clk),
+    .ctl_clk     (ctl_clk),
+    .axi_rst_n   (axi_rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  fabric_monitor u_monitor (
+    .core_clk  (core_clk),
+    .fab_valid (fab_valid),
+    .fab_data  (fab_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Lane traffic
+  // ---------------------------------------------------------------------------
+  // Words change on the falling edge. A lane's reference takes a word unless
+  // the word falls in that lane's ignore window, whose first cycle also
+  // clears the reference's valid bits.
+  tx_lane    tx           [LANES];
+  lane_model model        [LANES];
+  longint    ignore_from  [LANES];
+  longint    ignore_until [LANES];
+  bit        drop_pending [LANES];
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      ignore_from[k]  = -1;
+      ignore_until[k] = -1;
+      drop_pending[k] = 0;
+    end
+  end
+
+  always @(negedge core_clk) begin : lane_driver
+    bit          valid;
+    bit          sob;
+    logic [63:0] data;
+    tx_block     block;
+    int          index;
+
+    cycle++;
+    u_monitor.sample();
+    for (int k = 0; k < LANES; k++) begin
+      if (tx[k] != null) begin
+        tx[k].step(valid, sob, data, block, index);
+        lane_valid[k]          = valid;
+        lane_sob[k]            = sob;
+        lane_data[64 * k +: 64] = data;
+        if (cycle >= ignore_from[k] && cycle < ignore_until[k]) begin
+          if (drop_pending[k]) begin
+            model[k].drop_sync(0);
+            drop_pending[k] = 0;
+          end
+        end else if (valid) begin
+          model[k].take(block, index, sob);
+        end
+      end
+    end
+  end
+
+  function automatic void ignore_lane(input int lane, input longint from_cycle, input longint to_cycle);
+    ignore_from[lane]  = from_cycle;
+    ignore_until[lane] = to_cycle;
+    drop_pending[lane] = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock checks
+  // ---------------------------------------------------------------------------
+  longint  ctl_quiet_from  = -1;
+  longint  ctl_quiet_until = -1;
+  realtime last_ctl_edge   = -1.0;
+  bit      ctl_checked     = 0;
+
+  // ctl_clk stops within three edges of a core reset and rises again in
+  // the cycle in which the lanes take words again
+  always @(posedge ctl_clk) begin
+    if (cycle >= ctl_quiet_from && cycle < ctl_quiet_until) begin
+      fail($sformatf("ctl_clk rose %0d cycles before the end of its core reset stop", ctl_quiet_until - cycle));
+    end
+    if (ctl_checked && last_ctl_edge >= 0.0 && $realtime - last_ctl_edge < 2.0 * period_ns - 0.001) begin
+      fail($sformatf("ctl_clk rose %.3f ns after its last rise", $realtime - last_ctl_edge));
+    end
+    last_ctl_edge = $realtime;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control port
+  // ---------------------------------------------------------------------------
+  logic [31:0] ctrl_value = CTRL_RESET;
+
+  // the references follow CTRL once a write has taken effect
+  function automatic void apply_ctrl(input logic [31:0] value);
+    ctrl_value = value & 32'h0000_03FF;
+    for (int k = 0; k < LANES; k++) begin
+      model[k].zero_start = ctrl_value[9];
+      if (model[k].correct != ctrl_value[8]) begin
+        model[k].set_correct(ctrl_value[8]);
+      end
+    end
+  endfunction
+
+  task automatic write_register(input logic [11:0] address,
+                                input logic [31:0] data,
+                                input logic [3:0]  strobe = 4'hF,
+                                input logic [1:0]  expected = RESP_OKAY);
+    logic [1:0] response;
+    bit         done;
+    longint     accepted;
+    u_master.write(address, data, strobe, response, done, accepted);
+    if (!done) begin
+      fail($sformatf("write 0x%03h did not complete", address));
+    end else if (response !== expected) begin
+      fail($sformatf("write 0x%03h: BRESP %02b, expected %02b", address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input  logic [11:0] address,
+                               output logic [31:0] data,
+                               input  logic [1:0]  expected = RESP_OKAY);
+    logic [1:0] response;
+    bit         done;
+    longint     accepted;
+    u_master.read(address, data, response, done, accepted);
+    if (!done) begin
+      fail($sformatf("read 0x%03h did not complete", address));
+    end else if (response !== expected) begin
+      fail($sformatf("read 0x%03h: RRESP %02b, expected %02b", address, response, expected));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address,
+                                 input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    write_register(ADDR_CTRL, value);
+    wait_cycles(CONFIG_SETTLE);
+    apply_ctrl(value);
+  endtask
+
+  // counters against the references
+  task automatic check_counters(input string when);
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    longint      expected;
+    for (int k = 0; k < LANES; k++) begin
+      read_register(ADDR_CORRECTED + 12'(4 * k), corrected);
+      read_register(ADDR_UNCORRECTABLE + 12'(4 * k), uncorrectable);
+      if (!model[k].counters_exact) begin
+        fail($sformatf("bench setup: lane %0d counters checked after an unknown number of flips", k));
+      end
+      expected = model[k].flips + model[k].lenient_errors - u_monitor.lenient_residual[k];
+      if (longint'(corrected) != expected) begin
+        fail($sformatf("%s: CORRECTED[%0d] = %0d, expected %0d", when, k, corrected, expected));
+      end
+      expected = model[k].uncorrectable;
+      if (model[k].lenient_errors > 0) begin
+        expected = u_monitor.flagged_blocks[k];
+      end
+      if (longint'(uncorrectable) != expected) begin
+        fail($sformatf("%s: UNCORRECTABLE[%0d] = %0d, expected %0d", when, k, uncorrectable, expected));
+      end
+      if (u_monitor.flagged_blocks[k] != model[k].uncorrectable && model[k].lenient_errors == 0) begin
+        fail($sformatf("%s: lane %0d left %0d flagged blocks, expected %0d",
+                       when, k, u_monitor.flagged_blocks[k], model[k].uncorrectable));
+      end
+    end
+  endtask
+
+  // clears every counter while no lane is landing
+  task automatic clear_counters();
+    write_register(ADDR_COUNT_CLEAR, 32'h0000_FFFF);
+    for (int k = 0; k < LANES; k++) begin
+      model[k].clear_counters();
+      u_monitor.clear_counts(k);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  longint last_core_release = 0;
+  prng    test_random;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Asserted on the next falling edge and released length cycles later.
+  // Every lane is cut: rows still owed may be lost, and the lanes take
+  // nothing from the entry cycle to the exit cycle.
+  task automatic pulse_core_reset(input int length, input bit with_axi);
+    longint asserted;
+    @(posedge core_clk);
+    asserted = cycle + 1;
+    for (int k = 0; k < LANES; k++) begin
+      model[k].begin_cut();
+      ignore_lane(k, asserted + CORE_RESET_ENTRY, asserted + length + CORE_RESET_EXIT);
+    end
+    u_monitor.quiet_from  = asserted + CORE_RESET_ENTRY;
+    u_monitor.quiet_until = asserted + length + CORE_RESET_EXIT;
+    ctl_quiet_from        = asserted + CORE_RESET_ENTRY;
+    ctl_quiet_until       = asserted + length + CTL_RESTART;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    if (with_axi) begin
+      axi_rst_n = 1'b0;
+    end
+    repeat (length) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    if (with_axi) begin
+      axi_rst_n = 1'b1;
+      apply_ctrl(CTRL_RESET);
+    end
+    last_core_release = asserted + length;
+    for (int k = 0; k < LANES; k++) begin
+      model[k].clear_counters();
+      u_monitor.clear_counts(k);
+    end
+    fork
+      check_ctl_restart(asserted + length + CTL_RESTART);
+    join_none
+  endtask
+
+  task automatic check_ctl_restart(input longint expected_cycle);
+    @(posedge ctl_clk);
+    if (cycle != expected_cycle) begin
+      fail($sformatf("ctl_clk restarted %0d cycles after core_rst_n rose, expected %0d",
+                     cycle - (expected_cycle - CTL_RESTART), CTL_RESTART));
+    end
+  endtask
+
+  // held for a number of ctl_clk cycles while the lanes keep running
+  task automatic pulse_axi_reset(input int axi_cycles);
+    @(negedge core_clk);
+    axi_rst_n = 1'b0;
+    repeat (axi_cycles) begin
+      @(posedge ctl_clk);
+    end
+    @(negedge core_clk);
+    axi_rst_n = 1'b1;
+    apply_ctrl(CTRL_RESET);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      ignore_lane(k, 0, 20 + CORE_RESET_EXIT);
+    end
+    ctl_quiet_from        = CORE_RESET_ENTRY;
+    ctl_quiet_until       = 20 + CTL_RESTART;
+    u_monitor.quiet_from  = CORE_RESET_ENTRY;
+    u_monitor.quiet_until = 20 + CORE_RESET_EXIT;
+    wait (cycle == CORE_RESET_ENTRY);
+    u_monitor.enabled = 1;
+    wait (cycle == 19);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    last_core_release = 20;
+    fork
+      check_ctl_restart(20 + CTL_RESTART);
+    join_none
+    repeat (4) begin
+      @(posedge ctl_clk);
+    end
+    ctl_checked = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------------
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // a lane's stream begins at the given cycle, encoded against the all-zero block
+  task automatic start_stream(input int lane, input longint at_cycle);
+    tx[lane].active        = 1;
+    tx[lane].hold          = 0;
+    tx[lane].restart_cycle = at_cycle;
+  endtask
+
+  // every lane from one cycle, each after a random delay up to spread cycles
+  task automatic start_all_streams(input int spread);
+    longint first;
+    first = cycle + 8;
+    if (first < last_core_release + CORE_RESET_EXIT) begin
+      first = last_core_release + CORE_RESET_EXIT;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      start_stream(k, first + ((spread > 0) ? test_random.below(spread + 1) : 0));
+    end
+  endtask
+
+  function automatic int block_now(input int lane);
+    return tx[lane].position() / WORDS;
+  endfunction
+
+  task automatic wait_position(input int lane, input int number, input int word);
+    while (tx[lane].position() <= number * WORDS + word) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic block_plan clean_plan();
+    block_plan plan;
+    plan = new();
+    plan.random_errors = 0;
+    return plan;
+  endfunction
+
+  task automatic push_plans(input int lane, input int count, input bit noisy);
+    block_plan plan;
+    for (int b = 0; b < count; b++) begin
+      plan = new();
+      plan.random_errors = noisy;
+      tx[lane].plans.push_back(plan);
+    end
+  endtask
+
+  // the plan of block number of the lane's current stream, counted from the next block to start
+  function automatic block_plan plan_at(input int lane, input int number);
+    block_plan plan;
+    int        index;
+    index = number - tx[lane].number;
+    if (index < 0) begin
+      fail($sformatf("bench: block %0d of lane %0d has started already", number, lane));
+      return clean_plan();
+    end
+    while (tx[lane].plans.size() <= index) begin
+      tx[lane].plans.push_back(clean_plan());
+    end
+    return tx[lane].plans[index];
+  endfunction
+
+  // every planned block sent and every owed row delivered
+  task automatic drain();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].block_limit = tx[k].number + tx[k].plans.size();
+    end
+    for (int k = 0; k < LANES; k++) begin
+      while (tx[k].active && (tx[k].plans.size() > 0 || tx[k].position() % WORDS != 0)) begin
+        @(posedge core_clk);
+      end
+      tx[k].hold = 1;
+      tx[k].block_limit = 1 << 30;
+    end
+    wait_cycles(DRAIN_CYCLES);
+    u_monitor.check_drained();
+  endtask
+
+  task automatic hold_all_lanes();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].hold = 1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      while (tx[k].current != null) begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  task automatic release_all_lanes();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].hold = 0;
+    end
+  endtask
+
+  // START, then STATUS and the fail words while BIST runs
+  task automatic bist_start();
+    logic [31:0] value;
+    write_register(ADDR_BIST_CTRL, 32'h1);
+    read_register(ADDR_STATUS, value);
+    if (value[10:8] !== 3'b001) begin
+      fail($sformatf("STATUS 0x%08h after START, expected BIST_BUSY alone", value));
+    end
+    for (int j = 0; j < 4; j++) begin
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
+    end
+    write_register(ADDR_BIST_CTRL, 32'h1);
+  endtask
+
+  task automatic bist_wait(output logic [31:0] status);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      read_register(ADDR_STATUS, value);
+      polls++;
+    end while (value[STATUS_BIST_BUSY] && polls < 30);
+    if (value[STATUS_BIST_BUSY] || !value[STATUS_BIST_DONE]) begin
+      fail($sformatf("BIST did not finish, STATUS 0x%08h", value));
+    end
+    status = value;
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Workload: all lanes at line rate at 1.0e-3
+  // ---------------------------------------------------------------------------
+  localparam int WORKLOAD_NOISY = 16;
+
+  task automatic test_workload();
+    realtime first_time;
+    realtime last_time;
+    longint  bits;
+    real     gbps;
+
+    power_up();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].set_error_rate(1.0e-3);
+      push_plans(k, WORKLOAD_NOISY, 1);
+      push_plans(k, LEAVE_DISTANCE, 0);
+    end
+    start_all_streams(0);
+
+    wait_position(0, LEAVE_DISTANCE, 0);
+    $display("FIGURE power_from_ns %.1f", $realtime);
+    wait_position(0, WORKLOAD_NOISY, 0);
+    $display("FIGURE power_to_ns %.1f", $realtime);
+    drain();
+
+    // whole blocks of every lane between two row-0 beats of lane 0
+    if (u_monitor.block_times.size() < WORKLOAD_NOISY) begin
+      fail($sformatf("workload: only %0d blocks of lane 0 left", u_monitor.block_times.size()));
+    end else begin
+      first_time = u_monitor.block_times[0];
+      last_time  = u_monitor.block_times[WORKLOAD_NOISY - 1];
+      bits       = u_monitor.block_bits[WORKLOAD_NOISY - 1] - u_monitor.block_bits[0];
+      gbps       = real'(bits) / (last_time - first_time);
+      $display("FIGURE payload_gbps %.3f", gbps);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      note($sformatf("lane %0d: %0d errors sent, %0d corrected, %0d flagged blocks",
+                     k, tx[k].errors_sent, model[k].flips, model[k].uncorrectable));
+      if (model[k].uncorrectable != 0 || model[k].flips != tx[k].errors_sent) begin
+        fail($sformatf("bench setup: lane %0d leaves errors at this seed", k));
+      end
+    end
+    check_counters("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Idle: no valid input, control port quiet
+  // ---------------------------------------------------------------------------
+  task automatic test_idle();
+    power_up();
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    wait_cycles(16);
+    u_monitor.quiet_from  = cycle;
+    u_monitor.quiet_until = cycle + 4000;
+    $display("FIGURE power_from_ns %.1f", $realtime);
+    wait_cycles(4000);
+    $display("FIGURE power_to_ns %.1f", $realtime);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  // Lanes restart after a core reset in one of two ways. A new stream whose
+  // word 0 comes in the exit cycle must be taken at once. A literal
+  // all-zero block whose word 0 comes one cycle earlier must be ignored, so
+  // the lane synchronizes on the next block, which was sent after a zero
+  // block and leaves as the first block.
+  task automatic restart_after_core_reset(input bit zero_first_on_odd);
+    block_plan plan;
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      tx[k].active = 1;
+      tx[k].hold   = 0;
+      if ((k % 2 == 1) == zero_first_on_odd) begin
+        plan = clean_plan();
+        plan.zero_payload = 1;
+        tx[k].plans.push_back(plan);
+        tx[k].restart_cycle = last_core_release + CORE_RESET_EXIT - 1;
+      end else begin
+        tx[k].restart_cycle = last_core_release + CORE_RESET_EXIT;
+      end
+    end
+  endtask
+
+  task automatic expect_ready_edge(input longint release_edges, input longint accepted, input string what);
+    if (accepted - release_edges != AXI_READY_EDGE - 1) begin
+      fail($sformatf("%s accepted at ctl_clk edge %0d after axi_rst_n rose, expected %0d",
+                     what, accepted - release_edges + 1, AXI_READY_EDGE));
+    end
+  endtask
+
+  // one reset of the given kind, asserted delay core cycles after a
+  // transfer that crosses between core_clk and axi_clk has begun
+  task automatic reset_during_transfer(input int kind, input int transfer, input int delay, input int length);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      accepted;
+    logic [31:0] ctrl_before;
+    logic [31:0] ctrl_written;
+    longint      release_edges;
+
+    ctrl_before  = ctrl_value;
+    ctrl_written = ctrl_value ^ 32'h0000_0100;
+    fork
+      begin
+        case (transfer)
+          0: u_master.write(ADDR_CTRL, ctrl_written, 4'hF, response, done, accepted, 0, 0, 1);
+          1: u_master.read(ADDR_CORRECTED, data, response, done, accepted, 1);
+          2: u_master.write(ADDR_COUNT_CLEAR, 32'h0000_FFFF, 4'hF, response, done, accepted, 0, 0, 1);
+          default: u_master.read(ADDR_STATUS, data, response, done, accepted, 1);
+        endcase
+        if (done && response !== RESP_OKAY) begin
+          fail($sformatf("transfer %0d cut by reset %0d: response %02b", transfer, kind, response));
+        end
+        if (kind == 0 && !done) begin
+          fail($sformatf("transfer %0d did not complete across a core reset", transfer));
+        end
+      end
+      begin
+        @(posedge ctl_clk);
+        wait_cycles(delay);
+        case (kind)
+          0: pulse_core_reset(length, 0);
+          1: pulse_axi_reset(AXI_RESET_MIN);
+          default: pulse_core_reset(length, 1);
+        endcase
+      end
+    join
+    release_edges = u_master.edges;
+
+    // a request in the first cycle after the reset
+    u_master.read(ADDR_CTRL, data, response, done, accepted);
+    if (kind == 0 && transfer == 0) begin
+      ctrl_before = ctrl_written;
+    end
+    if (!done || response !== RESP_OKAY) begin
+      fail($sformatf("read of CTRL in the first cycle after reset %0d (transfer %0d, delay %0d) failed",
+                     kind, transfer, delay));
+      data = (kind == 0) ? ctrl_before : CTRL_RESET;
+    end
+    if (kind == 0) begin
+      if (data !== ctrl_before) begin
+        fail($sformatf("CTRL 0x%08h after a core reset, expected 0x%08h kept", data, ctrl_before));
+      end
+    end else begin
+      if (data !== CTRL_RESET) begin
+        fail($sformatf("CTRL 0x%08h after a control-port reset", data));
+      end
+    end
+    if (kind == 1) begin
+      expect_ready_edge(release_edges, accepted, "read in the first cycle after axi_rst_n");
+    end
+    apply_ctrl(data);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      accepted;
+    longint      release_edges;
+
+    power_up();
+    start_all_streams(255);
+    wait_position(0, 9, test_random.below(256));
+
+    // core reset alone, a write response held across it
+    fork
+      begin
+        u_master.write(ADDR_CTRL, 32'h0000_02FF, 4'hF, response, done, accepted, 0, 0, 6);
+        if (!done || response !== RESP_OKAY) begin
+          fail("write held across a core reset did not complete");
+        end
+      end
+      begin
+        wait_cycles(4);
+        pulse_core_reset(CORE_RESET_MIN, 0);
+        restart_after_core_reset(1);
+        read_register(ADDR_CTRL, data);
+        if (data !== 32'h0000_02FF) begin
+          fail($sformatf("CTRL 0x%08h after a core reset, expected 0x000002FF", data));
+        end
+      end
+    join
+    apply_ctrl(32'h0000_02FF);
+    write_ctrl(CTRL_RESET);
+
+    // control-port reset alone: the lanes run on untouched
+    wait_position(0, 2, test_random.below(256));
+    write_ctrl(32'h0000_01FF);
+    fork
+      u_master.read(ADDR_ID, data, response, done, accepted, 3);
+      begin
+        wait_cycles(3);
+        pulse_axi_reset(AXI_RESET_MIN);
+      end
+    join
+    release_edges = u_master.edges;
+    u_master.read(ADDR_CTRL, data, response, done, accepted);
+    expect_ready_edge(release_edges, accepted, "read in the first cycle after axi_rst_n");
+    if (!done || data !== CTRL_RESET) begin
+      fail($sformatf("CTRL 0x%08h after a control-port reset", data));
+    end
+
+    // both together
+    wait_position(0, 4, test_random.below(256));
+    fork
+      u_master.write(ADDR_CTRL, 32'h0000_02FF, 4'hF, response, done, accepted, 0, 0, 6);
+      begin
+        wait_cycles(4);
+        pulse_core_reset(CORE_RESET_MIN, 1);
+        restart_after_core_reset(0);
+      end
+    join
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+
+    // recovery: the new streams leave in full
+    wait_position(0, LEAVE_DISTANCE + 2, 0);
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, 1, 0);
+    end
+    drain();
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    check_counters("after resets");
+
+    // each reset in each cycle of a transfer between the clocks, lanes idle
+    for (int delay = 0; delay < 12; delay++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        reset_during_transfer(kind, (delay + kind) % 4, delay, CORE_RESET_MIN + (delay % 2));
+        wait_cycles(test_random.below(3));
+      end
+    end
+
+    // core_rst_n released in each of two adjacent cycles, ctl_clk phase both ways
+    for (int extra = 0; extra < 2; extra++) begin
+      @(posedge ctl_clk);
+      pulse_core_reset(CORE_RESET_MIN + extra, 0);
+      expect_register(ADDR_ID, ID_VALUE);
+      write_register(ADDR_CTRL, CTRL_RESET);
+      expect_register(ADDR_CTRL, CTRL_RESET);
+    end
+    apply_ctrl(CTRL_RESET);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Gaps in lane_valid at 1.0e-3
+  // ---------------------------------------------------------------------------
+  localparam int GAPS_NOISY = 12;
+
+  task automatic test_gaps();
+    power_up();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].set_error_rate(1.0e-3);
+      tx[k].hole_chance     = 0.08;
+      tx[k].long_gap_chance = 0.004;
+      tx[k].long_gap_min    = 2;
+      tx[k].long_gap_max    = 48;
+      tx[k].junk_sob        = 1;
+      push_plans(k, GAPS_NOISY, 1);
+      push_plans(k, LEAVE_DISTANCE, 0);
+    end
+    start_all_streams(63);
+    drain();
+    for (int k = 0; k < LANES; k++) begin
+      if (model[k].uncorrectable != 0 || model[k].flips != tx[k].errors_sent) begin
+        fail($sformatf("bench setup: lane %0d leaves errors at this seed", k));
+      end
+    end
+    check_counters("gaps");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Synchronization, LANE_ENABLE and ZERO_START
+  // ---------------------------------------------------------------------------
+  // disabled lanes are cut from the start of the write and ignored once it is done
+  task automatic set_lane_enable(input logic [7:0] enable);
+    logic [7:0] turned_off;
+    logic [7:0] turned_on;
+    logic [31:0] value;
+    turned_off = ctrl_value[7:0] & ~enable;
+    turned_on  = ~ctrl_value[7:0] & enable;
+    value      = {ctrl_value[31:8], enable};
+    for (int k = 0; k < LANES; k++) begin
+      if (turned_off[k]) begin
+        model[k].begin_cut();
+      end
+    end
+    write_register(ADDR_CTRL, value);
+    wait_cycles(CONFIG_SETTLE);
+    for (int k = 0; k < LANES; k++) begin
+      if (turned_off[k]) begin
+        ignore_lane(k, cycle + 1, NEVER);
+      end
+      if (turned_on[k]) begin
+        ignore_until[k] = cycle + 1;
+      end
+    end
+    apply_ctrl(value);
+  endtask
+
+  task automatic test_sync();
+    block_plan plan;
+    int        stream;
+
+    power_up();
+    start_all_streams(31);
+
+    plan = plan_at(0, 2);
+    plan.add_error(37, 50);
+    plan_at(1, 9).abort_at = 100;
+    plan_at(5, 9).abort_at = 255;
+    plan_at(2, 10).missing_sob = 1;
+
+    wait_position(7, 1, 0);
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+
+    wait_position(0, 9, 40);
+    set_lane_enable(8'h77);
+
+    wait_position(0, 10, 64);
+    write_ctrl({ctrl_value[31:10], 1'b0, ctrl_value[8:0]});
+    expect_register(ADDR_STATUS, 32'h0000_0073);
+
+    wait_position(0, 10, 180);
+    set_lane_enable(8'h7F);
+
+    wait_position(0, 11, 128);
+    write_ctrl({ctrl_value[31:10], 1'b1, ctrl_value[8:0]});
+    expect_register(ADDR_STATUS, 32'h0000_007F);
+
+    wait_position(0, 12, 100);
+    set_lane_enable(8'hFF);
+    plan = new();
+    plan.new_stream = 1;
+    plan.random_errors = 0;
+    tx[7].plans.delete();
+    tx[7].plans.push_back(plan);
+    stream = tx[7].stream;
+    while (tx[7].stream == stream) begin
+      @(posedge core_clk);
+    end
+    wait_position(7, LEAVE_DISTANCE + 1, 0);
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, 1, 0);
+    end
+    drain();
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    check_counters("sync");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed error patterns
+  // ---------------------------------------------------------------------------
+  localparam int PATTERN_BLOCK = 3;
+
+  task automatic add_pattern(input int lane, input int number, input int rows [$], input int columns [$]);
+    block_plan plan;
+    plan = plan_at(lane, number);
+    foreach (rows[i]) begin
+      foreach (columns[j]) begin
+        plan.add_error(rows[i], columns[j]);
+      end
+    end
+  endtask
+
+  task automatic test_uncorrectable();
+    block_plan plan;
+
+    power_up();
+    start_all_streams(15);
+
+    // three rows by three columns: stuck in both boundaries
+    add_pattern(0, PATTERN_BLOCK, '{5, 60, 99}, '{7, 64, 110});
+    add_pattern(4, PATTERN_BLOCK, '{0, 1, 127}, '{0, 111, 127});
+
+    // three errors in one row, each corrected by its column
+    add_pattern(1, PATTERN_BLOCK, '{9}, '{20, 70, 100});
+    add_pattern(7, PATTERN_BLOCK, '{64}, '{0, 64, 127});
+
+    // decodes whose crossings fall in one decodable bank
+    add_pattern(2, PATTERN_BLOCK, '{10, 11}, '{30, 31, 32});
+    add_pattern(2, PATTERN_BLOCK, '{40, 41}, '{80, 81, 82});
+
+    // decodes whose crossings fall in the forming bank
+    for (int r = 10; r < 14; r++) begin
+      add_pattern(3, PATTERN_BLOCK, '{r}, '{r - 7, r + 80});
+    end
+
+    // every decode case of the table
+    plan = plan_at(5, PATTERN_BLOCK);
+    plan.add_error(20, 127);
+    plan.add_error(30, 40);
+    plan.add_error(40, 115);
+    plan.add_error(50, 10);
+    plan.add_error(50, 127);
+    plan.add_error(60, 0);
+    plan.add_error(60, 126);
+    plan = plan_at(5, PATTERN_BLOCK - 1);
+    plan.add_error(3, 70);
+    plan.add_error(4, 70);
+    plan.add_error(3, 71);
+
+    // two rows by two columns
+    add_pattern(6, PATTERN_BLOCK, '{33, 90}, '{12, 100});
+
+    for (int k = 0; k < LANES; k++) begin
+      void'(plan_at(k, PATTERN_BLOCK + LEAVE_DISTANCE + 2));
+    end
+    drain();
+    check_counters("patterns");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers and counters
+  // ---------------------------------------------------------------------------
+  task automatic check_register_reset_values();
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    expect_register(ADDR_STATUS, 32'h0);
+    expect_register(ADDR_BIST_CTRL, 32'h0);
+    expect_register(ADDR_COUNT_CLEAR, 32'h0);
+    for (int j = 0; j < 4; j++) begin
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      expect_register(ADDR_CORRECTED + 12'(4 * k), 32'h0);
+      expect_register(ADDR_UNCORRECTABLE + 12'(4 * k), 32'h0);
+    end
+  endtask
+
+  task automatic check_unmapped(input logic [11:0] address);
+    logic [31:0] data;
+    write_register(address, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    read_register(address, data, RESP_SLVERR);
+    if (data !== 32'h0) begin
+      fail($sformatf("unmapped 0x%03h reads 0x%08h", address, data));
+    end
+  endtask
+
+  // every lane's counter of one kind, read between the lanes' increments
+  task automatic read_counters(input logic [11:0] base, output logic [31:0] values [LANES]);
+    for (int k = 0; k < LANES; k++) begin
+      read_register(base + 12'(4 * k), values[k]);
+    end
+  endtask
+
+  // A clear that meets an increment keeps the increment, and one that
+  // does not meet it clears the earlier count. Either way a counter reads 0
+  // or 1 after one increment, never the old count plus one. The lanes are 3
+  // cycles apart, and each clear comes 6 cycles later in its block than the
+  // one before, so some lane's increment lands on a clearing edge.
+  task automatic clear_sweep(input logic [11:0] base, input logic [31:0] clear, input string name);
+    logic [31:0] values [LANES];
+    int          number;
+    for (int step = 0; step < 4; step++) begin
+      number = block_now(0) + 1;
+      wait_position(0, number - 1, 250 + 6 * step);
+      write_register(ADDR_COUNT_CLEAR, clear);
+      wait_position(0, number, 128);
+      read_counters(base, values);
+      for (int k = 0; k < LANES; k++) begin
+        if (values[k] > 1) begin
+          fail($sformatf("%s[%0d] = %0d after a clear and one increment", name, k, values[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic compare_counters(input logic [11:0] base, input string when);
+    logic [31:0] values [LANES];
+    longint      expected;
+    read_counters(base, values);
+    for (int k = 0; k < LANES; k++) begin
+      expected = (base == ADDR_CORRECTED) ? model[k].flips : model[k].uncorrectable;
+      if (longint'(values[k]) != expected) begin
+        fail($sformatf("counter 0x%03h = %0d %s, expected %0d", base + 12'(4 * k), values[k], when, expected));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] values [LANES];
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_done;
+    bit          read_done;
+    longint      write_edge;
+    longint      read_edge;
+    block_plan   plan;
+    logic [31:0] read_value;
+
+    power_up();
+    check_register_reset_values();
+
+    // read-only and write-only registers
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    write_register(ADDR_CORRECTED + 12'h8, 32'hFFFF_FFFF);
+    write_register(ADDR_UNCORRECTABLE + 12'h1C, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CORRECTED + 12'h8, 32'h0);
+    expect_register(ADDR_UNCORRECTABLE + 12'h1C, 32'h0);
+
+    // unmapped addresses
+    check_unmapped(12'h024);
+    check_unmapped(12'h0FC);
+    check_unmapped(12'h140);
+    check_unmapped(12'h800);
+    check_unmapped(12'hFFC);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+
+    // low address bits are ignored
+    expect_register(ADDR_ID + 12'h3, ID_VALUE);
+
+    // CTRL fields and strobes
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h0000_03FF);
+    write_register(ADDR_CTRL, 32'h0000_0000);
+    expect_register(ADDR_CTRL, 32'h0000_0000);
+    write_register(ADDR_CTRL, 32'h0000_02A5, 4'b0001);
+    expect_register(ADDR_CTRL, 32'h0000_00A5);
+    write_register(ADDR_CTRL, 32'h0000_0200, 4'b0010);
+    expect_register(ADDR_CTRL, 32'h0000_02A5);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(ADDR_CTRL, 32'h0000_02A5);
+    write_register(ADDR_CTRL, 32'h0000_015A, 4'b0011);
+    expect_register(ADDR_CTRL, 32'h0000_015A);
+
+    // START with its strobe low does nothing
+    write_register(ADDR_BIST_CTRL, 32'h0000_0001, 4'b1110);
+    expect_register(ADDR_STATUS, 32'h0);
+
+    // address and data in either order, responses held
+    u_master.write(ADDR_CTRL, 32'h0000_03C3, 4'hF, write_response, write_done, write_edge, 0, 3, 2);
+    expect_register(ADDR_CTRL, 32'h0000_03C3);
+    u_master.write(ADDR_CTRL, 32'h0000_013C, 4'hF, write_response, write_done, write_edge, 4, 0, 0);
+    expect_register(ADDR_CTRL, 32'h0000_013C);
+    u_master.read(ADDR_CTRL, data, read_response, read_done, read_edge, 3);
+    if (data !== 32'h0000_013C) begin
+      fail($sformatf("CTRL read with RREADY late gives 0x%08h", data));
+    end
+
+    // read and write of one register together
+    fork
+      u_master.write(ADDR_CTRL, 32'h0000_03FF, 4'hF, write_response, write_done, write_edge);
+      u_master.read(ADDR_CTRL, read_value, read_response, read_done, read_edge);
+    join
+    if (read_edge <= write_edge && read_value !== 32'h0000_013C) begin
+      fail($sformatf("read in the cycle of a write returned 0x%08h, not the old value", read_value));
+    end
+    if (read_edge > write_edge && read_value !== 32'h0000_03FF) begin
+      fail($sformatf("read after a write returned 0x%08h", read_value));
+    end
+    if (read_edge != write_edge) begin
+      note($sformatf("read accepted %0d edges from the write", read_edge - write_edge));
+    end
+
+    // read and write of different registers together
+    fork
+      u_master.write(ADDR_CTRL, 32'h0000_02FF, 4'hF, write_response, write_done, write_edge);
+      u_master.read(ADDR_ID, read_value, read_response, read_done, read_edge);
+    join
+    if (read_value !== ID_VALUE || write_response !== RESP_OKAY) begin
+      fail("read and write of two registers together");
+    end
+    expect_register(ADDR_CTRL, 32'h0000_02FF);
+    apply_ctrl(32'h0000_02FF);
+
+    // detection only: one error a block, every block counted
+    for (int k = 0; k < LANES; k++) begin
+      for (int b = 1; b < 40; b++) begin
+        plan = clean_plan();
+        plan.add_error(test_random.below(ROWS), test_random.below(PAYLOAD_BITS));
+        tx[k].plans.push_back(plan);
+      end
+      tx[k].plans.push_front(clean_plan());
+      start_stream(k, cycle + 8 + 3 * k);
+    end
+    wait_position(0, LEAVE_DISTANCE + 4, 128);
+    clear_sweep(ADDR_UNCORRECTABLE, 32'h0000_FF00, "UNCORRECTABLE");
+
+    // counts taken as read, then cleared lane by lane and by strobes, each
+    // step between two blocks' increments
+    wait_position(0, block_now(0) + 1, 40);
+    read_counters(ADDR_UNCORRECTABLE, values);
+    for (int k = 0; k < LANES; k++) begin
+      model[k].uncorrectable = values[k];
+    end
+    write_register(ADDR_COUNT_CLEAR, 32'h0000_0400);
+    model[2].uncorrectable = 0;
+    write_register(ADDR_COUNT_CLEAR, 32'h0000_FF00, 4'b0001);
+    compare_counters(ADDR_UNCORRECTABLE, "after clearing lane 2 alone");
+
+    wait_position(0, block_now(0) + 1, 40);
+    for (int k = 0; k < LANES; k++) begin
+      model[k].uncorrectable++;
+    end
+    write_register(ADDR_COUNT_CLEAR, 32'h0000_FFFF, 4'b0010);
+    for (int k = 0; k < LANES; k++) begin
+      model[k].uncorrectable = 0;
+    end
+    compare_counters(ADDR_UNCORRECTABLE, "after a clear strobed on byte 1");
+    compare_counters(ADDR_CORRECTED, "with CORRECT at 0");
+
+    // CORRECT set while the lanes wait at a block boundary
+    hold_all_lanes();
+    wait_cycles(40);
+    write_ctrl(CTRL_RESET);
+    wait_cycles(200);
+    compare_counters(ADDR_CORRECTED, "after CORRECT was set");
+    release_all_lanes();
+
+    // clears against corrections, one a block in every lane
+    wait_position(0, block_now(0) + 1, 100);
+    clear_sweep(ADDR_CORRECTED, 32'h0000_00FF, "CORRECTED");
+
+    // exact counts from a clear between events to the end
+    wait_position(0, block_now(0) + 1, 150);
+    clear_counters();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, LEAVE_DISTANCE + 1, 0);
+    end
+    drain();
+    check_counters("registers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Memory BIST
+  // ---------------------------------------------------------------------------
+  task automatic test_bist();
+    logic [31:0] status;
+
+    power_up();
+    bist_start();
+    bist_wait(status);
+    if (status !== 32'h0000_0600) begin
+      fail($sformatf("STATUS 0x%08h after BIST before traffic, expected DONE and PASS", status));
+    end
+    for (int j = 0; j < 4; j++) begin
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
+    end
+
+    // traffic, then BIST in the middle of it
+    start_all_streams(255);
+    wait_position(0, LEAVE_DISTANCE + 2, test_random.below(256));
+    for (int k = 0; k < LANES; k++) begin
+      model[k].begin_cut();
+    end
+    bist_start();
+    for (int k = 0; k < LANES; k++) begin
+      ignore_lane(k, cycle + 1, NEVER);
+    end
+    u_monitor.quiet_from  = cycle + 1;
+    u_monitor.quiet_until = NEVER;
+    wait_cycles(1500);
+    hold_all_lanes();
+    bist_wait(status);
+    if (status !== 32'h0000_0600) begin
+      fail($sformatf("STATUS 0x%08h after BIST during traffic", status));
+    end
+    for (int j = 0; j < 4; j++) begin
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
+    end
+    expect_register(ADDR_STATUS, 32'h0000_0600);
+
+    // streams begin again and leave in full
+    u_monitor.quiet_until = cycle;
+    for (int k = 0; k < LANES; k++) begin
+      ignore_until[k] = cycle + 1;
+      tx[k].plans.delete();
+    end
+    start_all_streams(255);
+    wait_position(0, 2, 0);
+    expect_register(ADDR_STATUS, 32'h0000_06FF);
+    wait_position(0, LEAVE_DISTANCE + 1, 0);
+    for (int k = 0; k < LANES; k++) begin
+      push_plans(k, 1, 0);
+    end
+    drain();
+    check_counters("bist");
+  endtask
+
+  // one macro's model holds a read data bit at 1
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          position;
+    string       suffix;
+
+    if (fault_index < 8) begin
+      suffix = $sformatf("u_lane%0d.u_data_memory.g_sram[%0d].u_sram.u_macro", fault_lane, fault_index);
+    end else begin
+      suffix = $sformatf("u_lane%0d.u_decode_core.u_banks.g_bank[%0d].u_regfile.u_macro", fault_lane, fault_index - 8);
+    end
+    fec_fault_pkg::fault_macro = suffix;
+    fec_fault_pkg::fault_bit   = 37;
+    note($sformatf("fault planted in %s", suffix));
+
+    power_up();
+    bist_start();
+    bist_wait(status);
+    if (status !== 32'h0000_0200) begin
+      fail($sformatf("STATUS 0x%08h after BIST with a fault, expected DONE without PASS", status));
+    end
+    position = 14 * fault_lane + fault_index;
+    for (int j = 0; j < 4; j++) begin
+      expected = (position / 32 == j) ? (32'h1 << (position % 32)) : 32'h0;
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), expected);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flips that meet the formation of their crossing codeword
+  // ---------------------------------------------------------------------------
+  // Every row and every column of the block holds one error, so all 128
+  // row codewords decode at once when CORRECT is set again, and each flip
+  // reaches its column codeword around that codeword's formation. Lanes
+  // are 32 cycles apart, so together they cover every column, and each
+  // trial moves the lanes by one more cycle. In the last trial two lanes
+  // stand in a gap while the flips arrive.
+  localparam int FORMATION_TRIALS = 4;
+
+  task automatic test_formation();
+    block_plan plan;
+    int        columns [ROWS];
+    int        number;
+    int        swap;
+    int        other;
+
+    power_up();
+    for (int k = 0; k < LANES; k++) begin
+      start_stream(k, last_core_release + CORE_RESET_EXIT + 32 * k);
+    end
+
+    for (int trial = 0; trial < FORMATION_TRIALS; trial++) begin
+      number = 2 + 3 * trial;
+      for (int k = 0; k < LANES; k++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          columns[c] = c;
+        end
+        for (int c = COLUMNS - 1; c > 0; c--) begin
+          swap = test_random.below(c + 1);
+          other = columns[c];
+          columns[c] = columns[swap];
+          columns[swap] = other;
+        end
+        plan = plan_at(k, number);
+        for (int r = 0; r < ROWS; r++) begin
+          plan.add_error(r, columns[r]);
+        end
+      end
+
+      wait_position(0, number, 100);
+      write_ctrl(32'h0000_02FF);
+      wait_position(0, number + 1, 240 + trial);
+      if (trial == FORMATION_TRIALS - 1) begin
+        tx[2].gap_left = 40;
+        tx[5].gap_left = 40;
+      end
+      write_ctrl(CTRL_RESET);
+      for (int k = 0; k < LANES; k++) begin
+        tx[k].gap_left = trial % 2;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      void'(plan_at(k, 2 + 3 * FORMATION_TRIALS + LEAVE_DISTANCE));
+    end
+    drain();
+    check_counters("formation");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Decodes that meet a rotation
+  // ---------------------------------------------------------------------------
+  // With CORRECT at 0 for six blocks, the boundary (A, A+1) reaches W1 and W2
+  // undecoded. CORRECT is set again near word 239 of the landing block, so
+  // its decodes are selected against the word-240 cut-off, with five flips
+  // for word 0 of W1 and one codeword that a (W2, W3) decode can clear.
+  // Whether a decode makes the cut-off depends on the design's latency, so
+  // these blocks are judged by consistency: only received errors may stay,
+  // every row and column that keeps one is flagged, and the counters match
+  // what left.
+  localparam int ROTATION_BLOCK = 2;
+
+  task automatic test_rotation();
+    block_plan plan;
+
+    power_up();
+    for (int k = 0; k < LANES; k++) begin
+      model[k].strict_seed = 0;
+      start_stream(k, last_core_release + CORE_RESET_EXIT + 8 * k + test_random.below(2));
+      plan = plan_at(k, ROTATION_BLOCK);
+      plan.lenient = 1;
+      plan.add_error(0, 3);
+      plan.add_error(0, 17);
+      plan.add_error(0, 29);
+      plan.add_error(0, 41);
+      plan.add_error(0, 58);
+      plan = plan_at(k, ROTATION_BLOCK + 1);
+      plan.lenient = 1;
+      plan.add_error(50, 30);
+      void'(plan_at(k, ROTATION_BLOCK + 2 * LEAVE_DISTANCE + 1));
+    end
+
+    wait_position(0, ROTATION_BLOCK - 1, 200);
+    write_ctrl(32'h0000_02FF);
+    wait_position(0, ROTATION_BLOCK + 6, 246);
+    write_ctrl(CTRL_RESET);
+    drain();
+    for (int k = 0; k < LANES; k++) begin
+      note($sformatf("lane %0d: %0d received errors left, %0d flagged blocks",
+                     k, u_monitor.lenient_residual[k], u_monitor.flagged_blocks[k]));
+    end
+    check_counters("rotation");
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+  int watchdog_cycles = 40000;
+
+  initial begin : run
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($value$plusargs("fault_lane=%d", fault_lane));
+    void'($value$plusargs("fault_macro=%d", fault_index));
+    u_master.drive_delay_ns = period_ns / 4.0;
+
+    build_code_tables();
+    check_code_files();
+    check_encoder();
+    test_random = new(64'(seed) ^ 64'h7E57);
+    for (int k = 0; k < LANES; k++) begin
+      tx[k]    = new(k, 64'(seed));
+      model[k] = new(k);
+    end
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(period_ns * watchdog_cycles);
+        fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":      test_workload();
+      "idle":          test_idle();
+      "reset":         test_reset();
+      "gaps":          test_gaps();
+      "sync":          test_sync();
+      "uncorrectable": test_uncorrectable();
+      "registers":     test_registers();
+      "bist":          test_bist();
+      "bist_fault":    test_bist_fault();
+      "formation":     test_formation();
+      "rotation":      test_rotation();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Encoder checks
+  // ---------------------------------------------------------------------------
+  // The model's vectors: the syndrome of every bit position, and four
+  // blocks of a stream, which are encoded again here from their payload.
+  logic [16:0] file_syndromes [0:255];
+  logic [63:0] file_words     [0:1023];
+
+  function automatic void check_code_files();
+    staircase_encoder encoder;
+    tx_block          block;
+    logic [110:0]     payload [ROWS];
+    logic [127:0]     row;
+    int               mismatches;
+
+    for (int i = 0; i < 256; i++) begin
+      file_syndromes[i] = 'x;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      file_words[i] = 'x;
+    end
+    $readmemh("tests/cases/bit_syndromes.hex", file_syndromes);
+    $readmemh("tests/cases/encoded_blocks.hex", file_words);
+
+    mismatches = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (file_syndromes[c] !== row_bit_syndrome(c)) begin
+        mismatches++;
+      end
+    end
+    for (int k = 0; k < ROWS; k++) begin
+      if (file_syndromes[128 + k] !== column_bit_syndrome(k)) begin
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("bit syndromes differ from tests/cases/bit_syndromes.hex in %0d places", mismatches));
+    end
+
+    encoder    = new();
+    mismatches = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        row = {file_words[256 * b + 2 * r + 1], file_words[256 * b + 2 * r]};
+        payload[r] = row[110:0];
+      end
+      block = new(0);
+      encoder.encode(payload, block);
+      for (int r = 0; r < ROWS; r++) begin
+        row = {file_words[256 * b + 2 * r + 1], file_words[256 * b + 2 * r]};
+        if (block.data[r] !== row) begin
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("encoder differs from tests/cases/encoded_blocks.hex in %0d rows", mismatches));
+    end
+  endfunction
+
+  // Every codeword of two encoded blocks must have a zero syndrome, and one
+  // flipped bit must give that bit's syndrome.
+  function automatic void check_encoder();
+    staircase_encoder encoder;
+    tx_block          first;
+    tx_block          second;
+    logic [110:0]     payload [ROWS];
+    logic [16:0]      syndrome;
+    prng              random;
+    logic [63:0]      high;
+    logic [63:0]      low;
+
+    encoder = new();
+    random  = new(64'hC0DE);
+    first   = new(0);
+    second  = new(0);
+    for (int i = 0; i < ROWS; i++) begin
+      high = random.next();
+      low  = random.next();
+      payload[i] = {high[46:0], low};
+    end
+    encoder.encode(payload, first);
+    for (int i = 0; i < ROWS; i++) begin
+      high = random.next();
+      low  = random.next();
+      payload[i] = {high[46:0], low};
+    end
+    encoder.encode(payload, second);
+    for (int i = 0; i < ROWS; i++) begin
+      syndrome = codeword_syndrome(block_column(first.data, i), second.data[i]);
+      if (syndrome != '0) begin
+        fail($sformatf("encoder: codeword %0d has syndrome %05h", i, syndrome));
+      end
+      syndrome = codeword_syndrome('0, first.data[i]);
+      if (syndrome != '0) begin
+        fail($sformatf("encoder: first block codeword %0d has syndrome %05h", i, syndrome));
+      end
+    end
+    syndrome = codeword_syndrome(block_column(first.data, 5), second.data[5] ^ (128'h1 << 40));
+    if (syndrome != row_bit_syndrome(40)) begin
+      fail("encoder: a flipped bit does not give its syndrome");
+    end
+  endfunction
+
+endmodule
