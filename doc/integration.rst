@@ -59,7 +59,8 @@ domain with its contents, and an ``axi_rst_n`` reset alone leaves the lanes runn
 ``axi_rst_n`` pulse that falls within a core reset still takes effect once ``axi_clk`` runs again.
 The master of the control port must be reset with ``axi_rst_n``, because a transfer in progress is
 lost. When both resets are applied at power-up, the control port's outputs are unknown until the
-third ``ctl_clk`` edge after the core reset ends, so the master must stay in reset until then. What each reset does is given in the Specification, section 7.3.
+third ``ctl_clk`` edge after the core reset ends, so the master must stay in reset until then. What
+each reset does is given in the Specification, section 7.3.
 
 4 Partition placement
 =====================

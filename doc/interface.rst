@@ -97,8 +97,8 @@ Bits        Field
 A row leaves on the fabric after both of its words have left the lane. Row r of block n is on
 ``fab_data`` from the sixth ``core_clk`` edge after the edge at which the top registers word 2r+1 of
 block n+7 from the pins, or from the seventh when lane k+4 yields to lane k. Rows of one lane leave
-in order, at most one row every two cycles. A slot sends at most one row a cycle. The row flag is set
-for every row of a block whose row boundary was never decodable, such as the first block after
+in order, at most one row every two cycles. A slot sends at most one row a cycle. The row flag is
+set for every row of a block whose row boundary was never decodable, such as the first block after
 synchronization with ZERO_START at 0.
 
 2.4 Control port
@@ -162,9 +162,9 @@ Bits     Macro
 
 Every valid input word lands in the landing SRAM, and the word with the same index of the block
 seven blocks older leaves corrected on ``out_*`` four ``core_clk`` cycles after the input word is
-presented on ``in_*``. Words leave in order and at the input's rate. ``out_valid`` is asserted only for words
-of a valid leaving block. ``stat_flips`` counts each inverted bit once, whether it is applied in a
-data SRAM or at the output.
+presented on ``in_*``. Words leave in order and at the input's rate. ``out_valid`` is asserted only
+for words of a valid leaving block. ``stat_flips`` counts each inverted bit once, whether it is
+applied in a data SRAM or at the output.
 
 The partition registers ``core_rst_n`` once, so a word presented in the first cycle after
 ``core_rst_n`` rises at the partition is dropped and the next one is taken. Three cycles of

@@ -121,8 +121,8 @@ complete block W6 to the oldest W1, and one is leaving (X).
 
 Every valid input word is written to L at its word index, and the word with the same index of X,
 seven blocks older, is read in the same cycle. That word leaves corrected after a fixed latency,
-which the Interface specification gives, so words leave in order and at the input's rate. The window SRAMs see no other traffic than
-flips, which reach them by read-modify-write.
+which the Interface specification gives, so words leave in order and at the input's rate. The window
+SRAMs see no other traffic than flips, which reach them by read-modify-write.
 
 A word passes the four stages that the following table gives. Every port of the partition is a
 flop, and the lane state is updated in the port stage, so the landing stage sees the state after its
@@ -261,11 +261,12 @@ XOR and bank write                            1
 spare                                         1
 ============================================  ======
 
-Each bank has one read and one write port. Update reads take priority over selection reads, and
-two read-modify-writes of one bank word never overlap, because the update unit serializes them.
-The update unit issues one flip a cycle, decodes of (W1, W2) and (W2, W3) first. Each decoder owns
-two decode slots, and a slot is held from selection until its last flip has been issued. ``cfg_correct`` = 0 stops new selections. Decodes already in the loop complete,
-and codewords stay PENDING, so their rows are flagged at release.
+Each bank has one read and one write port. Update reads take priority over selection reads, and two
+read-modify-writes of one bank word never overlap, because the update unit serializes them. The
+update unit issues one flip a cycle, decodes of (W1, W2) and (W2, W3) first. Each decoder owns two
+decode slots, and a slot is held from selection until its last flip has been issued. ``cfg_correct``
+= 0 stops new selections. Decodes already in the loop complete, and codewords stay PENDING, so their
+rows are flagged at release.
 
 4.8 Flip path and cut-offs
 --------------------------
@@ -662,13 +663,14 @@ are 13.3 mV and 3.5 mV.
 12.8 Idle power
 ---------------
 
-Idle standard-cell power, with no valid input and the control port quiet, must be at most 15% of
-its peak value. Peak power is mostly clock. The plan estimated that 17,800 flops left clocked in
-idle cost 20% to 29% of peak, about 1.1% to 1.6% for every 1,000 flops. With the gates of section
-6, about 100 flops a lane (single-bit state, valid bits and output control) stay clocked, and about
-75 in the top (lane valid and lock flags, FIFO pointers, BIST flags, divider, resets and the control
+Idle standard-cell power, with no valid input and the control port quiet, must be at most 15% of its
+peak value. Peak power is mostly clock. The plan estimated that 17,800 flops left clocked in idle
+cost 20% to 29% of peak, about 1.1% to 1.6% for every 1,000 flops. With the gates of section 6,
+about 100 flops a lane (single-bit state, valid bits and output control) stay clocked, and about 75
+in the top (lane valid and lock flags, FIFO pointers, BIST flags, divider, resets and the control
 port's handshake flags), about 900 flops in all. They cost about 1% to 1.5% of peak, which leaves
-most of the 15% to the clock tree above the gates and to leakage. The idle run of the testbench and the first placed netlist measure the ratio.
+most of the 15% to the clock tree above the gates and to leakage. The idle run of the testbench and
+the first placed netlist measure the ratio.
 
 13 Targets
 ==========

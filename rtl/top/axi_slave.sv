@@ -73,12 +73,14 @@ module axi_slave (
   // ---------------------------------------------------------------------------
   // Port
   // ---------------------------------------------------------------------------
-  // Shut for three axi_clk edges after a core reset (see reset_control)
+  // No request is taken for three axi_clk edges after a core reset (see
+  // reset_control). Valid outputs stay as they are, because a response that
+  // was offered before the reset must not be withdrawn.
   assign awready = address_ready & port_open;
   assign wready  = data_ready & port_open;
-  assign bvalid  = response_valid & port_open;
   assign arready = read_ready & port_open;
-  assign rvalid  = read_valid & port_open;
+  assign bvalid  = response_valid;
+  assign rvalid  = read_valid;
 
   // ---------------------------------------------------------------------------
   // Write

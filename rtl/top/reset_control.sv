@@ -1,5 +1,5 @@
 // =============================================================================
-// reset_control.sv : reset synchronizers and partition reset copies
+// reset_control.sv : reset synchronizers, partition copies, control-port guard
 // =============================================================================
 
 module reset_control (
@@ -59,9 +59,9 @@ module reset_control (
   // ---------------------------------------------------------------------------
   // Control port after a core reset
   // ---------------------------------------------------------------------------
-  // axi_clk stops while the core is in reset, and an axi_rst_n asserted
-  // meanwhile reaches the plain flops only at the third axi_clk edge after
-  // the restart. The port therefore completes no handshake at the first
+  // axi_clk stops while the core is in reset, so an axi_rst_n asserted
+  // meanwhile resets the control domain only at the third axi_clk edge
+  // after the restart. The port therefore takes no request at the first
   // three edges after a core reset. The last axi_clk edge before the stop
   // comes after core_stage_n has fallen, so it always loads a 0 here.
   always_ff @(posedge axi_clk) begin
