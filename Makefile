@@ -71,6 +71,9 @@ $(BUILD)/hash/3_1_gplace: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/hash/3_place: $(BUILD)/3_1_gplace.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(SETUP) $(SDC) flow/$(DESIGN)/place.tcl)
 
+# The top's own stage rules, which use run and content_hash
+-include flow/rectorite_fec.mk
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -132,6 +135,11 @@ check-floorplan-fails: $(CHECK_DB)
 	    > $(BUILD)/logs/check_bad_floorplan.log 2>&1; then \
 	  echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep "^FLOW-CHECK" $(BUILD)/logs/check_bad_floorplan.log
+
+# The SLVT share of the placed netlist, at most 32% of the instances
+.PHONY: check-vt
+check-vt: $(BUILD)/3_place.odb
+	$(PYTHON) flow/vt_share.py $(BUILD)/3_place.v
 
 # -----------------------------------------------------------------------------
 # Sign-off

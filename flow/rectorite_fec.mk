@@ -7,7 +7,7 @@
 TOP_BUILD   := build/rectorite_fec
 TOP_VIEWS   := $(TOP_BUILD)/lane_views
 TOP_SETUP   := flow/rectorite_fec/setup.tcl
-TOP_SDC     := $(wildcard constraints/rectorite_fec.*.sdc)
+TOP_SDC     := constraints/rectorite_fec.sdc
 TOP_CONFIG  := signoff/rectorite_fec.toml
 TOP_THREADS ?= 4
 
@@ -46,13 +46,13 @@ $(TOP_BUILD)/hash/1_synth: $(TOP_VIEWS)/fec_lane_slow.lib FORCE
 	$(call content_hash,$< $(TOP_RTL) flow/synth.tcl flow/lib/platform.tcl $(TOP_SETUP))
 
 $(TOP_BUILD)/hash/2_1_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/fec_lane.lef FORCE
-	$(call content_hash,$^ $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/floorplan.tcl)
+	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/floorplan.tcl)
 
 $(TOP_BUILD)/hash/bumps: $(TOP_BUILD)/2_1_floorplan.odb FORCE
 	$(call content_hash,$< $(TOP_SETUP) flow/bump_map.tcl)
 
 $(TOP_BUILD)/hash/2_floorplan: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/views/rectorite_fec.bumps FORCE
-	$(call content_hash,$^ $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/pdn.tcl)
+	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/pdn.tcl)
 
 $(TOP_BUILD)/hash/3_1_gplace: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/place.tcl)

@@ -312,7 +312,6 @@ module axi_lite_master (
   int          responses_given  = 0;
   int          reads_taken      = 0;
   int          read_data_given  = 0;
-  int          ready_in_reset   = 0;
   int          resets_checked   = 0;
   int          settle_edges     = 0;
   bit          settling         = 0;
@@ -343,7 +342,6 @@ module axi_lite_master (
 
     if (reset_edges > AXI_RESET_ENTRY) begin
       if (awready_seen || wready_seen || arready_seen || bvalid_seen || rvalid_seen) begin
-        ready_in_reset++;
         fail($sformatf("control port in reset shows ready or valid (aw %0b w %0b ar %0b b %0b r %0b)",
                        awready_seen, wready_seen, arready_seen, bvalid_seen, rvalid_seen));
       end

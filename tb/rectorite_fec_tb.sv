@@ -293,6 +293,8 @@ module rectorite_fec_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  localparam int POWER_UP_SETTLE = 8;
+
   longint last_core_release = 0;
   prng    test_random;
 
@@ -366,17 +368,22 @@ module rectorite_fec_tb;
     for (int k = 0; k < LANES; k++) begin
       ignore_lane(k, 0, 20 + CORE_RESET_EXIT);
     end
-    ctl_quiet_from        = CORE_RESET_ENTRY;
+    // From power-up the pin has no falling edge, so the reset is judged
+    // only once its synchronizer has been clocked through.
+    ctl_quiet_from        = POWER_UP_SETTLE;
     ctl_quiet_until       = 20 + CTL_RESTART;
-    u_monitor.quiet_from  = CORE_RESET_ENTRY;
+    u_monitor.quiet_from  = POWER_UP_SETTLE;
     u_monitor.quiet_until = 20 + CORE_RESET_EXIT;
-    wait (cycle == CORE_RESET_ENTRY);
+    wait (cycle == POWER_UP_SETTLE);
     u_monitor.enabled = 1;
     wait (cycle == 19);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     last_core_release = 20;
+
+    // the power-up reset had no falling edge for the master to see
+    u_master.resets_seen++;
     fork
       check_ctl_restart(20 + CTL_RESTART);
     join_none
@@ -478,9 +485,11 @@ module rectorite_fec_tb;
     end
   endtask
 
+  // lane k resumes k cycles after lane 0
   task automatic release_all_lanes();
     for (int k = 0; k < LANES; k++) begin
       tx[k].hold = 0;
+      @(posedge core_clk);
     end
   endtask
 
@@ -747,10 +756,11 @@ module rectorite_fec_tb;
     check_counters("after resets");
 
     // each reset in each cycle of a transfer between the clocks, lanes idle
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int delay = 0; delay < 16; delay++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        reset_during_transfer(kind, (delay + kind) % 4, delay, CORE_RESET_MIN + (delay % 2));
-        wait_cycles(test_random.below(3));
+        for (int transfer = 0; transfer < 4; transfer += 1 + (delay % 2)) begin
+          reset_during_transfer(kind, transfer, delay, CORE_RESET_MIN + (transfer % 2));
+        end
       end
     end
 
@@ -970,15 +980,18 @@ module rectorite_fec_tb;
 
   // A clear that meets an increment keeps the increment, and one that
   // does not meet it clears the earlier count. Either way a counter reads 0
-  // or 1 after one increment, never the old count plus one. The lanes are 3
-  // cycles apart, and each clear comes 6 cycles later in its block than the
-  // one before, so some lane's increment lands on a clearing edge.
-  task automatic clear_sweep(input logic [11:0] base, input logic [31:0] clear, input string name);
+  // or 1 after one increment, never the old count plus one. The lanes are
+  // one cycle apart and each step moves the clear 8 cycles later in the
+  // block, so over the steps the clear falls on every cycle of a window
+  // after lane 0's block boundary in some lane, the increment's cycle
+  // among them.
+  task automatic clear_sweep(input logic [11:0] base, input logic [31:0] clear, input string name,
+                             input int first_word, input int steps);
     logic [31:0] values [LANES];
     int          number;
-    for (int step = 0; step < 4; step++) begin
+    for (int step = 0; step < steps; step++) begin
       number = block_now(0) + 1;
-      wait_position(0, number - 1, 250 + 6 * step);
+      wait_position(0, number - 1, first_word + 8 * step);
       write_register(ADDR_COUNT_CLEAR, clear);
       wait_position(0, number, 128);
       read_counters(base, values);
@@ -1100,10 +1113,10 @@ module rectorite_fec_tb;
         tx[k].plans.push_back(plan);
       end
       tx[k].plans.push_front(clean_plan());
-      start_stream(k, cycle + 8 + 3 * k);
+      start_stream(k, cycle + 8 + k);
     end
     wait_position(0, LEAVE_DISTANCE + 4, 128);
-    clear_sweep(ADDR_UNCORRECTABLE, 32'h0000_FF00, "UNCORRECTABLE");
+    clear_sweep(ADDR_UNCORRECTABLE, 32'h0000_FF00, "UNCORRECTABLE", 244, 5);
 
     // counts taken as read, then cleared lane by lane and by strobes, each
     // step between two blocks' increments
@@ -1138,7 +1151,7 @@ module rectorite_fec_tb;
 
     // clears against corrections, one a block in every lane
     wait_position(0, block_now(0) + 1, 100);
-    clear_sweep(ADDR_CORRECTED, 32'h0000_00FF, "CORRECTED");
+    clear_sweep(ADDR_CORRECTED, 32'h0000_00FF, "CORRECTED", 244, 6);
 
     // exact counts from a clear between events to the end
     wait_position(0, block_now(0) + 1, 150);
@@ -1300,13 +1313,14 @@ module rectorite_fec_tb;
   // Decodes that meet a rotation
   // ---------------------------------------------------------------------------
   // With CORRECT at 0 for six blocks, the boundary (A, A+1) reaches W1 and W2
-  // undecoded. CORRECT is set again near word 239 of the landing block, so
-  // its decodes are selected against the word-240 cut-off, with five flips
-  // for word 0 of W1 and one codeword that a (W2, W3) decode can clear.
-  // Whether a decode makes the cut-off depends on the design's latency, so
-  // these blocks are judged by consistency: only received errors may stay,
-  // every row and column that keeps one is flagged, and the counters match
-  // what left.
+  // undecoded. CORRECT is set again late in the landing block, and the lanes
+  // are 12 cycles apart, so across them the decodes of that boundary are
+  // selected from well before the word-240 cut-off to after it, with five
+  // flips for word 0 of W1 and one codeword that a (W2, W3) decode can
+  // clear. Which decodes make the cut-off depends on the design's latency,
+  // so these blocks are judged by consistency: only received errors may
+  // stay, every row and column that keeps one is flagged, and the counters
+  // match what left.
   localparam int ROTATION_BLOCK = 2;
 
   task automatic test_rotation();
@@ -1315,7 +1329,7 @@ module rectorite_fec_tb;
     power_up();
     for (int k = 0; k < LANES; k++) begin
       model[k].strict_seed = 0;
-      start_stream(k, last_core_release + CORE_RESET_EXIT + 8 * k + test_random.below(2));
+      start_stream(k, last_core_release + CORE_RESET_EXIT + 12 * k + test_random.below(2));
       plan = plan_at(k, ROTATION_BLOCK);
       plan.lenient = 1;
       plan.add_error(0, 3);
@@ -1331,7 +1345,7 @@ module rectorite_fec_tb;
 
     wait_position(0, ROTATION_BLOCK - 1, 200);
     write_ctrl(32'h0000_02FF);
-    wait_position(0, ROTATION_BLOCK + 6, 246);
+    wait_position(0, ROTATION_BLOCK + 6, 240);
     write_ctrl(CTRL_RESET);
     drain();
     for (int k = 0; k < LANES; k++) begin

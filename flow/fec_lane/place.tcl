@@ -21,6 +21,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   # ---------------------------------------------------------------------------
   # Scan chains and port buffers
   # ---------------------------------------------------------------------------
+  # Four chains of at most 2,500 flops, walked in 5.4 um bands
   flow_stitch_scan_chains scan_in scan_out 4 2500 5.4
   buffer_ports
   global_connect
@@ -37,8 +38,8 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Repair
   # ---------------------------------------------------------------------------
   # Slew, capacitance and fanout first, then setup at the slow corner. Hold
-  # waits for the clock tree: with ideal clocks the macros' 50 ps hold shows
-  # on every SRAM input, and the channels keep room for its buffers.
+  # waits for the clock tree, which moves the macros' clock pins; the pin
+  # channels keep room for the buffers that their 50 ps of hold will need.
   flow_load 3_1_gplace
   estimate_parasitics -placement
   repair_design
@@ -61,5 +62,6 @@ if {$::env(FLOW_STEP) eq "global"} {
   flow_congestion_figures 3_place
   flow_write_figures 3_place
   flow_save 3_place
+  write_verilog $build/3_place.v
   flow_picture 3_place
 }

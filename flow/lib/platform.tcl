@@ -66,7 +66,7 @@ proc platform_macro_lef {name} {
   return $::platform_dir/lef/$name.lef
 }
 
-proc platform_macro_lib {name corner} {
+proc platform_macro_lib {name {corner slow}} {
   if {[info exists ::macro_lib($name,$corner)]} {
     return $::macro_lib($name,$corner)
   }

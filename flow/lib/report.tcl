@@ -109,7 +109,7 @@ proc flow_worst_paths {file count} {
       }
     }
     set slack [sta::time_sta_ui [$end slack]]
-    set from  [expr {[$start instance] eq "NULL" ? [get_full_name $start] : [get_full_name [$start instance]]}]
+    set from  [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name [$start instance]]}]
     set to    [get_full_name [lindex $pins end]]
     if {[llength $rows] < $count} {
       lappend rows [format "%-9.1f %-5d %-70s %s" $slack $depth $from $to]

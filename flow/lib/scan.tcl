@@ -50,8 +50,9 @@ proc flow_swap_scan_flops {enable_port} {
 # equal vertical stripes from west to east, one chain each, and every stripe
 # is walked in bands of rows, turning at each band. SDFH has QN only, so the
 # chain inverts at every flop. A scan output that the RTL tied low leaves its
-# tie for the chain's last flop.
-proc flow_stitch_scan_chains {in_prefix out_prefix count longest band} {
+# tie for the chain's last flop. Chains use the scan ports from index first
+# on, so that a level can leave the lower ones to its partitions.
+proc flow_stitch_scan_chains {in_prefix out_prefix count longest band {first 0}} {
   set block [ord::get_db_block]
 
   set flops {}
@@ -81,7 +82,8 @@ proc flow_stitch_scan_chains {in_prefix out_prefix count longest band} {
       lappend order [lindex $flop 2]
     }
 
-    set previous [flow_port_net $in_prefix\[$chain\]]
+    set port [expr {$first + $chain}]
+    set previous [flow_port_net $in_prefix\[$port\]]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -90,8 +92,8 @@ proc flow_stitch_scan_chains {in_prefix out_prefix count longest band} {
         [$inst findITerm QN] connect $previous
       }
     }
-    flow_drive_output $out_prefix\[$chain\] $previous
-    puts "FLOW: scan chain $chain: [llength $order] flops"
+    flow_drive_output $out_prefix\[$port\] $previous
+    puts "FLOW: scan chain $port: [llength $order] flops"
   }
 }
 

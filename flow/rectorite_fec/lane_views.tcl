@@ -35,9 +35,9 @@ source $layer_rc_tcl
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-# The partition's own SDC in its flow mode, without set_driving_cell: the
-# model would count the driving cell into every arc, and the top's own
-# drivers are timed there already.
+# The partition's own SDC in its flow mode, without set_driving_cell, since
+# write_timing_model would count the clock port's driving cell into every
+# arc (about 25 ps) and the top drives the pins with cells of its own.
 set stream [open $sdc_file]
 set text [read $stream]
 close $stream

@@ -2,13 +2,13 @@
 # setup.tcl : rectorite_fec top settings by flow stage
 # =============================================================================
 
-set sdc_file constraints/rectorite_fec.func.sdc
+set sdc_file constraints/rectorite_fec.sdc
 
 # -----------------------------------------------------------------------------
 # Partition views
 # -----------------------------------------------------------------------------
-# The abstract and timing models of the placed partition stand in until the
-# routed partition hands over its own.
+# Cut by lane_views.tcl from the partition's database (placed until the
+# routed partition exists).
 set lane_views                  build/rectorite_fec/lane_views
 set macro_lef(fec_lane)         $lane_views/fec_lane.lef
 set macro_lib(fec_lane,slow)    $lane_views/fec_lane_slow.lib

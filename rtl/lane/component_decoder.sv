@@ -13,7 +13,7 @@ module component_decoder
   input  logic [2:0]            start_bank,
   input  logic                  start_half,
   input  logic                  start_slot,
-  input  logic [3:0]            start_tag,
+  input  logic [2:0]            start_sram,
 
   input  logic [5:0][63:0]      bank_read_data,
   input  logic [7:0]            block_real,
@@ -201,7 +201,7 @@ module component_decoder
   logic [5:0] request_bank;
   logic       request_half;
   logic       request_slot;
-  logic [3:0] request_tag;
+  logic [2:0] request_sram;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -215,7 +215,7 @@ module component_decoder
     request_bank <= 6'(1) << start_bank;
     request_half <= start_half;
     request_slot <= start_slot;
-    request_tag  <= start_tag;
+    request_sram <= start_sram;
   end
 
   // ---------------------------------------------------------------------------
@@ -238,7 +238,7 @@ module component_decoder
 
   logic       cube_valid;
   logic       cube_slot;
-  logic [3:0] cube_tag;
+  logic [2:0] cube_sram;
   logic [7:0] cube_s1;
   logic       cube_parity;
   logic [7:0] cube_difference;
@@ -254,7 +254,7 @@ module component_decoder
 
   always_ff @(posedge gated_clk) begin
     cube_slot       <= request_slot;
-    cube_tag        <= request_tag;
+    cube_sram       <= request_sram;
     cube_s1         <= read_s1;
     cube_parity     <= read_syndrome[PARITY_BIT];
     cube_difference <= gf_product(linear_map(SQUARE_BASIS, read_s1), read_s1) ^ read_syndrome[S3_LSB +: 8];
@@ -271,7 +271,7 @@ module component_decoder
 
   logic       root_valid;
   logic       root_slot;
-  logic [3:0] root_tag;
+  logic [2:0] root_sram;
   logic [7:0] root_s1;
   logic       root_parity;
   logic       root_single;
@@ -288,7 +288,7 @@ module component_decoder
 
   always_ff @(posedge gated_clk) begin
     root_slot     <= cube_slot;
-    root_tag      <= cube_tag;
+    root_sram     <= cube_sram;
     root_s1       <= cube_s1;
     root_parity   <= cube_parity;
     root_single   <= (cube_difference == 8'h00);
@@ -329,7 +329,7 @@ module component_decoder
 
   logic            location_valid;
   logic            location_slot;
-  logic [3:0]      location_tag;
+  logic [2:0]      location_sram;
   logic            location_fail;
   logic [1:0]      location_flip_valid;
   logic [1:0]      location_flip_parity;
@@ -345,7 +345,7 @@ module component_decoder
 
   always_ff @(posedge gated_clk) begin
     location_slot        <= root_slot;
-    location_tag         <= root_tag;
+    location_sram        <= root_sram;
     location_fail        <= locate_fail;
     location_flip_valid  <= locate_flip_valid;
     location_flip_parity <= locate_flip_parity;
@@ -360,7 +360,7 @@ module component_decoder
   // lookup in this stage.
   logic            position_valid;
   logic            position_slot;
-  logic [3:0]      position_tag;
+  logic [2:0]      position_sram;
   logic            position_fail;
   logic [1:0]      position_flip_valid;
   logic [1:0]      position_flip_parity;
@@ -376,7 +376,7 @@ module component_decoder
 
   always_ff @(posedge gated_clk) begin
     position_slot        <= location_slot;
-    position_tag         <= location_tag;
+    position_sram        <= location_sram;
     position_fail        <= location_fail;
     position_flip_valid  <= location_flip_valid;
     position_flip_parity <= location_flip_parity;
@@ -396,8 +396,8 @@ module component_decoder
   logic [1:0] flip_part;
   logic [1:0] flip_blocked;
 
-  assign row_block_real    = block_real[position_tag[2:0]];
-  assign column_block_real = block_real[position_tag[2:0] - 3'd1];
+  assign row_block_real    = block_real[position_sram];
+  assign column_block_real = block_real[position_sram - 3'd1];
 
   for (genvar flip = 0; flip < 2; flip++) begin : g_flip
     assign flip_part[flip]         = !position_flip_parity[flip] & position_value[flip][7];

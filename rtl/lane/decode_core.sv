@@ -208,7 +208,7 @@ module decode_core #(
       .start_bank        (grant_bank[decoder]),
       .start_half        (grant_half[decoder]),
       .start_slot        (grant_slot[decoder]),
-      .start_tag         (grant_tag[decoder]),
+      .start_sram        (grant_tag[decoder][2:0]),
       .bank_read_data    (bank_read_data),
       .block_real        (block_real),
       .result_valid      (result_valid[decoder]),

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module fec_lane #(
-  parameter int DECODERS = 4
+  parameter int DECODERS = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

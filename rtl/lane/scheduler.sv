@@ -62,21 +62,20 @@ module scheduler #(
   logic [5:0]      bank_selectable;
   logic            late_hold;
   logic            late_window;
-  logic            phase;
-  logic            switching;
-
   logic            cut_off;
   logic            bist_hold;
   logic            correct_hold;
+  logic            phase;
+  logic            switching;
 
   assign bank_age = view_age;
   assign bank_tag = view_tag;
 
-  // Taken from flops one word early: the landing word grows by at most one a
-  // cycle, so the cut-off holds from word 240 on.
+  // Word limits are taken from flops one word early: the landing word grows
+  // by at most one a cycle, so the cut-off holds from word 240 on.
   always_ff @(posedge clk) begin
-    cut_off     <= (landing_word >= CUTOFF_WORD - 8'd1);
-    late_window <= (landing_word >= LATE_WORD - 8'd1);
+    cut_off      <= (landing_word >= CUTOFF_WORD - 8'd1);
+    late_window  <= (landing_word >= LATE_WORD - 8'd1);
     bist_hold    <= bist_active;
     correct_hold <= cfg_correct;
   end
@@ -104,7 +103,6 @@ module scheduler #(
   end
 
   assign late_hold = |late_delay;
-
 
   // ---------------------------------------------------------------------------
   // Codeword states
@@ -163,23 +161,23 @@ module scheduler #(
   // stage hands them to free decoders and reads their words. Each stage
   // works on states up to two cycles old, so it takes out the halves granted
   // in the previous cycle and charges those grants against the queue room.
-  logic            selection_clk;
-  logic            selection_enable;
-  logic [5:0]      search_any;
-  logic [5:0][5:0] search_word;
-  logic [5:0][1:0] search_halves;
-  logic [5:0][3:0] search_slack;
-  logic [5:0]      search_idle;
-  logic [5:0][5:0] found_word;
-  logic [5:0][1:0] found_halves;
-  logic [5:0][3:0] found_slack;
-  logic [5:0]      found_idle;
-  logic [11:0]     ranked_candidate;
+  logic             selection_clk;
+  logic             selection_enable;
+  logic [5:0]       search_any;
+  logic [5:0][5:0]  search_word;
+  logic [5:0][1:0]  search_halves;
+  logic [5:0][3:0]  search_slack;
+  logic [5:0]       search_idle;
+  logic [5:0][5:0]  found_word;
+  logic [5:0][1:0]  found_halves;
+  logic [5:0][3:0]  found_slack;
+  logic [5:0]       found_idle;
+  logic [11:0]      ranked_candidate;
   logic [11:0][3:0] ranked_rank;
-  logic [5:0][3:0] ranked_slack;
-  logic [5:0]      ranked_idle;
-  logic [5:0][5:0] last_word;
-  logic [5:0][1:0] last_halves;
+  logic [5:0][3:0]  ranked_slack;
+  logic [5:0]       ranked_idle;
+  logic [5:0][5:0]  last_word;
+  logic [5:0][1:0]  last_halves;
 
   assign selection_enable = (|(search_any & bank_selectable)) | (|found_halves) | (|ranked_candidate) | (|last_halves) | !rst_n;
 
@@ -298,8 +296,17 @@ module scheduler #(
     return {halves[1] & (allow_two | (allow_one & !halves[0])), halves[0] & allow_one};
   endfunction
 
-  // Ranking
+  // Ranking. Ranks are counted over the eligible search results, in parallel
+  // with the exclusion and queue-room masks; a codeword taken out by them
+  // leaves a hole in the ranks.
   logic [11:0] rank_candidate;
+  logic [11:0] rank_basis;
+
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      rank_basis[2 * bank +: 2] = found_halves[bank] & {2{bank_eligible[bank]}};
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
@@ -324,7 +331,7 @@ module scheduler #(
       logic [3:0] rank;
       rank = '0;
       for (int earlier = 0; earlier < 12; earlier++) begin
-        rank = rank + 4'(rank_candidate[earlier] & (earlier < position));
+        rank = rank + 4'(rank_basis[earlier] & (earlier < position));
       end
       ranked_rank[position] <= rank;
     end
@@ -335,8 +342,8 @@ module scheduler #(
     end
   end
 
-  // Grant. A codeword whose rank has been taken out leaves its decoder idle
-  // for the cycle, which keeps the ranks from the flops.
+  // Grant. A codeword taken out here also leaves its decoder idle for the
+  // cycle, which keeps the ranks from the flops.
   logic [DECODERS-1:0]      decoder_free;
   logic [DECODERS-1:0][3:0] decoder_rank;
   logic [3:0]               free_count;
@@ -447,7 +454,7 @@ module scheduler #(
   // ---------------------------------------------------------------------------
   // At a rotation (W1,W2) is released: its nonzero codewords flag their rows
   // of W2, which leaves at the following rotation. A boundary that was never
-  // decodable flags every row.
+  // decodable flags every row, as do both registers after reset.
   logic         release_clk;
   logic [2:0]   released_bank;
   logic [127:0] released_nonzero;
@@ -466,14 +473,19 @@ module scheduler #(
 
   clock_gate u_release_gate (
     .clk         (clk),
-    .enable      (rotate),
+    .enable      (rotate | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (release_clk)
   );
 
   always_ff @(posedge release_clk) begin
-    released_flags  <= released_valid ? released_nonzero : '1;
-    leaving_row_bad <= released_flags;
+    if (!rst_n) begin
+      released_flags  <= '1;
+      leaving_row_bad <= '1;
+    end else begin
+      released_flags  <= released_valid ? released_nonzero : '1;
+      leaving_row_bad <= released_flags;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -488,6 +500,8 @@ module scheduler #(
         halves       = grant_halves[bank];
         written      = state_write_halves[bank];
         pending_bits = state_pending[bank];
+        assert (!(halves != 2'b00 && bank_age[bank] >= 3'd4 && landing_word >= CUTOFF_WORD))
+          else $error("bank %0d of boundary age %0d selected after the cut-off word", bank, bank_age[bank]);
         for (int half = 0; half < 2; half++) begin
           if (halves[half]) begin
             assert (pending_bits[{ranked_word[bank], 1'(half)}])

@@ -159,6 +159,7 @@ module syndrome_update
   wire  [SLOTS-1:0]          candidate_part;
   wire  [SLOTS-1:0][6:0]     candidate_index;
   wire  [SLOTS-1:0][3:0]     candidate_tag;
+  wire  [SLOTS-1:0][2:0]     candidate_sram;
   wire  [SLOTS-1:0][2:0]     candidate_target_bank;
   wire  [SLOTS-1:0]          candidate_live;
   wire  [SLOTS-1:0]          candidate_urgent;
@@ -259,6 +260,7 @@ module syndrome_update
     assign candidate_part[slot]        = part;
     assign candidate_index[slot]       = crossing;
     assign candidate_tag[slot]         = tag;
+    assign candidate_sram[slot]        = tag[2:0];
     assign candidate_target_bank[slot] = target_bank;
     assign candidate_live[slot]        = live;
     assign candidate_urgent[slot]      = (age >= 3'd4);
@@ -386,7 +388,7 @@ module syndrome_update
 
   logic        pick_part;
   logic [6:0]  pick_source;
-  logic [3:0]  pick_tag;
+  logic [2:0]  pick_sram;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -400,20 +402,20 @@ module syndrome_update
     logic        part;
     logic [6:0]  crossing;
     logic [6:0]  source;
-    logic [3:0]  tag;
+    logic [2:0]  sram;
     logic [2:0]  bank;
     logic        live;
     part     = 1'b0;
     crossing = '0;
     source   = '0;
-    tag      = '0;
+    sram     = '0;
     bank     = '0;
     live     = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       part     = part | (candidate_part[slot] & pick_choice[slot]);
       crossing = crossing | (candidate_index[slot] & {7{pick_choice[slot]}});
       source   = source | (slot_index_bits[slot] & {7{pick_choice[slot]}});
-      tag      = tag | (candidate_tag[slot] & {4{pick_choice[slot]}});
+      sram     = sram | (candidate_sram[slot] & {3{pick_choice[slot]}});
       bank     = bank | (candidate_target_bank[slot] & {3{pick_choice[slot]}});
       live     = live | (candidate_live[slot] & pick_choice[slot]);
     end
@@ -422,7 +424,7 @@ module syndrome_update
     pick_part   <= part;
     pick_index  <= crossing;
     pick_source <= source;
-    pick_tag    <= tag;
+    pick_sram   <= sram;
     pick_bank   <= bank;
     pick_live   <= live;
   end
@@ -430,7 +432,7 @@ module syndrome_update
   // Every flip goes to its data SRAM; its crossing is dropped when the
   // crossing boundary has been released or is not valid.
   assign push_valid = pick_valid;
-  assign push_sram  = pick_part ? pick_tag[2:0] - 3'd1 : pick_tag[2:0];
+  assign push_sram  = pick_part ? pick_sram - 3'd1 : pick_sram;
   assign push_flip  = pick_part ? {pick_index, pick_source} : {pick_source, pick_index};
 
   // ---------------------------------------------------------------------------
@@ -677,11 +679,24 @@ module syndrome_update
   // ---------------------------------------------------------------------------
   // Loop time of each slot, less the cycles in which another slot or a
   // conflict held its flip back.
+  // A misplaced block start also rotates, with the block incomplete and every
+  // block about to be invalid; the rotation checks apply to complete blocks.
   logic [SLOTS-1:0][7:0] check_age;
   logic [SLOTS-1:0][7:0] check_wait;
   logic [2:0]            released_bank;
+  logic                  complete_rotation;
+  logic                  previous_complete;
 
-  assign released_bank = bank_after(landing_bank);
+  assign released_bank     = bank_after(landing_bank);
+  assign complete_rotation = rotate & (landing_word == 8'd255);
+
+  always @(posedge clk) begin
+    if (!rst_n || forming_reset) begin
+      previous_complete <= 1'b0;
+    end else if (rotate) begin
+      previous_complete <= complete_rotation;
+    end
+  end
 
   always @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -712,7 +727,7 @@ module syndrome_update
       end
       assert (!(arrival_valid && formation_valid && !formation_issue))
         else $error("formation arrived while the previous one waits");
-      assert (!(formation_write_valid && formation_write_bank == previous_bank && formation_write_word[5:2] != 4'hF))
+      assert (!(previous_complete && formation_write_valid && formation_write_bank == previous_bank && formation_write_word[5:2] != 4'hF))
         else $error("formation of row %0d written after the rotation", formation_write_codeword);
 
       // one write source a bank; clears of one bank share a word
@@ -760,7 +775,7 @@ module syndrome_update
       end
 
       // nothing aimed at W1 or (W1,W2) is outstanding at a rotation
-      if (rotate) begin
+      if (complete_rotation) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           assert (!(slot_busy[slot] && slot_age_bits[slot] >= 3'd4))
             else $error("slot %0d of boundary age %0d busy at rotation", slot, slot_age_bits[slot]);

@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/rectorite_fec/setup.tcl",
     "sdc": [
       "constraints/rectorite_fec.sdc"
     ]
