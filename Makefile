@@ -151,16 +151,24 @@ early: $(CHECK_DB)
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
+# ci-bench: the top's RTL and bench under sign-off, with mutants.
 # ci-place: the partition through global placement, its gates and floorplan
 # targets, and the early sign-off run on the placed database.
-.PHONY: ci ci-place ci-bench
+# ci-top: the top synthesized on the placed partition's views, and the early
+# sign-off run on its netlist.
+.PHONY: ci ci-place ci-bench ci-top
+ci-bench:
+	signoff run signoff/rectorite_fec.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+
 ci-place:
 	$(MAKE) DESIGN=fec_lane check-gates check-floorplan early
 
-ci-bench:
-	signoff run signoff/fec_lane.toml --only lock,design,bench
+ci-top:
+	$(MAKE) DESIGN=fec_lane place
+	$(MAKE) top-synth
+	signoff run signoff/rectorite_fec.toml --early build/rectorite_fec/1_synth.v
 
-ci: ci-bench ci-place
+ci: ci-bench ci-place ci-top
 
 # -----------------------------------------------------------------------------
 # Trials

@@ -132,11 +132,30 @@ set_false_path -hold -from $resets
 # -----------------------------------------------------------------------------
 # Test ports
 # -----------------------------------------------------------------------------
-# Scan data and the test controls take 60% of the core cycle outside, as the
-# partitions' ports do.
-set test_share  [expr {0.60 * $period}]
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$core -max $test_share $test_inputs
-set_input_delay  {*}$core -min 0           $test_inputs
+# Scan data moves only in shift, where the tester takes 60% of the 10 ns
+# cycle outside. In func the chains still run from the west edge to the far
+# partitions, so they keep a tight 100 ps outside share there.
+if {$mode eq "shift"} {
+  set test_share [expr {0.60 * $period}]
+} else {
+  set test_share 100
+}
+set scan_inputs [get_ports scan_in*]
+set_input_delay  {*}$core -max $test_share $scan_inputs
+set_input_delay  {*}$core -min 0           $scan_inputs
 set_output_delay {*}$core -max $test_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0           [get_ports scan_out*]
+
+# The test controls share the scan budget. func holds them by case analysis
+# above and shift times them at 10 ns.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max $test_share $test_controls
+set_input_delay  {*}$core -min 0           $test_controls
+
+# The implementation flow leaves them free so that the shift paths get hold
+# repair, but no mode asks for them at 1 ns: each partition's enable tree
+# alone takes 907 ps of its model's setup. The flow therefore does not time
+# them for setup. This mode is never signed off.
+if {$mode eq "flow"} {
+  set_false_path -setup -from $test_controls
+}

@@ -62,22 +62,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/encoded_blocks.hex",
+      "tests/cases/bit_syndromes.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=13",
       "+test=idle",
       "+test=reset +seed=3",
       "+test=gaps +seed=4",
       "+test=sync +seed=5",
       "+test=uncorrectable +seed=6",
       "+test=registers +seed=7",
-      "+test=bist",
-      "+test=bist_fault",
-      "+test=formation +seed=8",
-      "+test=rotation +seed=9"
+      "+test=bist +seed=8",
+      "+test=bist_fault +fault_lane=5 +fault_macro=10",
+      "+test=bist_fault +fault_lane=2 +fault_macro=3",
+      "+test=formation +seed=10",
+      "+test=rotation +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,21 +11,26 @@ total at 1.0 GHz. Every lane carries its own staircase stream and is decoded by 
 ``fec_lane``, which is hardened once and placed eight times. The top, ``rectorite_fec``, registers
 every port, strips the parity, packs the 111-bit payload rows onto a 512-bit bus to the fabric
 (444 Gb/s), counts corrections and uncorrectable blocks, and holds a 32-bit AXI4-Lite control port.
-The design is implemented in ASAP7 and holds about 212,000 placed instances and 112 SRAM macros.
+The design is implemented in ASAP7 and holds about 400,000 placed cells and 112 SRAM macros.
 
-The design has two levels, which the following table lists. The cell counts are the plan's
-estimates until the first synthesis (section 12.2).
+The design has two levels, which the following table lists with the cell counts of their first
+synthesis.
 
-=========  =================  ==========================  ===================  =============================================
-Level      Module             Instances                   Planned cells (own)  Macros
-=========  =================  ==========================  ===================  =============================================
-partition  ``fec_lane``       ``u_lane0`` to ``u_lane7``  25,000               8 ``fakeram_256x64``, 6 ``fakeregfile_64x64``
-top        ``rectorite_fec``  one                         12,000               the eight partitions
-=========  =================  ==========================  ===================  =============================================
+=========  =================  ==========================  ===========  =============================================
+Level      Module             Instances                   Cells (own)  Macros
+=========  =================  ==========================  ===========  =============================================
+partition  ``fec_lane``       ``u_lane0`` to ``u_lane7``  49,650       8 ``fakeram_256x64``, 6 ``fakeregfile_64x64``
+top        ``rectorite_fec``  one                         13,934       the eight partitions
+=========  =================  ==========================  ===========  =============================================
 
-``fec_lane`` has one parameter, ``DECODERS``, the number of component decoders. It is planned at 4,
-accepted from 3 to 6, and set after the first synthesis to come nearest the planned cell count. The
-top instantiates the partition with no parameter override.
+The partition's count is that of runs/fec_lane-synth-decoders.rst at three decoders, and the top's
+that of ``make top-synth``. The placement of the partition is given in section 12.2.
+
+``fec_lane`` has one parameter, ``DECODERS``, the number of component decoders, accepted from 3 to
+6. It is set to 3 because 3 comes nearest the planned 25,000 cells. Even at 3 the partition
+synthesizes to 49,650 cells, about twice the plan, so this specification takes the synthesized count
+as the partition's size (section 4.9). No function was cut to reach the planned figure. The top
+instantiates the partition with no parameter override.
 
 2 Code
 ======
@@ -95,10 +100,27 @@ is 1 (section 4.3).
 2.5 Error rate
 --------------
 
-The highest specified raw bit error rate is 1.0e-3, about 16 errored bits in a block. The plan
-estimates that this rate leaves about 29 nonzero codewords in each new boundary, and that it is
-decoded without residual errors. The reference model's load run over 10,000 blocks gives the
-figures that the design is held to.
+The highest specified raw bit error rate is 1.0e-3, about 16 errored bits in a block. The
+reference model decoded 10,000 blocks of one lane at this rate (runs/model-load.rst, command
+``python3 model/run_load.py --blocks 10000 --error-rate 1e-3 --seed 1``) and left no residual
+error, no flagged row and no uncorrectable block. The following table gives its load figures, which
+the design is held to.
+
+=================================================  =====  ===
+Figure                                             Mean   Max
+=================================================  =====  ===
+nonzero codewords of a new boundary at formation   28.89  47
+decodes per block period                           15.49  53
+flips per block                                    16.39  70
+flips into one block within one block period              50
+=================================================  =====  ===
+
+Most of the largest periods come from miscorrection cycles. A codeword with five errors in its row
+part miscorrects one bit of its column part, the crossing codeword of the other phase corrects that
+bit back, and the two repeat in every pass until the next boundary corrects the row errors one block
+period later. These cycles leave no residual error. Decoding holds up to a raw error rate of 8e-3
+and breaks down between 8e-3 and 9e-3, where residual errors first leave in rows that are not
+flagged.
 
 3 Lane word mapping
 ===================
@@ -163,7 +185,14 @@ boundary was never decodable. No bank is read for the release. The flagged rows 
 leaves at the following rotation, so the flags reach the output one rotation after the release.
 ``out_row_bad`` marks every word of a flagged row, and ``stat_uncorrectable`` pulses with
 ``out_sob`` of a leaving block that has any row flagged. ``out_valid`` is asserted only for words
-of a valid leaving block.
+of a valid leaving block. Both flag registers, the released flags and those of the leaving block,
+reset to all ones.
+
+Because a boundary's flags fall on the rows of its row block, an error pattern that defeats
+codewords of two neighbouring boundaries flags rows of two blocks and counts two uncorrectable
+blocks. A 3 x 3 pattern in block n (rows r1 to r3, columns c1 to c3) leaves codewords r1 to r3 of
+(n-1, n) and c1 to c3 of (n, n+1) FAILED, so rows r1 to r3 of block n and rows c1 to c3 of block
+n+1 are flagged.
 
 4.3 Synchronization
 -------------------
@@ -202,20 +231,29 @@ the cycle of the rotation and still belongs to the boundary that was forming.
 4.5 Codeword states
 -------------------
 
-Each of the 768 codewords of the six banks has a 2-bit state, which the following table defines.
+Each of the 768 codewords of the six banks has a 2-bit state in flops, a nonzero bit and a
+pending bit, and the forming boundary has a STALE flag for each codeword besides. The following
+table defines the states.
 
-=======  =========================================================================
-State    Meaning
-=======  =========================================================================
-STALE    in the forming bank since the rotation and not yet written, reads as zero
-ZERO     syndrome is zero
-PENDING  syndrome is nonzero and has changed since the last decode
-FAILED   syndrome is nonzero and its last decode failed
-=======  =========================================================================
+=======  ========  =========================================================================
+State    Encoding  Meaning
+=======  ========  =========================================================================
+ZERO     00        syndrome is zero
+FAILED   10        syndrome is nonzero and its last decode failed, or a decode is in the loop
+PENDING  11        syndrome is nonzero and has changed since the last decode
+STALE    flag      in the forming bank since the rotation and not yet written, reads as zero
+=======  ========  =========================================================================
 
 Every write to a bank word sets the state of the written codeword from its new value, to ZERO or
-PENDING. A failed decode sets FAILED, so a codeword is decoded again only after a flip has changed
-it. At a rotation every codeword of the new forming bank becomes STALE.
+PENDING, one cycle after the bank write. A selection clears the pending bit, so a codeword in the
+loop reads as FAILED until its clear writes ZERO. A failed decode leaves it FAILED, so a codeword
+is decoded again only after a flip has changed it.
+
+The STALE flags are a 128-bit vector for the forming boundary and an 8-bit tail for codewords 120
+to 127 of the boundary that was forming before the last rotation, whose formations can still be
+written after it. The vector is set at every rotation, and also while W6 is not a real block, until
+the second word of the new block has landed. A STALE codeword reads as zero in a read-modify-write,
+and the flag is taken when the read is issued.
 
 Formation and crossing updates into the forming boundary are both XOR read-modify-writes, and a
 STALE codeword is read as zero. The result is therefore the same in either order, and a delta that
@@ -246,27 +284,40 @@ released boundary are dropped.
 ---------------
 
 The scheduler selects up to ``DECODERS`` PENDING codewords of the current phase a cycle. Each
-selection read returns the two codewords of one bank word. The loop from selection to the crossing
-write-back takes at most 10 cycles without contention, which the following table breaks down.
+selection read returns the two codewords of one bank word, and up to two codewords of one bank word
+can be granted together. The loop from the grant to the last crossing write takes 9 cycles for a
+decode with one flip and 10 for a decode with two, because the update unit serves one flip a cycle.
+The following table gives its steps.
 
-============================================  ======
-Step                                          Cycles
-============================================  ======
-select and bank address                       1
-bank read and syndrome register               1
-decode (S1 cubed, ratio, root table, checks)  4
-crossing codeword address and delta           1
-crossing bank read                            1
-XOR and bank write                            1
-spare                                         1
-============================================  ======
+=====  ============================================================================
+Cycle  Step
+=====  ============================================================================
+0      grant, bank read address, selected codewords marked FAILED
+1      decoder stage 1: S1 cubed plus S3, S1^-3 by table
+2      stage 2: c and the root y of y^2 + y = c
+3      stage 3: X1 and X2, case decision
+4      stage 4: bit positions by table
+5      block checks, result into the decode slot
+6      first flip picked, own clear written
+7      first flip issued (crossing word read, flip queued), second flip picked
+8      first flip's crossing XOR and write, second flip issued
+9      second flip's crossing write
+=====  ============================================================================
+
+Selection runs two stages ahead of the grant, on states up to two cycles old. It finds in each bank
+the first word with a pending codeword, checks the room in the flip queues of that boundary and
+ranks the candidates, and the n-th candidate goes to the n-th free decoder. A bank can be selected
+when its boundary is decodable, correction is enabled, no cut-off applies and, for the newest
+decodable boundary, the formations of its last rows have been written. In the grant cycle its phase
+must be the current one, no phase change may be pending, BIST must be idle, and the update unit must
+not read the same bank.
 
 Each bank has one read and one write port. Update reads take priority over selection reads, and two
 read-modify-writes of one bank word never overlap, because the update unit serializes them. The
 update unit issues one flip a cycle, decodes of (W1, W2) and (W2, W3) first. Each decoder owns two
 decode slots, and a slot is held from selection until its last flip has been issued. ``cfg_correct``
 = 0 stops new selections. Decodes already in the loop complete, and codewords stay PENDING, so their
-rows are flagged at release.
+rows are flagged at release. No selection and no crossing is made in the cycle after a rotation.
 
 4.8 Flip path and cut-offs
 --------------------------
@@ -296,24 +347,32 @@ outstanding at a rotation, which an assertion checks.
 4.9 Units
 ---------
 
-The partition contains the units that the following table lists. The cell counts are the plan's
-estimates and add up to about 32,000 at four decoders, above the planned 25,000. The hold buffers
-of the macro inputs (about 1,060 pins at 50 ps of hold) come on top after placement. The first
-synthesis counts every unit, ``DECODERS`` is then set to come nearest 25,000, and the planned size
-is corrected here if the count is still off. No function is cut to reach it.
+The partition contains the units that the following table lists, with their cells at the first
+synthesis at three decoders (runs/fec_lane-synth-decoders.rst), buffers and ties included.
 
 =====================  ==========================================================  ======
 Unit                   Function                                                    Cells
 =====================  ==========================================================  ======
-syndrome engine        row syndromes, Horner column accumulators, held set         10,000
-component decoders     ``DECODERS`` pipelined decoders, one codeword a cycle each  10,000
-scheduler              codeword states, phases, selection, cut-offs, bank reads    3,500
-syndrome update unit   own clears, crossing read-modify-writes                     2,000
-data memory interface  landing writes, leaving reads, flip read-modify-writes      3,500
-output stage           leaving words, queued flips, row flags                      1,000
-memory BIST            March C- on all 14 macros                                   1,500
-control                lane state, reset, port registers, clock-gate enables       500
+syndrome engine        row syndromes, Horner column accumulators, held set         12,522
+component decoders     ``DECODERS`` pipelined decoders, one codeword a cycle each  6,649
+scheduler              codeword states, phases, selection, cut-offs, bank reads    13,016
+syndrome update unit   own clears, crossing read-modify-writes                     4,947
+flip queues            eight queues of 8 flips                                     2,944
+syndrome banks         wrappers and port multiplexers of the six banks             1,555
+data memory interface  landing writes, leaving reads, flip read-modify-writes      3,694
+output stage           leaving words, queued flips, row flags                      1,980
+memory BIST            March C- on all 14 macros                                   1,091
+control                lane state, reset, port registers, clock-gate enables       786
+decode core glue       lane view registers, flip queue flush                       466
+``fec_lane``           in all                                                      49,650
 =====================  ==========================================================  ======
+
+The plan gave the partition 25,000 cells. Its unit budgets came to about 32,000 at four decoders,
+and the synthesized partition has 52,283 at four. The scheduler (3,500 planned), the syndrome update
+unit (2,000) and the syndrome engine (10,000) make most of the difference, and the flip queues were
+not in the plan. Every decoder adds about 2,200 cells, so three decoders come nearest the plan, and
+the partition's size is corrected here to the 49,650 cells that they give. Hold buffers for the
+macro inputs come on top once the clock tree is built.
 
 5 Top
 =====

@@ -244,7 +244,6 @@ package fec_tb_pkg;
     int           stream;
     int           number;
     bit           after_zero;
-    bit           all_zero;
     bit           lenient;
     logic [127:0] data     [ROWS];
     logic [127:0] errors   [ROWS];
@@ -266,7 +265,6 @@ package fec_tb_pkg;
       error_count = 0;
       flags       = '0;
       lenient     = 0;
-      all_zero    = 0;
       after_zero  = 0;
     endfunction
 
@@ -422,7 +420,6 @@ package fec_tb_pkg;
     int        number;
     int        gap_left;
     longint    bits_to_error;
-    int        blocks_started;
     int        errors_sent;
 
     function new(input int lane_index, input bit [63:0] seed);
@@ -447,7 +444,6 @@ package fec_tb_pkg;
       number          = 0;
       gap_left        = 0;
       bits_to_error   = 0;
-      blocks_started  = 0;
       errors_sent     = 0;
       draw_error_gap();
     endfunction
@@ -516,7 +512,6 @@ package fec_tb_pkg;
       current.number  = number;
       current.lenient = plan.lenient;
       encoder.encode(payload, current);
-      current.all_zero = plan.zero_payload && current.after_zero;
       if (plan.random_errors && !plan.zero_payload) begin
         add_channel_errors(current);
       end
@@ -529,7 +524,6 @@ package fec_tb_pkg;
       current_plan = plan;
       word = 0;
       number++;
-      blocks_started++;
     endfunction
 
     // one lane word a cycle
@@ -655,7 +649,6 @@ package fec_tb_pkg;
     longint  flips;
     longint  lenient_errors;
     longint  uncorrectable;
-    int      blocks_left;
     bit      counters_exact;
     bit      strict_seed;
 
@@ -671,7 +664,6 @@ package fec_tb_pkg;
       flips           = 0;
       lenient_errors  = 0;
       uncorrectable   = 0;
-      blocks_left     = 0;
       counters_exact  = 1;
       strict_seed     = 1;
     endfunction
@@ -761,7 +753,6 @@ package fec_tb_pkg;
       leaving = block_at(landing - LEAVE_DISTANCE);
       if (leaving != null) begin
         if (word == 0) begin
-          blocks_left++;
           if (leaving.flags != '0) begin
             uncorrectable++;
           end

@@ -281,7 +281,7 @@ module rectorite_fec_tb;
     end
   endtask
 
-  // clears every counter while no lane is landing
+  // clears every counter between the lanes' events
   task automatic clear_counters();
     write_register(ADDR_COUNT_CLEAR, 32'h0000_FFFF);
     for (int k = 0; k < LANES; k++) begin
@@ -1315,13 +1315,15 @@ module rectorite_fec_tb;
   // With CORRECT at 0 for six blocks, the boundary (A, A+1) reaches W1 and W2
   // undecoded. CORRECT is set again late in the landing block, and the lanes
   // are 12 cycles apart, so across them the decodes of that boundary are
-  // selected from well before the word-240 cut-off to after it, with five
-  // flips for word 0 of W1 and one codeword that a (W2, W3) decode can
-  // clear. Which decodes make the cut-off depends on the design's latency,
+  // selected from well before the word-240 cut-off to after it. Twelve of
+  // them flip two bits each in words 0 and 2 of W1, more than its
+  // read-modify-writes can apply by word 253, and one codeword can be
+  // cleared by a (W2, W3) decode. Which decodes make the cut-off depends on the design's latency,
   // so these blocks are judged by consistency: only received errors may
   // stay, every row and column that keeps one is flagged, and the counters
   // match what left.
   localparam int ROTATION_BLOCK = 2;
+  localparam int W1_COLUMNS [12] = '{3, 5, 9, 12, 17, 20, 29, 33, 41, 47, 58, 63};
 
   task automatic test_rotation();
     block_plan plan;
@@ -1332,11 +1334,10 @@ module rectorite_fec_tb;
       start_stream(k, last_core_release + CORE_RESET_EXIT + 12 * k + test_random.below(2));
       plan = plan_at(k, ROTATION_BLOCK);
       plan.lenient = 1;
-      plan.add_error(0, 3);
-      plan.add_error(0, 17);
-      plan.add_error(0, 29);
-      plan.add_error(0, 41);
-      plan.add_error(0, 58);
+      foreach (W1_COLUMNS[i]) begin
+        plan.add_error(0, W1_COLUMNS[i]);
+        plan.add_error(1, W1_COLUMNS[i]);
+      end
       plan = plan_at(k, ROTATION_BLOCK + 1);
       plan.lenient = 1;
       plan.add_error(50, 30);
