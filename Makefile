@@ -165,7 +165,7 @@ ci-place:
 
 ci-top:
 	$(MAKE) DESIGN=fec_lane place
-	$(MAKE) top-synth
+	$(MAKE) top-lane-views top-synth
 	signoff run signoff/rectorite_fec.toml --early build/rectorite_fec/1_synth.v
 
 ci: ci-bench ci-place ci-top

@@ -5,8 +5,8 @@ rectorite-fec integration notes
 1 Design
 ========
 
-rectorite-fec is delivered as one hard block of 810 x 274 um, the receive-side FEC decoder of one
-bonded die-to-die optical link. The fabric chip holds four of them. The block contains eight
+rectorite-fec is delivered as one hard block of 810.432 x 325.080 um, the receive-side FEC decoder
+of one bonded die-to-die optical link. The fabric chip holds four of them. The block contains eight
 ``fec_lane`` partitions around a horizontal spine, takes its supply from bumps over its whole area,
 and needs one clock, ``core_clk`` at 1.0 GHz. Lane inputs are on the south edge, the fabric bus on
 the north edge, and the control port, clock, resets and test pins on the west edge at the spine.
@@ -65,9 +65,10 @@ each reset does is given in the Specification, section 7.3.
 4 Partition placement
 =====================
 
-Every ``fec_lane`` is the same hardened partition of about 190 x 115 um, with all its pins on its
+Every ``fec_lane`` is the same hardened partition of 190.08 x 140.40 um, with all its pins on its
 north edge on M5. The partitions are placed in two rows, as the following table gives. Column k
-starts about 10 + 200.1k um from the west edge.
+starts 10.368 + 200.016k um from the west edge, a position that puts the partition's M5 pins on
+the top's M5 tracks.
 
 ======  =====  ======  ===========  ==============================================
 Lanes   Row    Column  Orientation  Vertical position
@@ -77,7 +78,7 @@ Lanes   Row    Column  Orientation  Vertical position
 ======  =====  ======  ===========  ==============================================
 
 The north row is the south row mirrored, so lanes k and k+4 share column k and both face the spine
-of 24 um between the rows. The channels between and around the partitions are about 10 um wide.
+of 23.76 um between the rows. The channels between and around the partitions are about 10 um wide.
 The lane pins of column k lie on the south edge under the partitions' input ports, with the bits of
 lanes k and k+4 interleaved on M7 at 0.512 um. Fabric slot k lies on the north edge above column
 k, also on M7. The west pins alternate between M4 and M6 across the spine. The partition is handed
@@ -108,15 +109,17 @@ reset.
 The block takes VDD and VSS from bumps on a 50 um grid over its whole area, in a checkerboard,
 centred on the die with every 24 um pad inside it. Rows are lettered from the south edge (A, B, C
 and on, without I, O, Q, S, X and Z) and columns numbered from the west. A bump is VDD where its
-row and column indices add to an even number, so A1 is VDD. Each bump lands on seven M9 fingers of
-its own rail, which join the M8 straps of that rail. M8 and M9 carry power only, and the block's
-top routing layer for signals is M7.
+row and column indices add to an even number, so A1 is VDD. The block has 112 bumps in 16 columns
+and 7 rows, 56 of each rail. Each bump lands on seven M9 fingers of its own rail, which join the M8
+straps of that rail. M8 and M9 carry power only, and the block's top routing layer for signals is
+M7.
 
 The bump map and the grid definition are hand-off views. The bump map gives the position and rail
 of every bump, and the grid definition gives the straps of M7, M8 and M9 with their widths and
 pitches. The block's static IR drop is signed off with the bumps as ideal sources, at 1.9% for the
 top's grid and 0.5% for a partition, of the TT supply at peak power. Any drop in the package comes
-on top.
+on top. The flow's estimate for the top's grid at placement is 0.43% on VDD and 0.41% on VSS
+(Specification, section 12.7), and no sign-off figure exists yet.
 
 7 Hand-off views
 ================

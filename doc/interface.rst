@@ -292,7 +292,8 @@ or the table says that the order is free.
      - BIST_DONE and the fail bits are cleared. The lanes finish the run, BIST_BUSY reads 1 until
        they have, and the result is not taken.
    * - Core reset after BIST has finished
-     - BIST_DONE, BIST_PASS and the fail bits keep their values.
+     - BIST_DONE, BIST_PASS and the fail bits keep their values, because the register file is in
+       the control domain. They clear at the next start or a control-port reset.
    * - Read of STATUS or BIST_FAIL while BIST runs
      - BIST_BUSY is 1, BIST_DONE and BIST_PASS are 0, and every fail bit reads 0.
    * - Control read or write during ``core_rst_n``

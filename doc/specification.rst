@@ -115,10 +115,11 @@ flips per block                                    16.39  70
 flips into one block within one block period              50
 =================================================  =====  ===
 
-Most of the largest periods come from miscorrection cycles. A codeword with five errors in its row
-part miscorrects one bit of its column part, the crossing codeword of the other phase corrects that
-bit back, and the two repeat in every pass until the next boundary corrects the row errors one block
-period later. These cycles leave no residual error. Decoding holds up to a raw error rate of 8e-3
+The maxima come from miscorrection cycles. A codeword with five errors in its row part miscorrects
+one bit of its column part, the crossing codeword of the other phase corrects that bit back, and the
+two repeat in every pass until the next boundary corrects the row errors one block period later.
+Such cycles occurred in 6 of the 10,006 block periods and raised the largest decodes in a period
+from 31 to 53, and they leave no residual error. Decoding holds up to a raw error rate of 8e-3
 and breaks down between 8e-3 and 9e-3, where residual errors first leave in rows that are not
 flagged.
 
@@ -359,11 +360,11 @@ scheduler              codeword states, phases, selection, cut-offs, bank reads 
 syndrome update unit   own clears, crossing read-modify-writes                     4,947
 flip queues            eight queues of 8 flips                                     2,944
 syndrome banks         wrappers and port multiplexers of the six banks             1,555
-data memory interface  landing writes, leaving reads, flip read-modify-writes      3,694
+data memory interface  landing writes, leaving reads, flips, SRAM wrappers         3,694
 output stage           leaving words, queued flips, row flags                      1,980
 memory BIST            March C- on all 14 macros                                   1,091
 control                lane state, reset, port registers, clock-gate enables       786
-decode core glue       lane view registers, flip queue flush                       466
+rest                   decode core's lane view registers and queue flush           466
 ``fec_lane``           in all                                                      49,650
 =====================  ==========================================================  ======
 
@@ -478,14 +479,15 @@ The following table gives what a reset of one domain alone does and its minimum 
      - 16 ``core_clk`` cycles
      - Lanes, top datapath, counters, the core part of the BIST control and the divider are reset.
        ``axi_clk`` and ``ctl_clk`` stop low, so the control domain freezes with its state and
-       resumes after the release. CTRL, BIST_DONE and BIST_FAIL keep their values. A BIST that
-       runs is stopped and ends with BIST_DONE at 0.
+       resumes after the release. CTRL, BIST_DONE, BIST_PASS and the fail bits keep their values,
+       because the register file is in the control domain. A BIST that runs is stopped and ends
+       with BIST_DONE at 0.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles while ``axi_clk`` runs
      - The AXI4-Lite slave, the register file and the control part of the BIST control return to
        their reset values, and CTRL becomes 0x0000_03FF. The lanes keep running with the reset CTRL
-       value, and the counters keep their values. A BIST that runs finishes in the lanes without a
-       result.
+       value, and the counters keep their values. BIST_DONE, BIST_PASS and the fail bits are
+       cleared. A BIST that runs finishes in the lanes without a result.
 
 The core reset reaches the top's registers at the third ``core_clk`` edge after ``core_rst_n``
 falls and the partitions' registers at the fifth, and ``axi_clk`` stops within three edges. The
@@ -525,7 +527,9 @@ from a register in the top, and the result reports pass or fail for each of the 
 The first operation reaches the macros two cycles after ``bist_start`` is on the partition's pin,
 the last 2,561 cycles after it, and ``bist_done`` rises with valid ``bist_fail`` 2,563 cycles after
 it. A run therefore takes about 2.6 us. ``bist_done`` and ``bist_fail`` clear when a start is taken
-and on reset, and hold until then.
+and on reset, and hold until then. The top's copies, BIST_DONE, BIST_PASS and the fail bits, are
+held in the control domain, so they survive a core reset and clear only at the next start or a
+control-port reset (section 7.3).
 
 While BIST runs, and until the next ``in_sob`` after it, a lane ignores input, its output stays
 invalid, and every valid bit is cleared. A start while BIST runs is ignored. The fail bit of a
@@ -546,11 +550,11 @@ stitches the chains, and the RTL ties ``scan_out`` to 0.
 10.1 Partition
 --------------
 
-A partition is a rectangle of about 190 x 115 um at 54% utilization, where utilization is the area
-of standard cells and macros over the core area at synthesis (section 12.2). In the partition's own
-frame the spine edge is north. All of its ports lie on that edge on M5, the lane words in at the
-west, the corrected words and status out at the east, and clock, reset, configuration, BIST and
-test between them.
+A partition is a rectangle of 190.08 x 140.40 um, sized for 54% utilization, where utilization is
+the area of standard cells and macros over the core area at synthesis (section 12.2). In the
+partition's own frame the spine edge is north. All of its ports lie on that edge on M5, the lane
+words in at the west, the corrected words and status out at the east, and clock, reset,
+configuration, BIST and test between them.
 
 The eight data SRAMs form one row along the south edge, the edge farthest from the spine. Their
 pins are on one short side, so neighbouring macros alternate between R0 and MY. Pairs of pin edges
@@ -563,10 +567,10 @@ words enter and leave.
 10.2 Top
 --------
 
-The top is about 810 x 274 um (section 12.3). Two rows of four partitions lie on either side of a
-horizontal spine 24 um tall. The south row holds lanes 0 to 3 in R0 and the north row lanes 4 to 7
-in MX, west to east, so lanes k and k+4 share column k and both face the spine. The channels
-between partitions and along the die edges are 10 um wide and hold only wires, repeaters, taps and
+The top is 810.432 x 325.080 um (section 12.3). Two rows of four partitions lie on either side of
+a horizontal spine 23.76 um tall. The south row holds lanes 0 to 3 in R0 and the north row lanes 4
+to 7 in MX, west to east, so lanes k and k+4 share column k and both face the spine. The channels
+between partitions and along the die edges are about 10 um wide and hold only wires, repeaters, taps and
 fill. Soft blockages keep the top's own cells in the spine.
 
 The pins are placed by interface, as the following table gives.
@@ -592,14 +596,16 @@ partitions on M7. M8 and M9 carry power only.
 Bumps lie on a 50 um grid over the whole die in a checkerboard. The array holds as many columns and
 rows as fit with the whole 24 um pad inside the die, centred. Rows are lettered from the south edge
 and columns numbered from the west. A bump is VDD where its column and row indices add to an even
-number and VSS elsewhere, so both rails have bumps near every edge. At the derived outline the
-array is 16 columns by 5 rows, 40 bumps of each rail.
+number and VSS elsewhere, so both rails have bumps near every edge. On the 810.432 x 325.080 um die
+the array is 16 columns by 7 rows, 112 bumps, 56 of each rail (``make top-bumps``).
 
-Under each bump seven M9 fingers of its own rail run along its column to within 2 um of the
-neighbouring bump's fingers. The fingers join the M8 straps of their rail, which alternate VDD and
-VSS and span the die, with a strap of each rail on either side of every bump centre. M7 straps join
-the M8 straps to the partitions' M6 supply pins and to the top's own M5 and M6 straps in the spine.
-The following table gives the straps of both levels.
+Under each bump seven M9 fingers of its own rail run along its column. They are 46 um long, which
+leaves 4 um to the fingers of the next bump in the column. The fingers join the M8 straps of their
+rail, which alternate VDD and VSS and span the die. A VDD strap and a VSS strap lie 1.5625 um either
+side of every bump centre, and since the bump rows are eight M8 pitches apart, every pad sees the
+same pattern. M7 straps join the M8 straps to the partitions' M6 supply pins and to the top's own M5
+and M6 straps in the spine and channels. The following table gives the straps of both levels, with
+the pitch from one VDD strap to the next.
 
 =====  =====  ==========  ==========  ===========================================
 Layer  Level  Width (um)  Pitch (um)  Role
@@ -607,8 +613,8 @@ Layer  Level  Width (um)  Pitch (um)  Role
 M1-M2  both   0.018       0.54        rails on the cell rows
 M5     both   0.12        5.4         straps, 2.7 over data SRAMs, 1.8 over banks
 M6     both   0.288       5.4         straps, the partition's supply pins
-M7     top    0.544       5.4         straps onto the partitions' M6
-M8     top    1.6         6.25        straps across the die
+M7     top    0.544       5.376       straps onto the partitions' M6, 84 tracks
+M8     top    1.6         6.25        straps across the die, an eighth of the bump pitch
 M9     top    1.6         3.2         landing fingers, seven under each bump
 =====  =====  ==========  ==========  ===========================================
 
@@ -643,28 +649,53 @@ Macro                  Count  Size (um)      Area (um2)
 total                                        7,022.4
 =====================  =====  =============  ==========
 
-The average standard-cell area at synthesis is taken as 0.16 um2. The estimate assumes that a
-quarter of the cells are flops (``DFFHQNx1``, 0.292 um2) and that the rest average 0.115 um2,
-between an ``AO21x1`` (0.087 um2) and an ``XOR2xp5`` (0.131 um2), since the syndrome and decoder
-logic is mostly XOR. It is an estimate until the first synthesis. At the planned 25,000 cells the
-standard cells take 4,000 um2, so cells and macros take 11,022 um2, and 54% utilization needs a
-core of 20,412 um2.
+At three decoders the synthesized standard cells take 6,618 um2 (runs/fec_lane-synth-decoders.rst),
+0.133 um2 a cell on average. Cells and macros then take 13,640 um2, and 54% utilization needs a
+core of 25,260 um2.
 
 The core width is set by the data SRAM row, eight macros of 16.72 um and four pin channels of
-13.5 um, which the core of 187.92 um holds. The area then sets the core height at 108.6 um, rounded
-up to 110.16 um on the 2.16 um macro grid. Margins of 1.08 um at the sides and 2.16 um at top and
-bottom give an outline of 190.08 x 114.48 um. The data SRAMs take 42 um of the core height and the
-bank row 28 um, which leaves about 40 um for logic rows and the spine-edge units. The flow derives
-the height from the synthesized area by the same rule, so the outline follows the first synthesis.
+13.5 um, which the core of 187.92 um holds. The area then sets the core height at 134.4 um, rounded
+up to 136.08 um on the 2.16 um macro grid. Margins of 1.08 um at the sides and 2.16 um at top and
+bottom give an outline of 190.08 x 140.40 um, whose core starts at 53.3% utilization. The data
+SRAMs take 42 um of the core height and the bank row 28 um, which leaves about 66 um for logic rows
+and the spine-edge units. The flow derives the height from the synthesized area by this rule. The
+plan's outline of 190 x 115 um holds only about 4,160 um2 of cells at 54%, so the synthesized cells
+need the extra height, and the width is unchanged.
+
+The partition was placed at commit 7bc8c36 with ``make place``, which gave the figures of the
+following table. Timing is read with ideal clocks and placement parasitics, so the timing figures
+are estimates.
+
+===============================  =========================
+Figure                           Placed partition
+===============================  =========================
+die (um)                         190.08 x 140.40
+utilization at the start         53.3%
+utilization placed               56.4%
+cells placed                     48,036
+cell area (um2)                  7,283.5
+SLVT share                       4.5%
+scan chains                      4
+setup WNS, TNS at SS (ps)        -17.7, -78.4
+setup endpoints below 0          10
+hold WNS at FF, SS (ps)          +0.2, +12.8
+global route usage, overflow     22.9%, 0
+===============================  =========================
 
 12.3 Top outline
 ----------------
 
-The width is four partitions and five channels, 4 x 190.08 + 5 x 10 = 810.4 um. The height is two
-partitions, the spine and the two edge channels, 2 x 114.48 + 24 + 2 x 10 = 273 um, rounded to the
-row grid. The top's own 12,000 cells take about 1,900 um2 of the 19,000 um2 of the spine, which
-leaves room for the repeaters of the 512-bit merge. A lane input crosses about 130 um of M7 to its
-port register, about 12 ps of wire against a budget of about 480 ps.
+The width is four partitions and five channels, 4 x 190.08 + 5 x 10 = 810.32 um, rounded up to
+810.432 um on the 0.432 um grid of eight sites. The height is two partitions, the spine and the two
+edge channels, 2 x 140.40 + 24 + 2 x 10 = 324.80 um, rounded up to 325.080 um on the 0.54 um grid
+of two rows. The partitions stand 10.26 um from the south and north edges, so the spine is 23.76 um
+tall and holds 19,256 um2. The top's own 13,934 cells take 2,136 um2 at synthesis
+(``make top-synth``), which leaves room for the repeaters of the 512-bit merge.
+
+A lane input crosses about 150 um of M7 to its port register. The placed top
+(runs/rectorite_fec-place.rst) holds 15,453 of its own cells and leaves 95.2 ps of setup slack on
+the lane inputs and 120.2 ps on the fabric outputs at SS. Both are estimates, with ideal clocks and
+placement parasitics.
 
 12.4 Decode loop
 ----------------
@@ -677,9 +708,9 @@ words before the rotation.
 The stage budget starts from the SRAM read. The kit's Liberty of the macros gives 218 ps from clock
 to output and 50 ps of setup, at 0.7 V and 25 C only, so sign-off derates it by 10% to about
 240 ps, and every macro timing figure is an estimate. About 680 ps of the 970 ps cycle then
-remain. An unsized RVT decoder stage took 943 ps at
-SS in the plan's budget check, so the decode stages rely on sizing and faster threshold cells within
-the SLVT limit.
+remain. The decode side is pipelined to at most about 15 logic levels a stage. The placed
+partition misses setup at 10 endpoints (section 12.2), all in the syndrome update unit, on paths of
+22 or 23 cells, buffers included, from the formation bank register to the ages of the decode slots.
 
 12.5 Fabric FIFO depth
 ----------------------
@@ -699,15 +730,16 @@ use the other three banks (two decodable banks and the forming bank, or three de
 two sets of ports never meet within a phase. Each target bank accepts one read-modify-write a cycle
 through its two ports, so the ports would sustain up to three crossings a cycle. The update unit
 issues one flip a cycle, each with its crossing update, so it sets the bound at 256 flips in a
-block time, or at least 128 correcting decodes, since a decode makes at most two flips. The
-decoders take up to four codewords a cycle, 1,024 in a block time, against 640 codewords in one
+block time, or at least 128 correcting decodes, since a decode makes at most two flips. The three
+decoders take up to three codewords a cycle, 768 in a block time, against 640 codewords in one
 pass over the five decodable boundaries.
 
-At 1.0e-3 a block has about 16 errored bits, and each needs one flip when it is corrected. The plan
-estimates about 29 nonzero codewords in each new boundary, so the load is a few tens of decodes and
-about 16 flips a block time, well inside both bounds. The reference model's load run replaces these
-estimates. The worst burst, four two-error decodes retiring together, queues eight flips, which
-the update unit issues in eight cycles while the decode slots hold the selection back.
+The reference model's load at 1.0e-3 (section 2.5) stays well inside both bounds. Its largest block
+period takes 53 decodes, 7% of the 768 decode slots, and its worst block needs 70 flips against the
+256 that the update unit can issue. Results that arrive together wait in the decode slots, which
+hold the selection back, and every decode reserves room in the flip queues before it is granted.
+The model has no cycle timing, so bank port contention and the depth of the flip queues under load
+are not yet measured in the design.
 
 12.7 IR drop
 ------------
@@ -719,17 +751,24 @@ fine pitch, so its own current travels only a few tens of micrometres. The top c
 of all eight partitions from the bumps through M9, M8 and M7. At the TT supply of 0.7 V the shares
 are 13.3 mV and 3.5 mV.
 
+The flow's own drop analysis of the placed top (runs/rectorite_fec-place.rst) gives 0.43% on VDD
+and 0.41% on VSS against the top's 1.9%. It draws each partition as an assumed current at its
+supply pins, with the macros at the power of section 11, and the bumps as ideal sources, so the
+figure is an estimate. The sign-off figure needs the routed levels and the workload's power, and the
+partition's own drop is not yet computed.
+
 12.8 Idle power
 ---------------
 
 Idle standard-cell power, with no valid input and the control port quiet, must be at most 15% of its
-peak value. Peak power is mostly clock. The plan estimated that 17,800 flops left clocked in idle
-cost 20% to 29% of peak, about 1.1% to 1.6% for every 1,000 flops. With the gates of section 6,
-about 100 flops a lane (single-bit state, valid bits and output control) stay clocked, and about 75
-in the top (lane valid and lock flags, FIFO pointers, BIST flags, divider, resets and the control
-port's handshake flags), about 900 flops in all. They cost about 1% to 1.5% of peak, which leaves
-most of the 15% to the clock tree above the gates and to leakage. The idle run of the testbench and
-the first placed netlist measure the ratio.
+peak value. Peak power is mostly clock. Before the gates of section 6 were added, about 17,800 flops
+stayed clocked in idle, which was estimated at 20% to 29% of peak, about 1.1% to 1.6% for every
+1,000 flops. With the gates, about 160 flops a lane stay clocked (single-bit state, valid bits,
+output control, the decode side's lane view and phase), and about 78 in the top (lane valid and
+lock flags, FIFO pointers, BIST flags, divider, resets and the control port's handshake flags),
+about 1,360 flops in all. By the same estimate they cost about 1.5% to 2.2% of peak, which leaves
+most of the 15% to the clock tree above the gates and to leakage. The ratio is not yet measured. It
+will come from the power of the placed netlists on the testbench's workload and idle runs.
 
 13 Targets
 ==========
@@ -752,7 +791,7 @@ static IR drop  partition 0.5%, top 1.9% at peak power               ``signoff``
 routing layers  partition M6, top M7, top supply layer M9            ``signoff``, each level
 cell limit      partition 50,000, top 24,000 (twice the plan)        ``signoff``, each level
 throughput      at least 444 Gb/s payload (``payload_gbps``)         ``signoff`` goal, top
-size            about 25,000 cells a partition, 12,000 of the top's  synthesis, project script
+size            49,650 cells a partition, 13,934 of the top's        synthesis, project script
 idle power      at most 15% of peak standard-cell power              project script
 SLVT share      at most 32% of instances                             project script
 utilization     54% at the start, each partition                     project script

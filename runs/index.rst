@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+The following table lists the implementation runs of both levels in order. Timing is at SS for
+setup and at FF for hold, with ideal clocks and placement parasitics, 30 ps and 8 ps of uncertainty
+and 5% derates. Cell area is in um2 and leaves out the macros. DRC counts come from routed layouts, so no run has one yet. The record of each run
+that decided something is named in the last column.
+
+======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
+Run     Level          Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC   Cell area     Record
+======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
+P1      fec_lane, D=4  placement   -384.8      n/a        n/a       n/a       n/a   n/a           fec_lane-place.rst, section 2
+P2      fec_lane, D=4  placement   -0.6        -0.6       +0.3      0         n/a   7,648         fec_lane-place.rst, section 3
+P3      fec_lane, D=3  placement   -10.1       -32.4      +0.3      0         n/a   7,303         fec_lane-place.rst, section 3
+P4      fec_lane, D=3  placement   -17.7       -78.4      +0.2      0         n/a   7,284         this table, commit 7bc8c36
+T1      rectorite_fec  placement   -1,879      n/a        n/a       n/a       n/a   n/a           rectorite_fec-place.rst, 2
+T2      rectorite_fec  placement   +5.7        0          +1.1      0         n/a   2,406         rectorite_fec-place.rst, 3
+======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
+
+P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
+were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
+commit 7bc8c36 (DECODERS = 3, die 190.08 x 140.40 um, utilization 53.3% at the start and 56.4%
+placed, 48,036 cells), on which T2's views rest. T2 ran with the SDC of commit 9ef1985.
+
+Other records: model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
+(cells per unit at DECODERS 3 to 6), fec_lane-ci-place.rst (the CI part of the flow).
