@@ -838,21 +838,35 @@ module rectorite_fec_tb;
     power_up();
     start_all_streams(31);
 
+    // Block 0 comes without lane_sob, so no lane may lock on it. It is all
+    // zero, so block 1 is decoded right against the zero start block.
+    for (int k = 0; k < LANES; k++) begin
+      plan = plan_at(k, 0);
+      plan.missing_sob  = 1;
+      plan.zero_payload = 1;
+    end
     plan = plan_at(0, 2);
     plan.add_error(37, 50);
     plan_at(1, 9).abort_at = 100;
     plan_at(5, 9).abort_at = 255;
-    plan_at(2, 10).missing_sob = 1;
+    plan_at(6, 10).missing_sob = 1;
 
-    wait_position(7, 1, 0);
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, 0, 8);
+    end
+    expect_register(ADDR_STATUS, 32'h0000_0000);
+
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, 1, 0);
+    end
     expect_register(ADDR_STATUS, 32'h0000_00FF);
 
     wait_position(0, 9, 40);
-    set_lane_enable(8'h77);
+    set_lane_enable(8'h73);
 
     wait_position(0, 10, 64);
     write_ctrl({ctrl_value[31:10], 1'b0, ctrl_value[8:0]});
-    expect_register(ADDR_STATUS, 32'h0000_0073);
+    expect_register(ADDR_STATUS, 32'h0000_0033);
 
     wait_position(0, 10, 180);
     set_lane_enable(8'h7F);
@@ -937,8 +951,19 @@ module rectorite_fec_tb;
     // two rows by two columns
     add_pattern(6, PATTERN_BLOCK, '{33, 90}, '{12, 100});
 
+    // Single errors in rows 0 to 11 of eight blocks in a row, so every bank
+    // of every lane is written while its low codewords wait for a decoder.
     for (int k = 0; k < LANES; k++) begin
-      void'(plan_at(k, PATTERN_BLOCK + LEAVE_DISTANCE + 2));
+      for (int b = PATTERN_BLOCK + 2; b < PATTERN_BLOCK + 10; b++) begin
+        plan = plan_at(k, b);
+        for (int r = 0; r < 12; r++) begin
+          plan.add_error(r, (11 * r + 3 * b + 17) % COLUMNS);
+        end
+      end
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      void'(plan_at(k, PATTERN_BLOCK + 10 + LEAVE_DISTANCE + 2));
     end
     drain();
     check_counters("patterns");
@@ -1026,6 +1051,8 @@ module rectorite_fec_tb;
     longint      read_edge;
     block_plan   plan;
     logic [31:0] read_value;
+    logic [11:0] neighbour;
+    logic [1:0]  expected;
 
     power_up();
     check_register_reset_values();
@@ -1078,6 +1105,22 @@ module rectorite_fec_tb;
     if (data !== 32'h0000_013C) begin
       fail($sformatf("CTRL read with RREADY late gives 0x%08h", data));
     end
+
+    // either order at every address one bit away from CTRL, none of which
+    // may reach CTRL
+    for (int b = 2; b < 12; b++) begin
+      neighbour = ADDR_CTRL ^ 12'(1 << b);
+      expected  = ((neighbour < 12'h024) || (neighbour >= 12'h100 && neighbour < 12'h140)) ? RESP_OKAY : RESP_SLVERR;
+      for (int order = 0; order < 2; order++) begin
+        u_master.write(neighbour, 32'h0, 4'hF, write_response, write_done, write_edge,
+                       (order == 0) ? 0 : 3, (order == 0) ? 3 : 0, 0);
+        if (!write_done || write_response !== expected) begin
+          fail($sformatf("write 0x%03h with %s first: BRESP %02b, expected %02b",
+                         neighbour, (order == 0) ? "AW" : "W", write_response, expected));
+        end
+      end
+    end
+    expect_register(ADDR_CTRL, 32'h0000_013C);
 
     // read and write of one register together
     fork
@@ -1256,9 +1299,10 @@ module rectorite_fec_tb;
   // row codewords decode at once when CORRECT is set again, and each flip
   // reaches its column codeword around that codeword's formation. Lanes
   // are 32 cycles apart, so together they cover every column, and each
-  // trial moves the lanes by one more cycle. In the last trial two lanes
-  // stand in a gap while the flips arrive.
-  localparam int FORMATION_TRIALS = 4;
+  // trial moves the lanes by one more cycle. Trials are three blocks apart,
+  // so eight of them place the block in every SRAM. In the last trial two
+  // lanes stand in a gap while the flips arrive.
+  localparam int FORMATION_TRIALS = 8;
 
   task automatic test_formation();
     block_plan plan;

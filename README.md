@@ -21,6 +21,12 @@ testbench, the reference model, constraints for both modes, and both levels synt
 at 1.0 GHz. Clock trees, routing, GDS, hand-off views and full sign-off runs are the next pass. Every
 open item is listed with its figure in `signoff/pending`.
 
+Known weaknesses of the verification so far: the bench's own reference predicts counts only where no
+codeword holds four or more errors, so the workload and gaps runs use seeds whose channel patterns
+stay below that (the reference model covers such patterns over 10,000 blocks); some RTL assertions
+fire from a random start before the reset has acted; and no run yet reaches the output stage's store
+of late flips for the leaving block.
+
 The following table compares the targets with the measured results. Timing after placement uses
 ideal clocks and placement parasitics, so it is an estimate of the routed result.
 
