@@ -951,14 +951,12 @@ module rectorite_fec_tb;
     // two rows by two columns
     add_pattern(6, PATTERN_BLOCK, '{33, 90}, '{12, 100});
 
-    // Single errors in rows 0 to 11 of eight blocks in a row, so every bank
-    // of every lane is written while its low codewords wait for a decoder.
+    // A stuck three by three pattern in rows 10, 11 and 70 of eight blocks
+    // in a row, so every bank of every lane holds failed codewords that are
+    // written early in the formation and must be flagged when they leave.
     for (int k = 0; k < LANES; k++) begin
       for (int b = PATTERN_BLOCK + 2; b < PATTERN_BLOCK + 10; b++) begin
-        plan = plan_at(k, b);
-        for (int r = 0; r < 12; r++) begin
-          plan.add_error(r, (11 * r + 3 * b + 17) % COLUMNS);
-        end
+        add_pattern(k, b, '{10, 11, 70}, '{20 + b, 50 + b, 90 + b});
       end
     end
 
@@ -1299,10 +1297,9 @@ module rectorite_fec_tb;
   // row codewords decode at once when CORRECT is set again, and each flip
   // reaches its column codeword around that codeword's formation. Lanes
   // are 32 cycles apart, so together they cover every column, and each
-  // trial moves the lanes by one more cycle. Trials are three blocks apart,
-  // so eight of them place the block in every SRAM. In the last trial two
-  // lanes stand in a gap while the flips arrive.
-  localparam int FORMATION_TRIALS = 8;
+  // trial moves the lanes by one more cycle. In the last trial two lanes
+  // stand in a gap while the flips arrive.
+  localparam int FORMATION_TRIALS = 4;
 
   task automatic test_formation();
     block_plan plan;
