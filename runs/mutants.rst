@@ -44,3 +44,35 @@ No.    Draw     Change
 103    control  scheduler.sv:136, a grant word hit stuck at 1
 110    control  lane_control.sv:183, the lane clear stuck at 0
 =====  =======  ====================================================================================
+
+3 Second run
+============
+
+The bench was extended (commit 85f8420): the registers run writes every address one bit away from
+CTRL with AW first and with W first, the sync run checks LANE_LOCKED of every lane through a block
+sent without ``lane_sob``, and the uncorrectable run keeps a 3 x 3 pattern in eight blocks in a row,
+so that every bank holds failed codewords that must be flagged. The same command then printed:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 985 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Survivors 19, 20 and 30 are now caught, and mutant 26 (a reset synchronizer stage stuck at 0)
+hangs the bench, which counts as caught. The control draw still passes, with 91, 93, 95, 97, 103
+and 110 surviving.
+
+The following table gives what each remaining survivor of the first draw needs.
+
+=====  ==========================================================================================
+No.    Test that it needs
+=====  ==========================================================================================
+4      a decode slot held busy through more than five rotations; no stimulus at the ports found yet
+9      a burst of decodes in the oldest boundary that ends after word 254, in every lane and SRAM
+10     a miscorrection that flips into the zero start block while it stands in a given SRAM
+12     CORRECTED saturation, which needs about 2^32 counted bits and is out of reach of a short run
+16     lane 7's BIST done taken one cycle late, which the specification does not fix at the ports
+=====  ==========================================================================================
+
+Mutant 12 is the kind of long counter that the bar allows for. Mutant 16 shows that the
+specification should give the cycle at which BIST_BUSY falls, so that a test can hold it.
