@@ -42,6 +42,21 @@ proc top_load {stage corners {spef ""}} {
   flow_read_sdc
 }
 
+# Hold repair with hold buffers of BUFx3 and up. In the trial for the fourth
+# pass, 18 of the 20 pins over the slew limit at SS on the final layout were
+# BUFx2 hold buffers that each drove a crossing of up to 300 um alone: under
+# 256 ps at global route, up to 423 ps once routed. BUFx2 stays in use for
+# every other repair.
+proc top_repair_hold {args} {
+  set weak [get_lib_cells {BUFx2_ASAP7_75t_*}]
+  if {[llength $weak] == 0} {
+    error "top_repair_hold: no BUFx2 cell in the loaded libraries"
+  }
+  set_dont_use $weak
+  repair_timing -hold {*}$args
+  unset_dont_use $weak
+}
+
 # Slack, violations and the worst paths at the session's corner; setup is
 # judged at slow, hold at both.
 proc top_timing_figures {stage} {

@@ -487,7 +487,7 @@ flow_read_sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+top_repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 
 detailed_placement
 optimize_mirroring

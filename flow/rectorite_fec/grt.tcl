@@ -117,7 +117,7 @@ estimate_parasitics -global_routing
 # repair hold again on the result.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+top_repair_hold -hold_margin 10 -max_buffer_percent 20
 repair_design -slew_margin 20
 
 global_route -start_incremental

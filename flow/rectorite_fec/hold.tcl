@@ -26,8 +26,33 @@ set hold_margin 10
 # for the repair alone. Their slow hold runs about 21 ps above the fast one.
 # The extra buffers cost these paths 37 ps of slow setup on the median and
 # up to 155 ps, which the ECO stage recovered in the trial of this change.
+#
+# In the trial of this margin, lane_valid and lane_sob, which it did not
+# cover, lost about 40 ps of fast hold between global route and the final
+# layout and missed by up to 8.7 ps at FF (runs/rectorite_fec-route.rst
+# 9.7). They get the same margin towards the port registers that they feed
+# (in_valid, in_sob, word_index) and none towards the lock tracking and the
+# port register's clock gate, whose setup the extra buffers would cost: those
+# endpoints are held out of this repair by a hold-only false path, which is
+# removed again before the figures.
 set lane_data  [get_ports lane_data*]
+set lane_ctrl  [get_ports {lane_valid* lane_sob*}]
 set lane_extra [expr {$routed && $corner eq "fast" ? 25 : 0}]
+
+proc lane_ctrl_endpoints {ports} {
+  set kept {}
+  set others {}
+  foreach pin [all_fanout -from $ports -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[string match "*u_input.in_valid*" $name] || [string match "*u_input.in_sob*" $name] ||
+        [string match "*u_input.word_index*" $name]} {
+      lappend kept $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  return [list $kept $others]
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -42,15 +67,25 @@ if {$routed} {
 # Setup is timed at the slow corner, so there hold buffers must not cost
 # setup; the fast session cannot see slow setup anyway.
 if {$lane_extra} {
+  lassign [lane_ctrl_endpoints $lane_ctrl] ctrl_kept ctrl_others
+  puts "hold.tcl: lane_valid and lane_sob margin on [llength $ctrl_kept] port-register endpoints, [llength $ctrl_others] others held out"
+  if {[llength $ctrl_kept] == 0 || [llength $ctrl_others] == 0} {
+    error "hold.tcl: lane_valid and lane_sob endpoints not found"
+  }
+  flow_figure lane_ctrl_margin_endpoints [llength $ctrl_kept]
   set_input_delay {*}$core -min [expr {-$lane_extra}] $lane_data
+  set_input_delay {*}$core -min [expr {-$lane_extra}] $lane_ctrl
+  set_false_path -hold -from $lane_ctrl -to $ctrl_others
 }
 if {$corner eq "slow"} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  top_repair_hold -hold_margin $hold_margin -max_buffer_percent 20
 } else {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+  top_repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 }
 if {$lane_extra} {
+  unset_path_exceptions -hold -from $lane_ctrl -to $ctrl_others
   set_input_delay {*}$core -min 0 $lane_data
+  set_input_delay {*}$core -min 0 $lane_ctrl
 }
 
 if {$routed} {

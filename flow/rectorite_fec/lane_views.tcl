@@ -50,13 +50,18 @@ if {$tree_built} {
 # -----------------------------------------------------------------------------
 # The partition's own SDC in its flow mode, without set_driving_cell, since
 # write_timing_model would count the clock port's driving cell into every
-# arc (about 25 ps) and the top drives the pins with cells of its own.
+# arc (about 25 ps) and the top drives the pins with cells of its own, and
+# without set_load, since the model's output tables already take the load
+# that the top hangs on each pin: with the SDC's 8 fF read as well, every
+# clock-to-output came out up to 22.4 ps high at SS (lib-check on the third
+# pass's views), and 3.6 ps at most without it.
 set stream [open $sdc_file]
 set text [read $stream]
 close $stream
 set kept {}
 foreach line [split $text \n] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
+  set trimmed [string trim $line]
+  if {![string match "set_driving_cell *" $trimmed] && ![string match "set_load *" $trimmed]} {
     lappend kept $line
   }
 }

@@ -40,10 +40,12 @@ module lane_input (
   // Lock tracking
   // ---------------------------------------------------------------------------
   // The partition has no lock output, so the top follows the same rules on
-  // the words that it passes on. A word presented while BIST runs here is not
-  // passed on, so the partition and this tracking start a lane at the same
-  // edge after a run, whatever the partition's own BIST state. word_index is the index of the next word and
-  // is only used while locked.
+  // the words that it passes on. A word presented while BIST runs here, or
+  // while the lane enable that this tracking reads is 0, is not passed on, so
+  // the partition and this tracking start a lane at the same edge after a run
+  // and after LANE_ENABLE is set, whatever the partition's own BIST state and
+  // whichever edge the enable write takes. word_index is the index of the
+  // next word and is only used while locked.
   always_ff @(posedge word_clk) begin
     if (lane_sob) begin
       word_index <= 8'd1;
@@ -67,7 +69,7 @@ module lane_input (
       in_valid <= 1'b0;
       locked   <= 1'b0;
     end else begin
-      in_valid <= lane_valid & !bist_running;
+      in_valid <= lane_valid & lane_enable & !bist_running;
       locked   <= locked_next;
     end
   end
