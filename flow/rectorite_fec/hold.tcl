@@ -42,8 +42,15 @@ set lane_extra [expr {$routed && $corner eq "fast" ? 25 : 0}]
 proc lane_ctrl_endpoints {ports} {
   set kept {}
   set others {}
-  foreach pin [all_fanout -from $ports -endpoints_only -flat] {
+  set seen [dict create]
+  foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -unconstrained] {
+    set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
     if {[string match "*u_input.in_valid*" $name] || [string match "*u_input.in_sob*" $name] ||
         [string match "*u_input.word_index*" $name]} {
       lappend kept $pin
