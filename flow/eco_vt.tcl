@@ -203,7 +203,8 @@ proc eco_vt::repair_hold {corner setup_corner setup_margin hold_margin port_marg
 # session lists the cells of every path under a slack, and the fast session
 # leaves them alone.
 proc eco_vt::write_critical {file corner slack_max {max_paths 20000}} {
-  set cells [dict create]
+  variable protected
+  set cells $protected
   foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $slack_max \
                   -group_path_count $max_paths -endpoint_path_count 4] {
     foreach entry [eco_vt::path_cells $path] {
@@ -251,4 +252,59 @@ proc eco_vt::repair {setup_corner hold_corners setup_margin hold_margin port_mar
       break
     }
   }
+}
+
+# Pins over the slew limit at a corner, from the checker's report
+proc eco_vt::slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Slew: the driver of each net with a pin over the limit takes faster
+# variants while that helps, kept only where hold keeps its margin. The
+# drivers are protected from the hold session's slower swaps.
+proc eco_vt::repair_slew {corner hold_corners hold_margin} {
+  variable protected
+  set fixed 0
+  set drivers [dict create]
+  foreach pin [eco_vt::slew_violators $corner] {
+    set object [get_pins -quiet $pin]
+    if {$object eq {}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq {}} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach inst [dict keys $drivers] {
+    dict set protected $inst 1
+    while {1} {
+      set old [eco_vt::cell_of $inst]
+      set new [eco_vt::step $old 1]
+      if {$new eq {}} {
+        break
+      }
+      set hold_before [eco_vt::hold_through $inst $hold_corners]
+      eco_vt::swap $inst $new
+      set hold_after [eco_vt::hold_through $inst $hold_corners]
+      if {$hold_after < min($hold_margin, $hold_before)} {
+        eco_vt::undo $inst $old
+        break
+      }
+      incr fixed
+    }
+  }
+  return [list [dict size $drivers] $fixed [llength [eco_vt::slew_violators $corner]]]
 }
