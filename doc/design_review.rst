@@ -317,7 +317,7 @@ holds has the severity none.
      - none
      - The lock tracking is held clear during BIST whatever the enable, so after the run an
        enabled lane waits for a ``lane_sob`` from edge 2,565 on and a disabled lane ignores it.
-       Outside BIST the two differ by one word when LANE_ENABLE is set (case 33).
+       Outside BIST the top holds back the words of a disabled lane in the same way (case 33).
      - Not yet tested. ``+test=sync`` changes LANE_ENABLE only outside BIST.
    * - 31
      - Core reset while BIST runs, at the lane inputs. The running flag clears one edge before the
@@ -340,15 +340,20 @@ holds has the severity none.
        and fails on any assertion, system task or initialized variable. On commit 885dd56 such a
        check finds ``syndrome_banks.sv``. CI's partition flow synthesizes with the guards in place.
    * - 33
-     - LANE_ENABLE[k] set by a write while lane k carries a stream. The partition applies the new
-       value to the word presented in the cycle that ends at the write edge, and the top's lock
-       tracking judges that word with the old value, so a ``lane_sob`` at exactly that edge locks
-       the lane while LANE_LOCKED[k] stays 0 until the next ``lane_sob``, one block later. A
-       directed simulation of the RTL showed it.
+     - LANE_ENABLE[k] set by a write while lane k carries a stream. Before the change the partition
+       applied the new value to the word presented in the cycle that ends at the write edge, and
+       the top's lock tracking judged that word with the old value, so a ``lane_sob`` at exactly
+       that edge locked the lane while LANE_LOCKED[k] stayed 0 until the next ``lane_sob``, one
+       block later. A directed simulation of the RTL showed it.
      - minor
-     - Not fixed in this pass, since the top was already in layout. The fix is for the top to pass
-       no word to a partition while the enable that its tracking uses is 0, as it does during
-       BIST, so that one place decides when a lane may start. Interface section 4.3 gives the
-       current behaviour.
-     - No test yet in the bench. The run needed sets LANE_ENABLE at each edge around a
-       ``lane_sob`` and checks that the lane and LANE_LOCKED agree.
+     - The top passes no word to a partition while the enable that its lock tracking reads is 0,
+       as it does during BIST, so one place decides when a lane may start. A ``lane_sob`` up to the
+       write edge is ignored by the lane and by LANE_LOCKED alike, and one from the next edge on
+       locks the lane and sets LANE_LOCKED together. Interface section 4.3 and section 5.4 give
+       this behaviour.
+     - ``+test=sync`` sets LANE_ENABLE of all eight lanes with one write and clears it nine blocks
+       later with another, while lane k presents a ``lane_sob`` k-4 edges from each write edge. It
+       checks that every lane that is set and its LANE_LOCKED bit take the same ``lane_sob``, and
+       that a cleared lane takes no word from the cycle that ends at the write edge on, by the rows
+       on the fabric. It fails on the ``lane_input.sv`` of commit 489c469, and the clear fails on a
+       copy of the RTL whose partitions see the cleared enable one cycle late.

@@ -239,9 +239,12 @@ gives when each write acts in the lanes and counters, counted from that edge.
 =======================  ==========================================================================
 Write                    Effect
 =======================  ==========================================================================
-LANE_ENABLE, ZERO_START  apply in the lanes to lane words presented at the pins from the
-                         ``core_clk`` cycle that ends at the edge, and in the LANE_LOCKED tracking
-                         from the cycle after (section 5)
+LANE_ENABLE set          applies to lane words presented at the pins from the ``core_clk`` cycle
+                         after the edge, in the lanes and in LANE_LOCKED alike (section 5.4)
+LANE_ENABLE cleared      applies in the lanes to lane words presented from the ``core_clk`` cycle
+                         that ends at the edge, and in LANE_LOCKED from the cycle after
+ZERO_START               applies in the lanes to lane words presented from the ``core_clk``
+                         cycle that ends at the edge
 CORRECT                  registered by the lanes at the next ``core_clk`` edge, which stops or
                          resumes decode selection
 START                    reads sampled after the edge return BIST_BUSY = 1, and the lanes start
@@ -440,10 +443,11 @@ The following table gives the cases of the lane inputs and the lane configuratio
        valid bit. Its output stops, and a row of which only one word has left is not sent.
        LANE_LOCKED[k] falls one ``core_clk`` edge later, which no read can observe.
    * - LANE_ENABLE[k] set
-     - Lane k waits for the next ``lane_sob``. A ``lane_sob`` presented in the cycle that ends at
-       the write edge locks the lane, but the LANE_LOCKED tracking still sees the old value there,
-       so LANE_LOCKED[k] stays 0 until the lane's next ``lane_sob``, one block later. The PCS
-       should present the first ``lane_sob`` at least one cycle after the write edge.
+     - Lane k waits for the next ``lane_sob``. The top passes no word of lane k to its partition
+       while the enable is 0, so a ``lane_sob`` presented in the cycle that ends at the write edge,
+       or earlier, is ignored by the lane and by LANE_LOCKED[k] alike, and both wait for the next
+       one. A ``lane_sob`` presented in the cycle after the write edge or later locks the lane and
+       sets LANE_LOCKED[k] at the same edge.
    * - CORRECT cleared during traffic
      - No decode is selected once the lanes have registered the change (section 4.3). Decodes
        already selected complete and their flips are applied. Rows whose codewords remain nonzero

@@ -379,12 +379,14 @@ macro inputs come on top once the clock tree is built.
 =====
 
 The top registers every lane, fabric and control port in the spine, so its own registers carry the
-port budgets. For each
-lane it assembles the two words of a row, strips the 17 parity columns, and writes the row with its
-index and flag into the FIFO of its slot. Slot k carries the rows of lanes k and k+4 through a
-two-row FIFO (section 12.5) and sends at most one row a cycle. When both lanes complete a row in
-the same cycle, lane k's row is sent first. Rows of one lane leave in order. A row is sent only when
-both of its words have left the lane.
+port budgets. It passes a lane word to the partition only while the lane's LANE_ENABLE bit is 1 and
+its own BIST flag is clear, and it follows the rules of section 4.3 on the words that it passes to
+give LANE_LOCKED, so a lane and its LANE_LOCKED bit always take the same ``lane_sob`` (Interface
+specification, section 5.4). For each lane it assembles the two words of a row, strips the 17 parity
+columns, and writes the row with its index and flag into the FIFO of its slot. Slot k carries the
+rows of lanes k and k+4 through a two-row FIFO (section 12.5) and sends at most one row a cycle.
+When both lanes complete a row in the same cycle, lane k's row is sent first. Rows of one lane leave
+in order. A row is sent only when both of its words have left the lane.
 
 The top also holds a saturating 32-bit count of corrected bits and of uncorrectable blocks for each
 lane, the AXI4-Lite slave with its register file, the BIST control, the ``axi_clk`` divider with the

@@ -107,6 +107,12 @@ Changes after the freeze
   because the control domain's request registers are reset only at the third edge after the
   restart, and an unknown start left every lane's BIST state unknown. The control port takes no
   request at those edges, so no START is lost.
+- The top passes no lane word to a partition while the lane's LANE_ENABLE bit, as its lock
+  tracking reads it, is 0 (``lane_input.sv``, commit 7488880). Reason: design review case 33. A
+  write that set LANE_ENABLE[k] while lane k carried a stream reached the partition one word ahead
+  of the lock tracking, so a ``lane_sob`` at the write edge locked the lane while LANE_LOCKED[k]
+  waited one block. The lane and LANE_LOCKED now take the same ``lane_sob`` whichever edge the
+  write takes. This is the fourth pass of the top (rectorite_fec-route.rst, section 10).
 
 Two further changes were made and withdrawn in the same pass, and the partition keeps the RTL of
 its signed-off second pass:

@@ -878,7 +878,7 @@ module rectorite_fec_tb;
 
   task automatic test_sync();
     block_plan plan;
-    int        stream;
+    longint    window_edge;
 
     power_up();
     start_all_streams(31);
@@ -920,24 +920,16 @@ module rectorite_fec_tb;
     write_ctrl({ctrl_value[31:10], 1'b1, ctrl_value[8:0]});
     expect_register(ADDR_STATUS, 32'h0000_007F);
 
-    wait_position(0, 12, 100);
-    set_lane_enable(8'hFF);
-    plan = new();
-    plan.new_stream = 1;
-    plan.random_errors = 0;
-    tx[7].plans.delete();
-    tx[7].plans.push_back(plan);
-    stream = tx[7].stream;
-    while (tx[7].stream == stream) begin
-      @(posedge core_clk);
-    end
-    wait_position(7, LEAVE_DISTANCE + 1, 0);
+    set_lane_enable(8'h00);
+    enable_set_window(window_edge);
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    enable_clear_window(window_edge);
     for (int k = 0; k < LANES; k++) begin
       tx[k].plans.delete();
       push_plans(k, 1, 0);
     end
     drain();
-    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    expect_register(ADDR_STATUS, 32'h0000_0000);
     check_counters("sync");
   endtask
 
@@ -1513,6 +1505,131 @@ module rectorite_fec_tb;
     drain();
     expect_register(ADDR_STATUS, 32'h0000_06FF);
     check_counters("bist window");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // LANE_ENABLE written around a lane_sob
+  // ---------------------------------------------------------------------------
+  // One CTRL write sets or clears every lane's enable at edge W, while lane k
+  // presents a lane_sob at edge W + k - ENABLE_LEAD, so the window covers
+  // every edge from W - 4 to W + 3. A lane that is set takes the words from
+  // edge W + 1 on, and a lane that is cleared takes none from edge W on.
+  localparam int ENABLE_LEAD = 4;
+
+  // CTRL written at one given core_clk edge, which must be an axi_clk edge
+  task automatic write_ctrl_at(input longint write_edge, input logic [31:0] value);
+    while (cycle < write_edge - 3) begin
+      @(posedge core_clk);
+    end
+    if (cycle != write_edge - 3) begin
+      fail($sformatf("bench setup: CTRL write at edge %0d asked for too late", write_edge));
+    end
+    write_register(ADDR_CTRL, value);
+    if (u_master.write_cycle != write_edge) begin
+      fail($sformatf("bench setup: CTRL written at edge %0d, not %0d", u_master.write_cycle, write_edge));
+    end
+  endtask
+
+  function automatic string window_position(input int offset);
+    return $sformatf("W%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // Every lane is disabled, and each starts a new stream in the window. Block
+  // 0 of the stream is all zero, so the lane's first row on the fabric tells
+  // whether it took that lane_sob or the next one.
+  task automatic enable_set_window(output longint write_edge);
+    logic [31:0] status;
+    block_plan   plan;
+    int          offset;
+    bit          taken;
+    bit          expected;
+    string       outcome;
+    bit [7:0]    judged;
+
+    @(posedge ctl_clk);
+    write_edge     = cycle + 2 * ENABLE_LEAD + 8;
+    window_open    = 0;
+    first_row_seen = '0;
+    first_row_zero = '0;
+    for (int k = 0; k < LANES; k++) begin
+      ignore_until[k] = write_edge + 1;
+      tx[k].plans.delete();
+      plan = clean_plan();
+      plan.zero_payload = 1;
+      tx[k].plans.push_back(plan);
+      start_stream(k, write_edge + k - ENABLE_LEAD);
+    end
+    write_ctrl_at(write_edge, {ctrl_value[31:8], 8'hFF});
+    apply_ctrl({ctrl_value[31:8], 8'hFF});
+    window_open = 1;
+
+    // LANE_LOCKED after the last lane_sob of the window, before block 1
+    while (cycle < write_edge + ENABLE_LEAD + 8) begin
+      @(posedge core_clk);
+    end
+    read_register(ADDR_STATUS, status);
+
+    // Each lane's first row, of block 0 or block 1, is judged as it leaves,
+    // ahead of the scoreboard's failures on the rows that follow it.
+    judged = '0;
+    while (judged != '1) begin
+      @(posedge core_clk);
+      for (int k = 0; k < LANES; k++) begin
+        if (judged[k] || !(first_row_seen[k] || tx[k].position() > (LEAVE_DISTANCE + 1) * WORDS + 32)) begin
+          continue;
+        end
+        judged[k] = 1;
+        offset    = k - ENABLE_LEAD;
+        expected  = (offset > 0);
+        taken     = first_row_seen[k] && first_row_zero[k];
+        outcome   = taken ? "decoded" : "not decoded";
+        note($sformatf("enable window: lane %0d lane_sob at edge %s: LANE_LOCKED %0b, block 0 %s",
+                       k, window_position(offset), status[k], outcome));
+        if (!first_row_seen[k]) begin
+          fail($sformatf("enable window: lane %0d sent no row after its lane_sob at edge %s",
+                         k, window_position(offset)));
+        end
+        if (taken != status[k]) begin
+          fail($sformatf("enable window: lane_sob at edge %s: LANE_LOCKED %0b, but block 0 %s",
+                         window_position(offset), status[k], outcome));
+        end
+        if (taken && !expected) begin
+          fail($sformatf("enable window: lane_sob at edge %s taken, expected ignored", window_position(offset)));
+        end
+        if (!taken && expected) begin
+          fail($sformatf("enable window: lane_sob at edge %s ignored, expected taken", window_position(offset)));
+        end
+      end
+    end
+    window_open = 0;
+  endtask
+
+  // The streams of the set window run on without gaps, so a write a whole
+  // number of blocks later meets each lane's lane_sob at the same offset. The
+  // words around the edge complete rows in some lanes, so the scoreboard sees
+  // a lane that stops one word early or late.
+  task automatic enable_clear_window(input longint set_edge);
+    logic [31:0] status;
+    longint      write_edge;
+    int          offset;
+
+    write_edge = set_edge + (LEAVE_DISTANCE + 2) * WORDS;
+    while (cycle < write_edge - 8) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      offset = k - ENABLE_LEAD;
+      if ((tx[k].position() + (write_edge + offset - cycle) - 1) % WORDS != 0) begin
+        fail($sformatf("bench setup: lane %0d has no lane_sob at edge %s", k, window_position(offset)));
+      end
+      ignore_lane(k, write_edge, NEVER);
+    end
+    write_ctrl_at(write_edge, {ctrl_value[31:8], 8'h00});
+    apply_ctrl({ctrl_value[31:8], 8'h00});
+    read_register(ADDR_STATUS, status);
+    if (status[7:0] !== 8'h00) begin
+      fail($sformatf("enable window: STATUS 0x%08h after LANE_ENABLE was cleared", status));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

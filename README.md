@@ -57,8 +57,6 @@ Known weaknesses of the verification so far:
 - No run reaches the output stage's store of late flips for the leaving block, and a directed
   search found no input that does (runs/coverage.rst section 3); it may be unreachable, which is
   not proved.
-- When LANE_ENABLE is set at the edge of a `lane_sob`, the lane locks while LANE_LOCKED waits one
-  block (doc/design_review.rst case 33); no run covers it, and the fix is not made.
 - The partition's timing model has no earliest clock-to-output, so the top's hold on partition
   outputs is optimistic (flat timing finds -17.3 ps on the BIST fail bits), and its clock-to-output
   is 10 to 22 ps high (lib-check).
