@@ -50,7 +50,7 @@ if {$step eq "setup"} {
   top_timing_figures 5_2_1_eco
   flow_save 5_2_1_eco
   flow_write_figures 5_2_1_eco
-} else {
+} elseif {$step eq "hold"} {
   top_load 5_2_1_eco fast $build/5_2_eco.spef
   top_timing_figures 5_2_eco_before
   flow_write_figures 5_2_eco_before
@@ -59,7 +59,92 @@ if {$step eq "setup"} {
   eco_vt::read_critical $build/reports/5_2_eco.critical
   eco_vt::repair_hold fast {} $setup_margin $hold_margin $port_margin 400
   flow_figure eco_vt_swaps_fast [eco_vt::write_swaps $build/reports/5_2_eco.swaps]
+  top_timing_figures 5_2_2_eco
+  flow_save 5_2_2_eco
+  flow_write_figures 5_2_2_eco
+} else {
+  top_load 5_2_2_eco fast $build/5_2_eco.spef
+  top_timing_figures 5_2_eco_before
+  flow_write_figures 5_2_eco_before
+  set ::flow::figures [dict create]
+  set block [ord::get_db_block]
+
+  # Hold buffers
+  # A path whose cells are all slow already, such as a lane input register
+  # into its partition's pin, can't be mended by a swap. Each endpoint still
+  # under the margin gets a BUFx2 in front of its pin, a second if one is not
+  # enough, and only the new cells are placed and routed. The parasitics stay
+  # those of the extraction, since the new nets are a few um long.
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend unchanged $inst
+    }
+  }
+  remove_fillers
+  with_open_partitions flow_global_route 5_2_eco {*}$route_options
+  plain_incremental_routing
+  global_route -start_incremental
+
+  set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set touched {}
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set pending {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 500 -endpoint_path_count 1] {
+      lappend pending [get_full_name [get_property $path_end endpoint]]
+    }
+    puts "eco.tcl: round $round, [llength $pending] hold endpoints under $hold_margin ps"
+    if {[llength $pending] == 0} {
+      break
+    }
+    foreach name $pending {
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        continue
+      }
+      set iterm [$block findITerm $name]
+      set net [$iterm getNet]
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set index [incr added]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      lappend touched [$net getName] eco_hold_net_$index
+    }
+  }
+  flow_figure eco_hold_buffers $added
+
+  foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  set fill {}
+  foreach vt $vt_list {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill [platform_cell $base $vt]
+    }
+  }
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
+
   top_timing_figures 5_2_eco
   flow_save 5_2_eco
+  flow_drc_figures 5_2_eco
   flow_write_figures 5_2_eco
 }
