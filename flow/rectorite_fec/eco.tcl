@@ -73,22 +73,20 @@ if {$step eq "setup"} {
   # A path whose cells are all slow already, such as a lane input register
   # into its partition's pin, can't be mended by a swap. Each endpoint still
   # under the margin gets a BUFx2 in front of its pin, a second if one is not
-  # enough, and only the new cells are placed and routed. The parasitics stay
-  # those of the extraction, since the new nets are a few um long.
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend unchanged $inst
-    }
-  }
-  remove_fillers
+  # enough, placed beside the net's driver. The parasitics stay those of the
+  # extraction, since the new nets are a few um long. Fillers are cleared
+  # only around the new cells: removing and placing all of them again took
+  # over half an hour in the filler placer's name lookups.
   with_open_partitions flow_global_route 5_2_eco {*}$route_options
   plain_incremental_routing
   global_route -start_incremental
 
+  # Endpoints on paths near the slow corner's setup margin are left alone
+  eco_vt::read_critical $build/reports/5_2_eco.critical
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   set touched {}
   set added 0
+  set skipped [dict create]
   for {set round 1} {$round <= 3} {incr round} {
     set pending {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
@@ -104,30 +102,86 @@ if {$step eq "setup"} {
       if {$pin eq {}} {
         continue
       }
-      set iterm [$block findITerm $name]
-      set net [$iterm getNet]
-      set box [$iterm getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[dict exists $eco_vt::protected [get_full_name [get_cells -of_objects $pin]]]} {
+        dict set skipped $name 1
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {}} {
+        continue
+      }
+      lassign [$driver getLocation] x y
       set index [incr added]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pin \
-        -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
       lappend touched [$net getName] eco_hold_net_$index
     }
   }
   flow_figure eco_hold_buffers $added
+  flow_figure eco_hold_endpoints_setup_critical [dict size $skipped]
 
-  foreach inst $unchanged {
-    $inst setPlacementStatus LOCKED
+  # Room for the new cells
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      set box [$inst getBBox]
+      lappend fillers [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reach_x [ord::microns_to_dbu 2.0]
+  set reach_y [ord::microns_to_dbu 0.6]
+  set doomed [dict create]
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold* [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  puts "eco.tcl: [llength $new_cells] new cells: [lrange [lmap inst $new_cells {$inst getName}] 0 5]"
+  if {[llength $new_cells] != $added} {
+    error "eco.tcl: $added buffers inserted, [llength $new_cells] found by name"
+  }
+  foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    foreach entry $fillers {
+      lassign $entry inst x0 y0 x1 y1
+      if {$x1 > $x - $reach_x && $x0 < $x + $reach_x && $y1 > $y - $reach_y && $y0 < $y + $reach_y} {
+        dict set doomed [$inst getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $doomed] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  flow_figure eco_fillers_cleared [dict size $doomed]
+
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
   }
   detailed_placement
-  foreach inst $unchanged {
+  foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental
