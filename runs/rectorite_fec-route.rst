@@ -561,3 +561,82 @@ global route. The next pass needs a margin on the in_valid, in_sob and word_inde
 
 The changes are committed with this record, so ``make top-gds`` now builds the trial's flow and no
 longer the database that 9.6 signed off.
+
+10 Fourth pass
+==============
+
+10.1 Changes
+------------
+
+The fourth pass rests on the same partition database (second pass, commit af24fa5) and was built
+from synthesis in a worktree of commit 9d35da2 at twelve threads (build folder
+/var/cache/rectorite-fec/toprun_build). Its inputs differ from the trial of 9.7 as follows.
+
+- RTL: the top passes no word to a partition while the lane's LANE_ENABLE bit is 0 (runs/index.rst,
+  design review case 33).
+- Partition views: written without the SDC's ``set_load`` as well as without
+  ``set_driving_cell``. lib-check then passes at every corner (largest difference 3.58 ps at SS,
+  threshold 5 ps; build/lib_check/lib_check.txt), against 22.4 ps on the third pass's views. The
+  model still has no earliest clock-to-output. With the top's early derate of 0.95 on its arcs,
+  the top reads ``bist_fail[9]`` at 467.1 ps at SS against an earliest arrival of 462.9 ps, so the
+  top's hold on partition outputs is optimistic by up to 4.2 ps at SS and pessimistic at FF.
+- Hold buffers are BUFx3 and larger in every hold repair of the top (``top_repair_hold``), since
+  18 of the trial's 20 slew misses were BUFx2 hold buffers driving a crossing alone.
+- The routed fast hold session gives ``lane_valid`` and ``lane_sob`` the 25 ps margin of
+  ``lane_data`` towards the port registers (80 endpoints: ``in_valid``, ``in_sob``,
+  ``word_index``). The lock registers and the port clock gates' enables (16 endpoints) are held out
+  of that repair by a hold-only false path that exists only during the repair and is removed
+  before the figures; they are repaired at the normal margin in every other session.
+- The ECO's slow session gives the drivers of pins over the slew limit faster variants, kept only
+  where hold keeps its margin (on the trial's routed database, 21 pins over at SS became 3).
+
+10.2 Figures by stage
+---------------------
+
+The following table gives the flow's own figures (SS for setup, the named corner for hold; clock
+and port-register figures from the stage's own corner; ps and um2).
+
+============  ================  ===============  ===========  ==============  ============  =========
+Stage         Setup WNS / TNS   Hold WNS         Clock slew   Port registers  Partitions    Cell area
+============  ================  ===============  ===========  ==============  ============  =========
+3_place       +17.6 / 0         -14.9 FF (ideal)                                            2,494.2
+4_1_cts       -33.3 / -138.6    +7.2 SS          46.4 SS      40.1 SS         -10.7 SS      2,957.6
+4_cts                           +7.0 FF          25.3 FF      31.0 FF         -24.5 FF      3,130.0
+5_1_0_grt                                                     -19.9 / 14.3
+5_1_1_grt     +0.3 / 0          +10.1 SS         52.1 SS      -19.6 SS        +20.9 SS      3,212.7
+5_1_2_grt                       +10.2 FF         28.2 FF      13.9 FF         +15.9 FF      3,312.1
+5_1_grt       -25.4 / -300.9    +10.1 SS         52.2 SS      -19.5 SS        +21.3 SS      3,312.1
+5_2_1_eco     -33.9 / -313.9    -2.9 SS
+  (before)
+5_2_1_eco     +7.3 / 0          +4.3 SS
+5_2_2_eco                       -12.4 FF before,
+                                -5.3 FF after
+6_final       -3.5 / -5.6       +6.1 SS,         47.1 SS,     28.4 SS,        39.1 SS,      3,312.1
+(no buffers)                    +4.8 TT,         33.0 TT,     21.8 TT,        39.6 TT,
+                                -5.3 FF          26.1 FF      17.9 FF         41.6 FF
+============  ================  ===============  ===========  ==============  ============  =========
+
+Global-route overflow was 0 at every stage (usage 6.8%), and detailed routing ended with 0
+markers. The routed fast hold session added 974 hold buffers. The ECO's slow session swapped 33
+cells for setup and hold and 9 on 6 slew drivers (1 pin left over at SS), and its fast session 99
+(hold endpoints at FF 56 to 15).
+
+``signoff run signoff/rectorite_fec.toml --only slack,electrical,clocks -j 4 --out
+build/so/p4_timing`` on this layout printed:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.003501 ns (at least 0), lane_data[464] to g_lane[7].u_input.in_data[16]$_DFF_P_/D; 2 of 7531 endpoints miss
+         fail hold/func/FF: -0.005253 ns (at least 0), g_lane[7].u_input.in_data[48]$_DFF_P_/QN to u_lane7/in_data[48]; 15 of 7531 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst place5470/A 0.3321 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
+Against the third pass, the hold misses at SS and TT are gone, FF fell from 68 endpoints at -15.8
+ps to 15 at -5.3 ps, and the slew misses from 172 pins to 1. The FF misses are all lane 7's input
+registers into its partition's ``in_data`` pins: on the corrected fast view the partition's hold
+time there is 151.9 ps, and lane 7's clock arrives 41.6 ps after its neighbours' at FF on the
+final layout against 15.9 ps at global route. No swap can mend these paths, whose register and
+inverter are already the slowest variant. The two setup misses are lane 7's ``lane_data`` inputs,
+whose hold buffers from the 25 ps margin leave them 3.5 ps short at SS.

@@ -161,7 +161,6 @@ if {$step eq "setup"} {
   foreach name [dict keys $doomed] {
     odb::dbInst_destroy [$block findInst $name]
   }
-  flow_figure eco_fillers_cleared [dict size $doomed]
 
   set kept {}
   foreach inst [$block getInsts] {
@@ -174,6 +173,31 @@ if {$step eq "setup"} {
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
+
+  # The nets of the cells beside a new one are routed again with it. A
+  # neighbour whose pin access point the new cell covers otherwise stops
+  # detailed routing with DRT-1231 after its first pass.
+  foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match FILLER* $master] || [string match DECAP* $master] || [$inst isBlock]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] > $x - $reach_x && [$bbox xMin] < $x + $reach_x &&
+          [$bbox yMax] > $y - $reach_y && [$bbox yMin] < $y + $reach_y} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+          }
+        }
+      }
+    }
+  }
+  flow_figure eco_fillers_cleared [dict size $doomed]
+  flow_figure eco_rerouted_nets [llength [lsort -unique $touched]]
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || $net eq ""} {
@@ -195,6 +219,7 @@ if {$step eq "setup"} {
   filler_placement $fill
   global_connect
   check_placement -verbose
+
   detailed_route -output_drc $build/reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
 
   top_timing_figures 5_2_eco

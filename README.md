@@ -57,9 +57,11 @@ Known weaknesses of the verification so far:
 - No run reaches the output stage's store of late flips for the leaving block, and a directed
   search found no input that does (runs/coverage.rst section 3); it may be unreachable, which is
   not proved.
-- The partition's timing model has no earliest clock-to-output, so the top's hold on partition
-  outputs is optimistic (flat timing finds -17.3 ps on the BIST fail bits), and its clock-to-output
-  is 10 to 22 ps high (lib-check).
+- The partition's timing model has no earliest clock-to-output. With the top's early derate of
+  0.95 on the model's arcs, the top times the partition's outputs up to 4.2 ps later than their
+  earliest arrival at SS (`bist_fail[9]`, 467.1 ps against 462.9 ps) and earlier at FF, so its hold
+  on those outputs is optimistic by that much at SS; the top's hold repair keeps a 10 ps margin, and
+  flat timing reads the partition's own netlist (lib-check, build/lib_check/lib_check.txt).
 - In the idle run the update unit's clock gate stays open in every lane, since its forming reset is
   held while no block has landed. A fix was made and withdrawn in this pass (runs/index.rst), so
   the idle ratio stays open (runs/analysis.rst).
@@ -146,7 +148,8 @@ outcomes with their failing cases, the partition through global placement with t
 (unconstrained endpoints, SDC names that match nothing, macro legality, supplies) and the floorplan
 targets with their failing cases, the partition's scan shift and reset-state simulations on its
 placed netlist with their failing cases, and `signoff run --early` on both levels. Each part writes
-build/ci/NAME.log. In a clean clone with an empty HOME it took 23.1 minutes on 8 cores (b8438fc),
+build/ci/NAME.log. In a clean clone with an empty HOME it took 21.5 minutes on 8 cores (f7a4993, beside a
+routing run), 23.1 minutes on 8 cores (b8438fc),
 35.5 minutes on 5 (b59229e) and 53 minutes on 3 (b240ec7); sign-off's mutant check sets the time.
 
 Other targets:
