@@ -210,11 +210,6 @@ proc eco_vt::write_critical {file corner slack_max {max_paths 20000}} {
     foreach entry [eco_vt::path_cells $path] {
       dict set cells [lindex $entry 0] 1
     }
-    # The capture register too: a slower variant raises its setup time
-    set endpoint [get_property $path endpoint]
-    if {[get_ports -quiet [get_full_name $endpoint]] eq {}} {
-      dict set cells [get_full_name [get_cells -of_objects $endpoint]] 1
-    }
   }
   set out [open $file w]
   foreach inst [dict keys $cells] {

@@ -141,13 +141,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/hash/5_route
 	$(call top_run,$(TOP_BUILD)/logs/5_route.log,$(TOP_OPENROAD) flow/rectorite_fec/route.tcl)
 
 # Threshold-voltage swaps on the routed database: extraction, then setup in a
-# session of the slow corner and hold in one of the fast corner, then hold
-# buffers where no swap is left, placed and routed alone
+# session of the slow corner and hold in one of the fast corner
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_1_eco.log,FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=buffers $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 
 # The final stage also writes the netlist, DEF, SDC and parasitics beside
 # the database, then the figures of each corner in a session of its own.
@@ -250,6 +248,11 @@ top-cts:        $(TOP_BUILD)/4_cts.odb
 top-grt:        $(TOP_BUILD)/5_1_grt.odb
 top-route:      $(TOP_BUILD)/5_route.odb
 top-eco:        $(TOP_BUILD)/5_2_eco.odb
+
+# Hold buffers on the ECO stage's output, outside the chain (see the script)
+.PHONY: top-eco-buffers
+top-eco-buffers: $(TOP_BUILD)/5_2_eco.odb
+	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=buffers $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
 top-final:      $(TOP_BUILD)/6_final.odb
 top-gds:        $(TOP_BUILD)/6_final.gds
 top-views:      $(foreach corner,slow fast typical,$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib) \

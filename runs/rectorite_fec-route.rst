@@ -640,3 +640,53 @@ time there is 151.9 ps, and lane 7's clock arrives 41.6 ps after its neighbours'
 final layout against 15.9 ps at global route. No swap can mend these paths, whose register and
 inverter are already the slowest variant. The two setup misses are lane 7's ``lane_data`` inputs,
 whose hold buffers from the 25 ps margin leave them 3.5 ps short at SS.
+
+The following table gives the routed length by layer of every net from a lane port to its input
+register and from a fabric register to its port, repeaters included, on this layout (um; read by
+``report_wire_length -detailed_route`` along each buffer chain).
+
+==============  ======  ================  ======  ======  =====  =====  =====  ======
+Nets            Chains  Mostly on M7      M2      M3      M4     M5     M6     M7
+==============  ======  ================  ======  ======  =====  =====  =====  ======
+Lane inputs     528     336               15,409  32,812  8,874  1,633  2,653  49,660
+Fabric outputs  518     417               14,162  17,518  1,021  832    1,425  60,354
+==============  ======  ================  ======  ======  =====  =====  =====  ======
+
+The repeaters that placement puts over the partitions still move into the channels when
+legalised (section 9.2), so 192 lane chains cross partly on M2 and M3; their slews are within the
+limit but one.
+
+10.3 Hold buffers on the routed layout
+--------------------------------------
+
+A hold-buffer step was tried after the ECO stage for endpoints that no swap can mend: each hold
+endpoint still under 4 ps at FF gets a BUFx2 beside its net's driver, only the new cells are
+legalised (every other cell locked), fillers are cleared around them and placed again, the touched
+nets are routed from an incremental global route, and detailed routing runs on the result. The
+tries also kept the capture register of every path near the setup margin out of the hold
+session's swaps: on this layout the hold session had swapped ``g_lane[7].u_input.in_data[16]``
+from L to R, which raised its setup time from 23.5 to 35.0 ps and gave the -3.5 ps above. With
+that change the hold session left 20 endpoints at -9.2 ps at FF, and the buffer step placed 42
+buffers in three rounds (3 endpoints near the setup margin left at +3.9 ps).
+
+Both tries stopped in detailed routing, so 6_final above is the layout of the chain without the
+step. The chain's ECO stage was set back to that of commit 9d35da2, which made this layout, and the
+step stands outside it in ``flow/rectorite_fec/eco_buffers.tcl`` (``make top-eco-buffers``, which
+writes 5_2_3_eco.odb); the capture-register change is for the next pass.
+
+=====================================================  ====================================================
+Try                                                    Outcome
+=====================================================  ====================================================
+Buffers, wires of the touched nets destroyed           ``DRT-1231`` at ``g_column[1].u_merge.g_entry[0]``
+(commit f7a4993)                                       ``.stored[85]$_DFF_P_/SI`` after about 35 minutes
+As above, and the 434 nets of every cell within 2 um   ``DRT-1231`` at ``g_lane[4].u_statistics``
+and one row of a new buffer routed again (016516f)     ``.u_corrected.count[5]$_SDFF_PP0_/D``, then at the
+                                                       same scan pin, after about 45 minutes
+=====================================================  ====================================================
+
+The pins named are not on any net that the step touched. A first attempt at clearing all fillers
+and placing them again was stopped after 30 minutes in the filler placer's name lookups, which is
+why the step clears them locally. The ways left are to destroy every wire and route again on the
+kept guides, or to give lane 7's partition inputs their margin before detailed routing: lane 7's
+clock came 41.6 ps after its neighbours' at FF on the final layout against 15.9 ps at global route,
+and the hold sessions of global route repaired the partition inputs to 10 ps only.

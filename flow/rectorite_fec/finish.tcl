@@ -31,6 +31,6 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Timing is reported by views.tcl, one corner a session.
 flow_area_figures
-flow_drc_figures 5_2_eco
+flow_drc_figures 5_route
 flow_write_figures 6_final
 flow_picture 6_final
