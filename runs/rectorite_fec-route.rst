@@ -690,3 +690,30 @@ why the step clears them locally. The ways left are to destroy every wire and ro
 kept guides, or to give lane 7's partition inputs their margin before detailed routing: lane 7's
 clock came 41.6 ps after its neighbours' at FF on the final layout against 15.9 ps at global route,
 and the hold sessions of global route repaired the partition inputs to 10 ps only.
+
+The ECO stage of the chain run again at commit ce53c76 (``make top-gds`` in the same worktree at
+twelve threads) gave a 5_2_eco.odb identical byte for byte to this pass's, so make left the final
+stage as it was.
+
+10.4 Sign-off run
+-----------------
+
+``signoff run signoff/rectorite_fec.toml -j 6 --record`` on this layout (20:07 to 21:01, on the
+RTL, bench and constraints of commit f7a4993) ended as follows.
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+   OPEN  electrical   11 of 13 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+         fail fec_lane: build/signoff/fec_lane/report.json says PASS, but changed since: rtl/top/lane_input.sv
+   SIGNOFF FAIL rectorite_fec (not signed off): 27 passed; failed: levels; open: slack, electrical; not applicable: frozen, antenna, faults, record
+
+The slack and electrical items are those of 10.2. Mutants caught 27 of 30 and 17 of 20, coverage
+is 99.8% of lines and 99.7% of branches, gate-level simulation passed 24 of 24, and the clock check
+gives a clock-pin slew of 33.0 ps at TT and a port skew of 28.4 ps. Drop is 0.65% on VDD and 0.60%
+on VSS, power 731.6 mW at TT. levels failed because the partition's report was written before the
+top's ``lane_input.sv`` changed, and the partition is judged through the top's bench; the partition
+was run again on the same database for it (runs/signoff.csv).

@@ -10,7 +10,7 @@ staircase blocks. The kit is ASAP7 and the target is sign-off at 1.0 GHz.
 
 ![rectorite_fec after routing](runs/pictures/rectorite_fec_final.png)
 
-The picture shows the top after routing (third pass): the eight `fec_lane` partitions in two rows
+The picture shows the top after routing (fourth pass): the eight `fec_lane` partitions in two rows
 of four, the spine between them with the lane input registers, row assembly, column merges and
 control port, the lane pins on the south edge and the fabric pins on the north edge, and the top's
 power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
@@ -22,21 +22,19 @@ The design is **not signed off** as a whole.
 - The partition `fec_lane` passes its full sign-off run: `SIGNOFF PASS fec_lane: 28 passed`
   (database of its second pass, commit af24fa5; run on the bench of commit 8db13e5, recorded in
   runs/signoff.csv; runs/fec_lane-route.rst section 7 for the layout).
-- The top `rectorite_fec` was rebuilt in a third pass on that partition (commit d140897;
-  runs/rectorite_fec-route.rst section 9). Its full sign-off run (commit 3cbaa35) gives
-  `SIGNOFF FAIL rectorite_fec: 24 passed`. Setup is met at every corner, and DRC, LVS, routing,
-  drop, clocks, gate-level simulation and the partition's level pass (the last three failed only
-  because their pending rows were still listed; a run of `levels` alone after the partition's
-  rerun passes, build/so/top_levels). Open are hold on the lane inputs (-7.3 ps at SS, -15.8 ps
-  at FF) and slew at 172 pins (worst 416 ps against 320 ps). The run's control mutants (13 of 20
-  against 14) pass on the bench of commit 30d4cb2 (17 of 20, `signoff --only mutants`).
-- A trial of the next pass's global-route and hold changes, now committed, reached the final layout
-  with setup met at every corner, hold -1.0 / -3.5 / -8.7 ps at SS / TT / FF (2 / 3 / 8 endpoints,
-  lane_valid and lane_sob) and 20 pins over the slew limit (worst 423 ps), by `signoff --only
-  slack,electrical,clocks` (runs/rectorite_fec-route.rst 9.7).
-- The own checks: scan shift (4 and 34 chains), reset state and the BIST of all 112 macros pass
-  on the final netlists; flat timing, the idle-power ratio (16.89% against 15%) and the partition
-  model check (lib-check) fail.
+- The top `rectorite_fec` was rebuilt in a fourth pass on that partition (flow of commit 9d35da2;
+  runs/rectorite_fec-route.rst section 10). Its full sign-off run (20:07 to 21:01 on 2026-12-25, on the RTL, bench
+  and constraints of commit f7a4993, recorded in runs/signoff.csv) gives `SIGNOFF FAIL rectorite_fec: 27 passed; failed: levels; open: slack,
+  electrical`. levels failed only because the partition's passing report predates the top's
+  ``lane_input.sv`` change, which its bench includes (see below for the partition's rerun). Setup
+  misses by 3.5 ps at SS on 2 lane 7 input registers, hold by 5.3 ps at FF on 15 of lane 7's
+  partition inputs, and 1 pin is 12 ps over the slew limit; SS and TT hold, clocks, DRC, LVS,
+  routing, drop, gate-level simulation, mutants (27 of 30, 17 of 20) and coverage pass. A
+  hold-buffer step after the ECO stopped twice in detailed routing (runs/rectorite_fec-route.rst
+  10.3).
+- The own checks on the fourth pass's final netlists: scan shift (34 chains), reset state and the
+  BIST of all 112 macros pass; the partition model check (lib-check) passes on the views of this
+  pass. Flat timing and the idle-power ratio are given in runs/analysis.rst.
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -74,10 +72,10 @@ The following table compares the targets with the measured results.
 |---|---|---|---|
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
 | Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | partition sign-off run, 8db13e5, runs/signoff.csv |
-| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | partition and top sign-off runs, 8db13e5 and 3cbaa35 |
+| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | partition and top sign-off runs, 8db13e5 and f7a4993 |
 | Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, 8db13e5; again at 30d4cb2 |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass; 13 of 20 on the bench of the full run) | `signoff --only mutants`, 30d4cb2 |
-| RTL coverage of the bench | at least 90% of lines and of branches | 99.3% lines, 99.0% branches (Verilator, CI at b59229e); 100% and 100% in the partition's sign-off run | runs/coverage.rst, runs/signoff.csv |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass) | top sign-off run, f7a4993 |
+| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top's sign-off run, f7a4993); 100% and 100% in the partition's sign-off run | runs/coverage.rst, runs/signoff.csv |
 | Partition setup WNS, func SS / TT / FF | 0 | +3.4 / +181.3 / +227.4 ps | partition sign-off run, 8db13e5 |
 | Partition hold WNS, func SS / TT / FF | 0 | +9.3 / +8.6 / +2.8 ps | partition sign-off run, 8db13e5 |
 | Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | runs/fec_lane-route.rst section 7 |
@@ -86,23 +84,23 @@ The following table compares the targets with the measured results.
 | Partition clock | slew at most 60 ps at TT | latency 363 ps at SS, skew 99 ps, slew 48.9 ps, port skew 38.8 ps | partition sign-off run, 8db13e5 |
 | Partition size | about 25,000 cells, corrected after the first synthesis | 49,195 at synthesis, 59,252 placed cells after routing (45,353 logic cells) | runs/signoff.csv |
 | Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2), 60.4% of the core in cells | partition sign-off run, 8db13e5 |
-| Top setup WNS, func SS / TT / FF | 0 | +2.9 / +124.0 / +180.4 ps | top sign-off run, 3cbaa35 |
-| Top hold WNS, func SS / TT / FF | 0 | -7.3 (11 endpoints) / -11.8 (25) / -15.8 (68) ps, all at lane inputs (open) | top sign-off run, 3cbaa35 |
-| Top slew | at most 320 ps | 172 pins over at SS, worst 416 ps (open) | top sign-off run, 3cbaa35 |
-| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 39.2 ps at TT, port skew 61.8 ps, latency 955 ps at SS (pass) | top sign-off run, 3cbaa35 |
-| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, 3cbaa35 |
-| Top static drop at the workload's power | at most 1.9% | 0.65% VDD, 0.71% VSS | top sign-off run, 3cbaa35 |
-| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.06% and 1.33%, VSS 1.09% and 1.36% (estimates, see below) | both sign-off runs |
-| Top power at TT, workload | | 731.1 mW (714.6 mW in the partitions and macros) | top sign-off run, 3cbaa35 |
-| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, 3cbaa35 |
-| Top's own size | about 12,000 cells | 13,978 at synthesis, 12,669 logic cells and 22,491 placed cells after routing (3,198 um2) | top sign-off run, 3cbaa35 |
-| Whole design | about 212,000 instances | 496,507 placed cells (8 x 59,252 and 22,491), 375,493 logic cells; 112 SRAMs | both sign-off runs |
-| SLVT share | at most 32% of instances | 4.1% (partition), 3.4% (top) | `make check-vt`; runs/rectorite_fec-route.rst 9.4 |
+| Top setup WNS, func SS / TT / FF | 0 | -3.5 (2 endpoints, open) / +116.0 / +182.2 ps | top sign-off run, f7a4993 |
+| Top hold WNS, func SS / TT / FF | 0 | +6.1 / +4.8 / -5.3 ps (15 endpoints at FF, lane 7's partition inputs; open) | top sign-off run, f7a4993 |
+| Top slew | at most 320 ps | 1 pin over at SS, 332 ps (open) | top sign-off run, f7a4993 |
+| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 33.0 ps at TT, port skew 28.4 ps, latency 994 ps at SS (pass) | top sign-off run, f7a4993 |
+| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, f7a4993 |
+| Top static drop at the workload's power | at most 1.9% | 0.65% VDD, 0.60% VSS | top sign-off run, f7a4993 |
+| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.06% and 1.32%, VSS 0.98% and 1.23% (estimates, see below) | both sign-off runs |
+| Top power at TT, workload | | 731.6 mW (714.6 mW in the partitions and macros) | top sign-off run, f7a4993 |
+| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, f7a4993 |
+| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,726 placed cells after routing (3,318 um2) | top sign-off run, f7a4993 |
+| Whole design | about 212,000 instances | 496,742 placed cells (8 x 59,252 and 22,726), 375,501 logic cells; 112 SRAMs | both sign-off runs |
+| SLVT share | at most 32% of instances | 4.1% (partition), 3.1% (top) | `make check-vt`; runs/rectorite_fec-route.rst 9.4, flow figure of the fourth pass |
 | Idle standard-cell power | at most 15% of the workload's | 16.89% (32.03 of 189.59 mW at TT; open) | runs/analysis.rst, section Third pass |
 | Flat timing across the levels | met | setup -18.8 ps, hold -17.3 ps at SS, -12.0 ps at FF (open) | runs/analysis.rst, section Third pass |
 | Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,712 and 1,713) | runs/fec_lane-route.rst, runs/rectorite_fec-route.rst |
-| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, 35b9d4d |
-| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +2.9 / +45.5 ps (flow's figures on the final layout) | runs/rectorite_fec-route.rst 9.4 |
+| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the fourth pass, ce53c76 |
+| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | -3.5 / +102.8 ps (flow's figures on the final layout) | runs/rectorite_fec-route.rst 10.2 |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
 rails hang from the top's grid. Static drop scales with the current, so 1.25 times the workload's
