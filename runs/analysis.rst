@@ -214,3 +214,47 @@ units' behind the gate that the forming reset holds open. The change that closed
 withdrawn in this pass (index.rst); in the idle run it left the gate open in 216 lane-cycles instead
 of 32,472. The clock network is two thirds of the idle figure, so the gate alone may not reach 15%:
 the partitions' and the top's trunks run in idle too.
+
+Fourth pass
+===========
+
+``make flat-timing`` and ``make idle-power`` (``ANALYSIS_OUT=build/analysis_p4``, ``--timeout
+2400``) read the final netlists and sign-off parasitics of the partition's second pass and the
+top's fourth pass, from copies of both sign-off folders taken after the top's run
+(``build/so/fec_lane_out`` and ``build/so/top_p4_out``). Every session read 9 parasitics files and
+annotated every driver with a load. Flat timing failed on 3 counts. The figures by where the path
+lies, in ps (worst, then failing endpoints):
+
+==============  ===================================  ===================================
+Mode / corner   Setup                                Hold
+==============  ===================================  ===================================
+func / SS       top -39.4 (81), crossing +3.9,       top +6.1, crossing +8.6,
+                inside +6.9                          inside +10.2
+func / FF       +161.2                               crossing -13.8 (75), top +2.8,
+                                                     inside +2.8
+shift / SS      +988.3                               as func / SS
+shift / FF      +994.4                               as func / FF
+==============  ===================================  ===================================
+
+The BIST fail bits no longer miss hold across the edge (+8.6 ps at SS, against -17.3 ps on the
+third pass), since the top's hold repair now reads the partition model's true clock-to-output.
+The lane data inputs carry the hold buffers of the 25 ps margin, and flat timing, which takes their
+input delay from a reference register's clock arrival, gives them -39.4 ps of setup at SS where
+sign-off gives -3.5 ps. The hold misses at FF are lane 7's input registers into its partition, as
+in sign-off (-5.3 ps there on the timing model, -13.8 ps here on the partition's own netlist; the
+4 to 9 ps between them is the model's arc against the partition's own clock tree).
+
+``make idle-power`` failed at 17.07% against 15% (16.89% on the third pass). The power at TT in
+mW:
+
+==================  =========  =========
+Group               Idle       Workload
+==================  =========  =========
+sequential          7.438      59.676
+combinational       3.509      81.307
+clock               21.538     49.322
+standard cells      32.440     190.026
+==================  =========  =========
+
+The partition is unchanged, so the cause is that of the third pass: the update units' clock gate
+and the trunks of both levels run in idle.
