@@ -61,10 +61,12 @@ Known weaknesses of the verification so far:
   on those outputs is optimistic by that much at SS; the top's hold repair keeps a 10 ps margin, and
   flat timing reads the partition's own netlist (lib-check, build/lib_check/lib_check.txt).
 - In the idle run the update unit's clock gate stays open in every lane, since its forming reset is
-  held while no block has landed. A fix was made and withdrawn in this pass (runs/index.rst), so
-  the idle ratio stays open (runs/analysis.rst).
-- The bench's twelve runs took 64.7 s of simulation together on a loaded machine
-  (build/so/bench_int3), over the 40 s that `signoff` asks for.
+  held while no block has landed. A fix was made and withdrawn in the third pass (runs/index.rst),
+  so the idle ratio stays open (runs/analysis.rst).
+- The bench's twelve runs took 23.4 s of simulation together in the top's sign-off run of the
+  fourth pass (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
+- A LANE_ENABLE change is checked only outside BIST (`+test=sync`); a change while BIST runs
+  (doc/design_review.rst case 30) has no run.
 
 The following table compares the targets with the measured results.
 
@@ -96,10 +98,11 @@ The following table compares the targets with the measured results.
 | Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,726 placed cells after routing (3,318 um2) | top sign-off run, f7a4993 |
 | Whole design | about 212,000 instances | 496,742 placed cells (8 x 59,252 and 22,726), 375,501 logic cells; 112 SRAMs | both sign-off runs |
 | SLVT share | at most 32% of instances | 4.1% (partition), 3.1% (top) | `make check-vt`; runs/rectorite_fec-route.rst 9.4, flow figure of the fourth pass |
-| Idle standard-cell power | at most 15% of the workload's | 16.89% (32.03 of 189.59 mW at TT; open) | runs/analysis.rst, section Third pass |
-| Flat timing across the levels | met | setup -18.8 ps, hold -17.3 ps at SS, -12.0 ps at FF (open) | runs/analysis.rst, section Third pass |
+| Idle standard-cell power | at most 15% of the workload's | 17.07% (32.44 of 190.03 mW at TT; open) | runs/analysis.rst, section Fourth pass |
+| Flat timing across the levels | met | setup -39.4 ps at SS (top, lane inputs), hold -13.8 ps at FF (across, lane 7) (open) | runs/analysis.rst, section Fourth pass |
 | Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,712 and 1,713) | runs/fec_lane-route.rst, runs/rectorite_fec-route.rst |
 | Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the fourth pass, ce53c76 |
+| Partition timing model against its own port timing | within 5 ps an arc | largest 3.58 ps at SS, 2.65 ps at TT, 2.19 ps at FF (pass) | `make lib-check` on the views of the fourth pass, 7488880 |
 | Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | -3.5 / +102.8 ps (flow's figures on the final layout) | runs/rectorite_fec-route.rst 10.2 |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
