@@ -715,5 +715,11 @@ The slack and electrical items are those of 10.2. Mutants caught 27 of 30 and 17
 is 99.8% of lines and 99.7% of branches, gate-level simulation passed 24 of 24, and the clock check
 gives a clock-pin slew of 33.0 ps at TT and a port skew of 28.4 ps. Drop is 0.65% on VDD and 0.60%
 on VSS, power 731.6 mW at TT. levels failed because the partition's report was written before the
-top's ``lane_input.sv`` changed, and the partition is judged through the top's bench; the partition
-was run again on the same database for it (runs/signoff.csv).
+top's ``lane_input.sv`` changed, and the partition is judged through the top's bench. The
+partition's full run on the same database and the bench of commit ce53c76 then gave ``SIGNOFF PASS
+fec_lane: 28 passed`` with the figures of its earlier run (mutants 26 of 30 and 16 of 20), and
+``signoff run signoff/rectorite_fec.toml --only levels --out build/so/top_levels_p4`` passed.
+
+The scan shift of all 34 chains, the reset-state run and the BIST of all 112 macros pass on this
+layout's netlists (``make scan-shift-top four-state-top bist-netlist``), and lib-check passes on
+its partition views.

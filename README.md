@@ -20,13 +20,15 @@ power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
 The design is **not signed off** as a whole.
 
 - The partition `fec_lane` passes its full sign-off run: `SIGNOFF PASS fec_lane: 28 passed`
-  (database of its second pass, commit af24fa5; run on the bench of commit 8db13e5, recorded in
+  (database of its second pass, commit af24fa5; run again on the bench and top RTL of commit
+  ce53c76 on 2026-12-25 with the same figures, mutants 26 of 30 and 16 of 20; recorded in
   runs/signoff.csv; runs/fec_lane-route.rst section 7 for the layout).
 - The top `rectorite_fec` was rebuilt in a fourth pass on that partition (flow of commit 9d35da2;
   runs/rectorite_fec-route.rst section 10). Its full sign-off run (20:07 to 21:01 on 2026-12-25, on the RTL, bench
   and constraints of commit f7a4993, recorded in runs/signoff.csv) gives `SIGNOFF FAIL rectorite_fec: 27 passed; failed: levels; open: slack,
-  electrical`. levels failed only because the partition's passing report predates the top's
-  ``lane_input.sv`` change, which its bench includes (see below for the partition's rerun). Setup
+  electrical`. levels failed only because the partition's passing report predated the top's
+  `lane_input.sv` change, which its bench includes; after the partition's rerun, `signoff run
+  --only levels` passes (build/so/top_levels_p4). Setup
   misses by 3.5 ps at SS on 2 lane 7 input registers, hold by 5.3 ps at FF on 15 of lane 7's
   partition inputs, and 1 pin is 12 ps over the slew limit; SS and TT hold, clocks, DRC, LVS,
   routing, drop, gate-level simulation, mutants (27 of 30, 17 of 20) and coverage pass. A
