@@ -36,7 +36,8 @@ The design is **not signed off** as a whole.
   10.3).
 - The own checks on the fourth pass's final netlists: scan shift (34 chains), reset state and the
   BIST of all 112 macros pass; the partition model check (lib-check) passes on the views of this
-  pass. Flat timing and the idle-power ratio are given in runs/analysis.rst.
+  pass. Flat timing (setup -39.4 ps at SS on the lane inputs, hold -13.8 ps at FF into lane 7) and
+  the idle-power ratio (17.07% against 15%) fail (runs/analysis.rst, section Fourth pass).
 
 Every open item is listed with its figure in `signoff/pending`.
 
