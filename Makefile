@@ -357,25 +357,60 @@ lib-check-fails: $(LIB_CHECK_VIEWS)/fec_lane_slow.lib $(LIB_CHECK_OUT)/fec_lane_
 # each, and the project's own checks on the final netlists, each with its
 # run on a bad input. Every step runs; the target fails at the end if any
 # step failed. It takes hours and stays outside CI.
-SIGNOFF_STEPS := \
-  "signoff run signoff/fec_lane.toml -j $(THREADS) --out build/signoff/fec_lane" \
-  "signoff run signoff/rectorite_fec.toml -j $(THREADS) --out build/signoff/rectorite_fec" \
-  "$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
-  "$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
-  "$(MAKE) scan-shift scan-shift-fails" \
-  "$(MAKE) four-state four-state-fails" \
-  "$(MAKE) bist-netlist bist-netlist-fails" \
-  "$(MAKE) flat-timing flat-timing-fails" \
-  "$(MAKE) lib-check lib-check-fails" \
-  "$(MAKE) idle-power idle-power-fails"
+#
+# Steps run side by side where their inputs allow, each with its log in
+# build/signoff-logs: the partition's sign-off run and its own checks while
+# the top is built (on SIGNOFF_LANE_JOBS cores beside the top's
+# TOP_THREADS), the top's sign-off run beside the netlist simulations, and
+# the flat timing and idle power last, since they read both runs'
+# parasitics.
+SIGNOFF_LOGS      := build/signoff-logs
+SIGNOFF_LANE_JOBS ?= 3
+
+# $(call signoff_group,STEP...): the steps one after another, each
+# "name|command"; the group fails if any step failed
+SIGNOFF_STEP = signoff_step() { \
+  local name=$${1%%|*} command=$${1\#*|} start=$$(date +%s); \
+  echo "== $$name: $$command ($$(date +%T))"; \
+  if $$command > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+    echo "passed: $$name in $$(( $$(date +%s) - start )) s"; \
+  else \
+    tail -15 $(SIGNOFF_LOGS)/$$name.log; \
+    echo "FAILED: $$name after $$(( $$(date +%s) - start )) s, see $(SIGNOFF_LOGS)/$$name.log"; return 1; \
+  fi; }; \
+  signoff_group() { local failed=0 step; for step in "$$@"; do signoff_step "$$step" || failed=1; done; return $$failed; }
+
+SIGNOFF_LANE_STEPS := \
+  "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/fec_lane" \
+  "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
+  "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
+  "lib_check|$(MAKE) lib-check lib-check-fails"
+SIGNOFF_TOP_STEPS := \
+  "top_signoff|signoff run signoff/rectorite_fec.toml -j $(THREADS) --out build/signoff/rectorite_fec"
+SIGNOFF_NETLIST_STEPS := \
+  "scan_shift|$(MAKE) scan-shift scan-shift-fails" \
+  "four_state|$(MAKE) four-state four-state-fails" \
+  "bist_netlist|$(MAKE) bist-netlist bist-netlist-fails"
+SIGNOFF_LAST_STEPS := \
+  "flat_timing|$(MAKE) flat-timing flat-timing-fails" \
+  "idle_power|$(MAKE) idle-power idle-power-fails"
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-handoff
-	$(MAKE) top-gds
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $$step || { echo "FAILED: $$step"; failed=1; }; \
-	done; exit $$failed
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(SIGNOFF_STEP); failed=0; \
+	signoff_group $(SIGNOFF_LANE_STEPS) & lane=$$!; \
+	if $(MAKE) top-gds; then \
+	  signoff_group $(SIGNOFF_TOP_STEPS) & top=$$!; \
+	  signoff_group $(SIGNOFF_NETLIST_STEPS) || failed=1; \
+	  wait $$top || failed=1; \
+	  wait $$lane || failed=1; \
+	  signoff_group $(SIGNOFF_LAST_STEPS) || failed=1; \
+	else \
+	  echo "FAILED: top-gds"; failed=1; wait $$lane; \
+	fi; \
+	echo "signoff: logs in $(SIGNOFF_LOGS)"; exit $$failed
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -74,7 +74,7 @@ $(TOP_BUILD)/hash/5_route: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/route.tcl)
 
 $(TOP_BUILD)/hash/5_2_eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/eco_vt.tcl flow/rectorite_fec/eco.tcl)
+	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/eco_vt.tcl flow/rectorite_fec/eco_clock.tcl flow/rectorite_fec/eco.tcl)
 
 $(TOP_BUILD)/hash/6_final: $(TOP_BUILD)/5_2_eco.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/finish.tcl flow/rectorite_fec/views.tcl)
@@ -145,7 +145,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/hash/5_route
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_1_eco.log,FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=clock $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 
 # The final stage also writes the netlist, DEF, SDC and parasitics beside
 # the database, then the figures of each corner in a session of its own.
@@ -252,7 +254,7 @@ top-eco:        $(TOP_BUILD)/5_2_eco.odb
 # Hold buffers on the ECO stage's output, outside the chain (see the script)
 .PHONY: top-eco-buffers
 top-eco-buffers: $(TOP_BUILD)/5_2_eco.odb
-	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=buffers $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_4_eco.log,FLOW_STEP=buffers $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
 top-final:      $(TOP_BUILD)/6_final.odb
 top-gds:        $(TOP_BUILD)/6_final.gds
 top-views:      $(foreach corner,slow fast typical,$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib) \

@@ -5,10 +5,14 @@
 # keep every footprint and wire. The top's timing runs in sessions of one
 # corner (clocks.tcl), so the slow session mends setup and slew and lists the
 # cells of the paths near the setup margin with the slew drivers, and the
-# fast session mends hold on the other cells.
+# fast session mends hold on the other cells. Hold misses that no data-path
+# swap can mend are then mended in the clock at the fast corner, and a last
+# session of the slow corner keeps those clock swaps only where setup keeps
+# its margin (flow/rectorite_fec/eco_clock.tcl).
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
 source flow/eco_vt.tcl
+source flow/rectorite_fec/eco_clock.tcl
 set ::clock_tree_built 1
 
 set step $::env(FLOW_STEP)
@@ -47,19 +51,38 @@ if {$step eq "setup"} {
   flow_figure eco_vt_swaps_slow [eco_vt::write_swaps $build/reports/5_2_eco.swaps]
   flow_figure eco_setup_critical_cells \
     [eco_vt::write_critical $build/reports/5_2_eco.critical slow [expr {$setup_margin + 20}]]
+  flow_figure eco_setup_critical_captures \
+    [eco_clock::add_captures $build/reports/5_2_eco.critical slow [expr {$setup_margin + 20}]]
   top_timing_figures 5_2_1_eco
   flow_save 5_2_1_eco
   flow_write_figures 5_2_1_eco
-} else {
+} elseif {$step eq "hold"} {
   top_load 5_2_1_eco fast $build/5_2_eco.spef
-  top_timing_figures 5_2_eco_before
-  flow_write_figures 5_2_eco_before
+  top_timing_figures 5_2_2_eco_before
+  flow_write_figures 5_2_2_eco_before
   set ::flow::figures [dict create]
 
   eco_vt::read_critical $build/reports/5_2_eco.critical
   eco_vt::repair_hold fast {} $setup_margin $hold_margin $port_margin 400
   flow_figure eco_vt_swaps_fast [eco_vt::write_swaps $build/reports/5_2_eco.swaps]
+  top_timing_figures 5_2_2_eco
+  flow_save 5_2_2_eco
+  flow_write_figures 5_2_2_eco
+} elseif {$step eq "clock"} {
+  top_load 5_2_2_eco fast $build/5_2_eco.spef
+  flow_figure eco_clock_swaps [eco_clock::repair_hold fast $hold_margin $port_margin 200]
+  eco_clock::write_swaps $build/reports/5_2_eco.clock
+  top_timing_figures 5_2_3_eco
+  flow_save 5_2_3_eco
+  flow_write_figures 5_2_3_eco
+} elseif {$step eq "check"} {
+  top_load 5_2_3_eco slow $build/5_2_eco.spef
+  lassign [eco_clock::check_setup $build/reports/5_2_eco.clock slow $setup_margin] kept undone
+  flow_figure eco_clock_swaps_kept $kept
+  flow_figure eco_clock_swaps_undone [llength $undone]
   top_timing_figures 5_2_eco
   flow_save 5_2_eco
   flow_write_figures 5_2_eco
+} else {
+  error "eco.tcl: unknown FLOW_STEP $step"
 }

@@ -3,7 +3,7 @@
 # =============================================================================
 # Not part of the chain: both tries on the fourth pass stopped in detailed
 # routing with DRT-1231 on pins of untouched nets. Run by make top-eco-buffers
-# on the ECO stage's output; it writes 5_2_3_eco.odb beside it.
+# on the ECO stage's output; it writes 5_2_4_eco.odb beside it.
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
 source flow/eco_vt.tcl
@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 set hold_margin 4
 
 top_load 5_2_eco fast $build/5_2_eco.spef
-top_timing_figures 5_2_3_eco_before
-flow_write_figures 5_2_3_eco_before
+top_timing_figures 5_2_4_eco_before
+flow_write_figures 5_2_4_eco_before
 set ::flow::figures [dict create]
 set block [ord::get_db_block]
 
@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 # extraction, since the new nets are a few um long. Fillers are cleared
 # only around the new cells: removing and placing all of them again took
 # over half an hour in the filler placer's name lookups.
-with_open_partitions flow_global_route 5_2_3_eco {*}$route_options
+with_open_partitions flow_global_route 5_2_4_eco {*}$route_options
 plain_incremental_routing
 global_route -start_incremental
 
@@ -168,9 +168,9 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/5_2_3_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build/reports/5_2_4_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
 
-top_timing_figures 5_2_3_eco
-flow_save 5_2_3_eco
-flow_drc_figures 5_2_3_eco
-flow_write_figures 5_2_3_eco
+top_timing_figures 5_2_4_eco
+flow_save 5_2_4_eco
+flow_drc_figures 5_2_4_eco
+flow_write_figures 5_2_4_eco

@@ -1,0 +1,388 @@
+# =============================================================================
+# eco_clock.tcl : rectorite_fec capture registers and clock-branch swaps
+# =============================================================================
+# Two additions to the threshold-voltage ECO (flow/eco_vt.tcl) for the top:
+#
+# - The capture register of each path near the setup margin joins the
+#   cells that the hold session leaves alone. On the fourth pass the hold
+#   session made g_lane[7].u_input.in_data[16] slower (SDFHx1 L to R), which
+#   raised its setup time at SS from 23.5 to 35.0 ps and missed setup by
+#   3.5 ps.
+# - Hold misses that no data-path swap can mend, such as a lane's input
+#   register into its partition's pin through one inverter, are mended in
+#   the clock: the cells of the capture side's private branch (each driving
+#   one load, up to the partition's or register's clock pin) take faster
+#   variants, and the cells of the launch side's unit branch (whose clock
+#   sinks all belong to the launching register's unit) take slower ones.
+#   A swap keeps the footprint, so no wire changes. Each swap is kept only
+#   where it raises the endpoint's slack and the paths on the other side of
+#   the moved sinks keep their hold margin at the fast corner; a session of
+#   the slow corner then keeps a swap only where the setup of those paths
+#   keeps its margin.
+
+namespace eval eco_clock {
+  variable swaps {}
+}
+
+# -----------------------------------------------------------------------------
+# Capture registers
+# -----------------------------------------------------------------------------
+# Appends the capture register of every setup path under slack_max to the
+# list that eco_vt::write_critical wrote; returns how many it added.
+proc eco_clock::add_captures {file corner slack_max {max_paths 20000}} {
+  set listed [dict create]
+  set in [open $file]
+  foreach inst [split [string trim [read $in]] \n] {
+    if {$inst ne ""} {
+      dict set listed $inst 1
+    }
+  }
+  close $in
+  set added {}
+  foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $slack_max \
+                  -group_path_count $max_paths -endpoint_path_count 4] {
+    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$capture eq {}} {
+      continue
+    }
+    set name [get_full_name $capture]
+    if {![dict exists $listed $name]} {
+      dict set listed $name 1
+      lappend added $name
+    }
+  }
+  set out [open $file a]
+  foreach name $added {
+    puts $out $name
+  }
+  close $out
+  return [llength $added]
+}
+
+# -----------------------------------------------------------------------------
+# Clock network in the database
+# -----------------------------------------------------------------------------
+proc eco_clock::is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(BUF|INV|ICG|HB)} $master] && ![$inst isBlock]}]
+}
+
+proc eco_clock::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Input loads of a net: {inst iterm}
+proc eco_clock::loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] $iterm]
+    }
+  }
+  return $loads
+}
+
+# Clock sinks (register and partition instances' names) below a clock cell,
+# or below it until limit sinks are found
+proc eco_clock::sinks {inst {limit 1000000}} {
+  set sinks {}
+  set stack [list $inst]
+  while {[llength $stack] && [llength $sinks] < $limit} {
+    set cell [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set net [eco_clock::output_net $cell]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    foreach load [eco_clock::loads $net] {
+      set next [lindex $load 0]
+      if {[eco_clock::is_clock_cell $next]} {
+        lappend stack $next
+        # A clock gate is a sink too: its enable is checked against the
+        # clock that a swap moves.
+        if {[string match ICG* [[$next getMaster] getName]]} {
+          lappend sinks [$next getName]
+        }
+      } else {
+        lappend sinks [$next getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The clock cell driving a clock pin (an odb iterm), or {}
+proc eco_clock::driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      if {[eco_clock::is_clock_cell $inst]} {
+        return $inst
+      }
+    }
+  }
+  return {}
+}
+
+proc eco_clock::clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" &&
+        [[$iterm getMTerm] getSigType] ne "GROUND"} {
+      set name [[$iterm getMTerm] getName]
+      if {$name in {A CLK}} {
+        return $iterm
+      }
+    }
+  }
+  return {}
+}
+
+# Capture side: the cells from a sink's clock pin back to the first cell
+# that drives more than one load
+proc eco_clock::private_branch {clock_iterm} {
+  set cells {}
+  set iterm $clock_iterm
+  while {1} {
+    set driver [eco_clock::driver_of $iterm]
+    if {$driver eq {}} {
+      break
+    }
+    if {[llength [eco_clock::loads [eco_clock::output_net $driver]]] != 1} {
+      break
+    }
+    lappend cells $driver
+    set iterm [eco_clock::clock_input $driver]
+    if {$iterm eq {}} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Launch side: the cells from a register's clock pin back to the first cell
+# with a clock sink outside the register's unit (its name up to the last
+# dot), which is left out with every cell before it
+proc eco_clock::unit_branch {clock_iterm} {
+  set register [[$clock_iterm getInst] getName]
+  set dot [string last . $register]
+  if {$dot < 0} {
+    return {}
+  }
+  set unit [string range $register 0 $dot]
+  set cells {}
+  set iterm $clock_iterm
+  while {1} {
+    set driver [eco_clock::driver_of $iterm]
+    if {$driver eq {}} {
+      break
+    }
+    set inside 1
+    foreach sink [eco_clock::sinks $driver 5000] {
+      if {[string first $unit $sink] != 0} {
+        set inside 0
+        break
+      }
+    }
+    if {!$inside} {
+      break
+    }
+    lappend cells $driver
+    set iterm [eco_clock::clock_input $driver]
+    if {$iterm eq {}} {
+      break
+    }
+  }
+  return $cells
+}
+
+# -----------------------------------------------------------------------------
+# Timing of the paths beside a swap
+# -----------------------------------------------------------------------------
+# Worst slack of paths launched (from) or captured (to) by the sinks below a
+# clock cell, at one corner
+proc eco_clock::side_slack {inst side delay corner} {
+  set worst 1e9
+  foreach name [eco_clock::sinks $inst] {
+    set cell [get_cells -quiet $name]
+    if {$cell eq {}} {
+      continue
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      set direction [get_property $pin direction]
+      if {$side eq "from" && $direction eq "output"} {
+        lappend pins $pin
+      } elseif {$side eq "to" && $direction eq "input" &&
+                [get_property $pin lib_pin_name] ni {CLK core_clk}} {
+        lappend pins $pin
+      }
+    }
+    if {$pins eq {}} {
+      continue
+    }
+    if {$side eq "from"} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -through $pins \
+                   -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+                   -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc eco_clock::swap {inst cell} {
+  variable swaps
+  set name [$inst getName]
+  set old [get_property [get_cells $name] ref_name]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+  lappend swaps [list $name $old $cell]
+}
+
+proc eco_clock::set_cell {name cell} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+}
+
+# -----------------------------------------------------------------------------
+# Fast session: clock swaps for hold
+# -----------------------------------------------------------------------------
+# Each hold endpoint under its margin, at most max_ends of them, worst
+# first. The capture side's cells speed up (the sinks' own launches lose
+# hold), then the launch side's slow down (the sinks' own captures lose
+# hold); a swap is undone if the endpoint gains nothing or the other side
+# falls under min(margin, its slack before).
+proc eco_clock::repair_hold {corner hold_margin port_margin max_ends} {
+  variable swaps
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                  -group_path_count $max_ends -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] \
+                    [get_full_name [get_property $path startpoint]]]
+  }
+  set tried [dict create]
+  foreach entry $ends {
+    lassign $entry endpoint start
+    set end_pin [get_pins -quiet $endpoint]
+    set start_pin [get_pins -quiet $start]
+    if {$end_pin eq {} || $start_pin eq {}} {
+      continue
+    }
+    # The capture side's clock pin: the partition's clock or the register's
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set capture_clock {}
+    foreach iterm [$end_inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK core_clk}} {
+        set capture_clock $iterm
+      }
+    }
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]
+    set launch_clock {}
+    foreach iterm [$start_inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set launch_clock $iterm
+      }
+    }
+    set plan {}
+    if {$capture_clock ne {}} {
+      foreach cell [eco_clock::private_branch $capture_clock] {
+        lappend plan [list $cell 1 from]
+      }
+    }
+    if {$launch_clock ne {}} {
+      foreach cell [eco_clock::unit_branch $launch_clock] {
+        lappend plan [list $cell -1 to]
+      }
+    }
+    foreach step $plan {
+      lassign $step cell direction side
+      if {[eco_vt::endpoint_slack $endpoint min $corner] >= $hold_margin} {
+        break
+      }
+      set name [$cell getName]
+      if {[dict exists $tried $name,$direction]} {
+        continue
+      }
+      dict set tried $name,$direction 1
+      while {[eco_vt::endpoint_slack $endpoint min $corner] < $hold_margin} {
+        set old [get_property [get_cells $name] ref_name]
+        set new [eco_vt::step $old $direction]
+        if {$new eq {}} {
+          break
+        }
+        set end_before [eco_vt::endpoint_slack $endpoint min $corner]
+        set other_before [eco_clock::side_slack $cell $side min $corner]
+        eco_clock::swap $cell $new
+        set end_after [eco_vt::endpoint_slack $endpoint min $corner]
+        set other_after [eco_clock::side_slack $cell $side min $corner]
+        if {$end_after <= $end_before || $other_after < min($hold_margin, $other_before)} {
+          eco_clock::set_cell $name $old
+          set swaps [lrange $swaps 0 end-1]
+          break
+        }
+        puts "eco_clock: $name $old -> $new ($side side), $endpoint [format %.2f $end_before] -> [format %.2f $end_after] ps"
+      }
+    }
+  }
+  return [llength $swaps]
+}
+
+proc eco_clock::write_swaps {file} {
+  variable swaps
+  set out [open $file w]
+  # Tcl lists, since the tree's cell names hold backslashes
+  foreach swap $swaps {
+    puts $out [list {*}$swap]
+  }
+  close $out
+  return [llength $swaps]
+}
+
+# -----------------------------------------------------------------------------
+# Slow session: setup of the paths beside each clock swap
+# -----------------------------------------------------------------------------
+# The swaps of the fast session, last first: each is undone for a moment,
+# and put back only where the setup of the paths that it shortens (into the
+# sinks of a faster capture side, out of the sinks of a slower launch side)
+# keeps min(margin, its slack without the swap). Returns {kept undone}.
+proc eco_clock::check_setup {file corner setup_margin} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set lines [split [string trim [read $in]] \n]
+  close $in
+  set kept 0
+  set undone {}
+  foreach line [lreverse $lines] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name old new
+    set inst [$block findInst $name]
+    # A faster capture side shortens the paths into its sinks; a slower
+    # launch side lengthens the paths out of its sinks.
+    set side [expr {[eco_vt::step $old 1] eq $new ? "to" : "from"}]
+    set with [eco_clock::side_slack $inst $side max $corner]
+    eco_clock::set_cell $name $old
+    set without [eco_clock::side_slack $inst $side max $corner]
+    if {$with >= min($setup_margin, $without)} {
+      eco_clock::set_cell $name $new
+      incr kept
+    } else {
+      lappend undone [list $name $old $new [format %.2f $with] [format %.2f $without]]
+      puts "eco_clock: $name back to $old, setup beside it [format %.2f $with] ps with $new, [format %.2f $without] without"
+    }
+  }
+  return [list $kept $undone]
+}
