@@ -366,6 +366,7 @@ lib-check-fails: $(LIB_CHECK_VIEWS)/fec_lane_slow.lib $(LIB_CHECK_OUT)/fec_lane_
 # parasitics.
 SIGNOFF_LOGS      := build/signoff-logs
 SIGNOFF_LANE_JOBS ?= 3
+SIGNOFF_OPTIONS   ?=
 
 # $(call signoff_group,STEP...): the steps one after another, each
 # "name|command"; the group fails if any step failed
@@ -381,12 +382,12 @@ SIGNOFF_STEP = signoff_step() { \
   signoff_group() { local failed=0 step; for step in "$$@"; do signoff_step "$$step" || failed=1; done; return $$failed; }
 
 SIGNOFF_LANE_STEPS := \
-  "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/fec_lane" \
+  "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/fec_lane" \
   "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
   "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
   "lib_check|$(MAKE) lib-check lib-check-fails"
 SIGNOFF_TOP_STEPS := \
-  "top_signoff|signoff run signoff/rectorite_fec.toml -j $(THREADS) --out build/signoff/rectorite_fec"
+  "top_signoff|signoff run signoff/rectorite_fec.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out build/signoff/rectorite_fec"
 SIGNOFF_NETLIST_STEPS := \
   "scan_shift|$(MAKE) scan-shift scan-shift-fails" \
   "four_state|$(MAKE) four-state four-state-fails" \
