@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work, by working co
 through it step by step and recomputing its budgets. The changes to the architecture that followed
 were reviewed again in the same way (cases 12 to 15). The following table keeps the result, and
 every fix is part of the Specification. The last column names the testbench runs (by their
-``+test=`` name), the run records and the checks that cover each case, and says where none does
-yet.
+``+test=`` name), the checks and the run records that bear on each case with their outcome, and
+says where a check still fails or nothing covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +68,11 @@ yet.
      - A valid bit for every data SRAM, cleared by reset, BIST, a disabled lane and a
        synchronization error. Only boundaries of valid blocks are decoded, released and counted,
        and ``out_valid`` stays low until a valid block leaves.
-     - Random and all-ones starts are covered by signoff's gate-level runs, which start every run
-       from random and all-ones states, once gate-level simulation runs. Not yet tested.
+     - The gate-level check of ``signoff`` runs every bench run on the synthesized and the final
+       netlist from three random starts and from all ones, which fill the memories as well as the
+       registers. Every run passed in the partition's sign-off run (runs/fec_lane-route.rst, section
+       7), and 24 of 24 passed in the top's sign-off run of the fourth pass, which runs the
+       partitions' RTL inside the top's netlist (runs/rectorite_fec-route.rst, sections 6 and 10.4).
        ``+test=bist`` runs BIST before traffic and then clean streams, and ``+test=sync`` starts
        clean streams from reset and puts ``lane_sob`` at word 100 of lane 1. Both compare the counts
        and flags with the bench's model.
@@ -80,8 +83,12 @@ yet.
      - serious
      - ``axi_clk`` is forwarded on ``ctl_clk``, which clocks the master and times the control port.
        The divider is reset by the core reset alone and holds ``axi_clk`` low meanwhile.
-     - ``+test=reset`` clocks the bench master by ``ctl_clk`` and releases ``core_rst_n`` in each
-       of two adjacent cycles. Timing against ``ctl_clk`` at both corners is not yet signed off.
+     - ``+test=reset`` clocks the bench master by ``ctl_clk`` and releases ``core_rst_n`` in each of
+       two adjacent cycles. It passes on the RTL and in the gate-level runs of both sign-off runs.
+       In the top's sign-off run of the fourth pass the control port, timed against ``ctl_clk`` at
+       its pin, meets setup and hold at SS, TT and FF. The run's only slack misses are two of lane
+       7's lane inputs at SS (setup, -3.5 ps) and 15 of its partition inputs at FF (hold, -5.3 ps),
+       so the top is not signed off (runs/rectorite_fec-route.rst, sections 10.2 and 10.4).
    * - 7
      - Decodes selected at word 239 queue five flips for W1, and the last read-modify-write falls
        after the rotation, so word 0 leaves uncorrected. A (W2, W3) decode at word 250 clears the
@@ -112,8 +119,12 @@ yet.
        29% of peak standard-cell power against 15%.
      - serious
      - Every register that holds still in idle is behind a clock gate (Specification, section 6).
-     - Not yet tested. The ratio is to come from the power of the placed netlists on
-       ``+test=workload`` and ``+test=idle``, and no script computes it yet.
+     - Fails. ``make idle-power`` reads the activity of ``+test=idle`` and ``+test=workload`` into
+       the final netlists and sign-off parasitics of the partition's second pass and the top's
+       fourth pass, and gives 17.07% against 15%, 32.44 of 190.03 mW of standard-cell power at TT
+       with 21.54 mW of the idle figure in the clock network (runs/analysis.rst, section Fourth
+       pass). The item is open in signoff/pending. The update units' clock gate, which the forming
+       reset holds open while no block has landed, and the clock trunks of both levels run in idle.
    * - 10
      - A two-error decode costs three bank writes and several reads, so four decoders finishing
        together overrun the write ports. The bank ports, not the decoders, bound the rate of
@@ -122,18 +133,24 @@ yet.
      - The capacity is derived from the ports (Specification, section 12.6), own clears are masked
        writes, and ``DECODERS`` is held against the model's decode load.
      - runs/model-load.rst gives the decode load at 1.0e-3, at most 53 decodes in a block period
-       against 768 slots at three decoders. ``+test=uncorrectable`` has decodes whose crossings
-       fall in one decodable bank (lane 2) and in the forming bank (lane 3). The depth of the
-       update and flip queues under load is not yet tested.
+       against 768 slots at three decoders. ``+test=uncorrectable`` has decodes whose crossings fall
+       in one decodable bank (lane 2) and in the forming bank (lane 3). The overflow assertion of
+       ``flip_queue.sv`` runs in every bench run, ``+test=workload`` and ``+test=gaps`` at 1.0e-3
+       included, and fired in none of the twelve runs of either sign-off run. The depth that the
+       update and flip queues reach under load is not measured, since the model has no cycle timing
+       and the bench records no depth (Specification, section 12.6).
    * - 11
      - With bump columns alternating VDD and VSS, the last VDD column lies 80 um from the east
        edge, and the M8 drop there is about 1.8% alone.
      - minor
      - A checkerboard of bumps, with an M9 landing strap under each bump joined to the M8 straps of
        its rail.
-     - Not yet tested. The top's static IR run with the bumps as sources, read within 80 um of
-       each edge, has not been made. The flow's estimate at placement is 0.43% on VDD and 0.41% on
-       VSS (runs/rectorite_fec-place.rst).
+     - The top's sign-off run of the fourth pass gives a static drop at the workload's power of
+       0.65% on VDD and 0.60% on VSS, the worst over the whole die, against 1.9%
+       (runs/rectorite_fec-route.rst, section 10.4). Each rail is fed at 2,744 points on the M9
+       fingers under its 56 bumps (signoff/rectorite_fec.sources.toml, written by
+       flow/bump_map.tcl), so the drop within 80 um of each edge is no larger. That strip was not
+       read on its own.
    * - 12
      - With phases by window position, a rotation moves every boundary one place. A (W2, W3)
        decode selected just before the rotation is still in the loop when its neighbour enters the
@@ -172,9 +189,14 @@ yet.
      - Two plain flops follow each synchronizer, and only their output drives synchronous resets
        and the divider.
      - ``+test=reset`` applies each reset at its minimum length, alone and together, and in each of
-       16 cycles of a transfer between the clocks. Random start states are covered by signoff's
-       gate-level runs once gate-level simulation runs, and are not yet tested. Reset paths are
-       timed as data.
+       16 cycles of a transfer between the clocks. The gate-level check of ``signoff`` runs it from
+       three random starts and from all ones on the synthesized and the final netlist, and it passed
+       in both sign-off runs (runs/fec_lane-route.rst, section 7, and runs/rectorite_fec-route.rst,
+       section 10.4). The reset-state run starts from an unknown state, asserts the resets for their
+       minimum length and checks the outputs for 64 cycles after the release. Every checked output
+       was known on the final netlists of both levels (runs/dft.rst, sections 5 and 7, and
+       runs/rectorite_fec-route.rst, section 10.4). Reset paths are timed as data. The metastable
+       case itself is beyond these simulations.
 
 Cases 16 to 32 work the RTL changes made after the freeze (commits b749b8c and 885dd56) in the same
 way: the update unit's clock gate during a forming reset, the fabric reset copies, the BIST start
@@ -201,7 +223,12 @@ holds has the severity none.
      - In the later cycles no other enable term is set. Every register behind the gate would load
        the value that the forming reset forces again, its own value, or a value that is read only
        with a valid bit that stays 0, so closing the gate changes no behaviour.
-     - ``+test=idle``. The idle-power ratio of the changed netlist is not yet measured.
+     - ``+test=idle``. On the changed RTL, a comparison of every register of the eight update units
+       in every cycle of the 15 bench runs of that day, old gate against new, found no difference,
+       and in the idle run the new gate was open in 216 lane-cycles against 32,472 (runs/index.rst,
+       Changes after the freeze). The change was withdrawn after its partition rebuild reached
+       global route at -79.9 ps of setup WNS, so no final netlist of it exists and its idle-power
+       ratio was not measured. The ratio of the current design is 17.07% against 15% (case 9).
    * - 17
      - The first block after reset. The forming reset ends when word 2 of the block lands, and row
        0's formation arrives later.
@@ -232,7 +259,11 @@ holds has the severity none.
      - none
      - ``scan_en`` holds the unit's gate open, and the flag is an ordinary scan flop. Functional
        operation after a test starts from reset, which opens the gate.
-     - The gate-level scan shift simulation has not yet run on a netlist of this RTL.
+     - No netlist of the changed RTL was finished, since the change was withdrawn (runs/index.rst,
+       Changes after the freeze), so its scan shift has not run. The gate-level scan shift passes on
+       the current final netlists, whose update unit keeps the gate of the signed-off partition, on
+       the partition's 4 chains (runs/dft.rst, section 7) and on the top's 34
+       (runs/rectorite_fec-route.rst, section 10.4).
    * - 21
      - Fabric slot reset against ``core_reset_n`` at assertion and release.
      - none
@@ -253,7 +284,10 @@ holds has the severity none.
      - none
      - The slots reset synchronously, so a copy's value matters only in capture, where it is a
        controlled scan flop like the partition copies.
-     - The gate-level scan shift simulation has not yet run on a netlist of this RTL.
+     - The gate-level scan shift passes with the copies on the chains, on all 34 chains of the top's
+       third-pass netlist (runs/dft.rst, section 7) and of its fourth-pass netlist
+       (runs/rectorite_fec-route.rst, section 10.4). The chain trace fails on any scan flop that is
+       on no chain. Capture is not covered, since no check simulates a capture cycle after a shift.
    * - 24
      - The four fabric reset copies are equal registers with the same input as ``core_reset_n``,
        which is not kept. The synthesis script's ``opt_merge`` merges copy 3 into it, so slot 3,
@@ -267,7 +301,9 @@ holds has the severity none.
        unchanged either way.
      - The top's floorplan stage counts the copies (8 lane resets, 4 fabric resets, 4 column
        starts) in the synthesized netlist and stops on any other count. It stops on the netlist of
-       commit 885dd56 (``needs 4 registers u_reset.fabric_reset_n*, found 3``).
+       commit 885dd56 (``needs 4 registers u_reset.fabric_reset_n*, found 3``). The top's third
+       and fourth passes were built through that stage, so their netlists hold all four copies
+       (runs/rectorite_fec-route.rst, sections 9 and 10).
    * - 25
      - START written at an ``axi_clk`` edge with the column copies of the start request.
      - none
@@ -336,9 +372,13 @@ holds has the severity none.
        a trial synthesis with the guard gave a netlist that differs from the current one, so the
        guard would start another pass of the partition. Elaboration of both levels with
        ``SYNTHESIS`` defined succeeds, so no guard hides a signal that the logic uses.
-     - No test yet. A check is needed that preprocesses every RTL file with ``SYNTHESIS`` defined
-       and fails on any assertion, system task or initialized variable. On commit 885dd56 such a
-       check finds ``syndrome_banks.sv``. CI's partition flow synthesizes with the guards in place.
+     - No check exists. The ``SYNTHESIS`` guards were withdrawn (runs/index.rst, Changes after the
+       freeze), so every assertion process reaches the synthesizer, which drops it with
+       ``--ignore-assertions`` (``flow/synth.tcl``), and synthesis removes the assertion guard
+       registers, which nothing reads. The next form of the guards needs a check that preprocesses
+       every RTL file with ``SYNTHESIS`` defined and fails on any assertion, system task or
+       initialized variable. On commit 885dd56 such a check would find ``syndrome_banks.sv``, and on
+       the current RTL every module with assertions.
    * - 33
      - LANE_ENABLE[k] set by a write while lane k carries a stream. Before the change the partition
        applied the new value to the word presented in the cycle that ends at the write edge, and
