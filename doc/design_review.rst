@@ -324,7 +324,13 @@ holds has the severity none.
      - A core reset clears the top's running flag and the partitions, and stops ``axi_clk``, so
        the copies hold until the release. A control-port reset clears the copies together with
        ``start_request``. The outcomes of Interface section 5 are unchanged.
-     - Not yet tested. No run applies a reset while BIST runs.
+     - ``+test=reset`` applies a core reset 600 cycles into a run and checks that no result
+       follows by edge 2,568 and that the streams started at the release lock and leave in full. It
+       then applies a control-port reset 600 cycles into another run and checks CTRL, an ignored
+       START, STATUS at edges 2,560 and 2,566, and that a ``lane_sob`` at edge 2,564 is ignored and
+       one at 2,565 is taken. The core-reset part fails on a copy of the RTL whose partitions keep
+       their BIST running through a core reset. The control-port part was not run on a broken
+       copy.
    * - 28
      - The four column start copies are equal registers with the same input as
        ``start_request``, which is not kept. ``opt_merge`` merges copy 3 into it, so the
@@ -354,7 +360,11 @@ holds has the severity none.
      - The lock tracking is held clear during BIST whatever the enable, so after the run an
        enabled lane waits for a ``lane_sob`` from edge 2,565 on and a disabled lane ignores it.
        Outside BIST the top holds back the words of a disabled lane in the same way (case 33).
-     - Not yet tested. ``+test=sync`` changes LANE_ENABLE only outside BIST.
+     - ``+test=bist`` changes LANE_ENABLE twice while a run cuts running streams and again at edge
+       2,564. It checks that LANE_LOCKED reads 0 during the run and that only the enabled lanes take
+       their ``lane_sob`` at edge 2,565, by STATUS at edge 2,568 and by the rows on the fabric. It
+       fails on a copy of ``lane_input.sv`` whose lock tracking follows LANE_ENABLE alone during
+       BIST.
    * - 31
      - Core reset while BIST runs, at the lane inputs. The running flag clears one edge before the
        lane inputs' own reset copy takes effect.

@@ -1299,6 +1299,15 @@ module rectorite_fec_tb;
   // ---------------------------------------------------------------------------
   // Memory BIST
   // ---------------------------------------------------------------------------
+  // LANE_ENABLE before START, twice during the run and at its last edge
+  // (bit k is lane k), and the lanes whose first lane_sob after the run
+  // comes after the STATUS read at BIST_BUSY_CLEAR
+  localparam logic [7:0] BIST_ENABLE_START  = 8'h9F;
+  localparam logic [7:0] BIST_ENABLE_FIRST  = 8'h33;
+  localparam logic [7:0] BIST_ENABLE_SECOND = 8'h37;
+  localparam logic [7:0] BIST_ENABLE_LAST   = 8'hAF;
+  localparam logic [7:0] BIST_LATE          = 8'hA2;
+
   task automatic test_bist();
     logic [31:0] status;
     longint      start_edge;
@@ -1317,9 +1326,11 @@ module rectorite_fec_tb;
       expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
     end
 
-    // traffic, then BIST in the middle of it
+    // traffic with lanes 5 and 6 disabled, then BIST in the middle of it
     start_all_streams(255);
     wait_position(0, LEAVE_DISTANCE + 2, test_random.below(256));
+    set_lane_enable(BIST_ENABLE_START);
+    expect_register(ADDR_STATUS, {21'h0, 3'b110, BIST_ENABLE_START});
     for (int k = 0; k < LANES; k++) begin
       model[k].begin_cut();
     end
@@ -1329,35 +1340,64 @@ module rectorite_fec_tb;
     end
     u_monitor.quiet_from  = cycle + 1;
     u_monitor.quiet_until = NEVER;
-    wait_cycles(1500);
+
+    // LANE_ENABLE changed twice while the streams still run into the lanes
+    wait_cycles(300);
+    bist_enable_write(BIST_ENABLE_FIRST);
+    wait_cycles(300);
+    bist_enable_write(BIST_ENABLE_SECOND);
+    wait_cycles(800);
     hold_all_lanes();
 
-    // Every lane's new stream begins in the first cycle in which BIST has
-    // released the lanes, so each must lock and leave in full.
+    // Lanes with BIST_LATE set begin their new stream after the STATUS read
+    // at BIST_BUSY_CLEAR, the others in the first cycle in which BIST has
+    // released the lanes. The enable written at the last edge of the run
+    // decides which lanes take their stream, and each of those must lock
+    // and leave in full.
     u_monitor.quiet_until = start_edge + BIST_RESUME;
     for (int k = 0; k < LANES; k++) begin
-      ignore_until[k] = start_edge + BIST_RESUME;
+      if (BIST_ENABLE_LAST[k]) begin
+        ignore_until[k] = start_edge + BIST_RESUME;
+      end
       tx[k].plans.delete();
-      start_stream(k, start_edge + BIST_RESUME);
+      start_stream(k, start_edge + (BIST_LATE[k] ? BIST_BUSY_CLEAR + 4 : BIST_RESUME));
     end
-    read_status_at(start_edge + BIST_BUSY_CLEAR, status);
-    if (status !== 32'h0000_06FF) begin
-      fail($sformatf("STATUS 0x%08h at the first edge after BIST_BUSY, expected DONE, PASS and every lane locked",
-                     status));
+    fork
+      begin
+        write_ctrl_at(start_edge + BIST_RESUME - 1, {ctrl_value[31:8], BIST_ENABLE_LAST});
+        apply_ctrl({ctrl_value[31:8], BIST_ENABLE_LAST});
+      end
+      read_status_at(start_edge + BIST_BUSY_CLEAR, status);
+    join
+    if (status !== {21'h0, 3'b110, BIST_ENABLE_LAST & ~BIST_LATE}) begin
+      fail($sformatf("STATUS 0x%08h at the first edge after BIST_BUSY, expected 0x%08h (DONE, PASS and the lanes enabled at edge %0d with a lane_sob at edge %0d)",
+                     status, {21'h0, 3'b110, BIST_ENABLE_LAST & ~BIST_LATE}, BIST_RESUME - 1, BIST_RESUME));
     end
     for (int j = 0; j < 4; j++) begin
       expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
     end
 
-    // streams leave in full
+    // streams of the enabled lanes leave in full, the disabled lanes stay idle
     wait_position(0, 2, 0);
-    expect_register(ADDR_STATUS, 32'h0000_06FF);
+    expect_register(ADDR_STATUS, {21'h0, 3'b110, BIST_ENABLE_LAST});
     wait_position(0, LEAVE_DISTANCE + 1, 0);
     for (int k = 0; k < LANES; k++) begin
       push_plans(k, 1, 0);
     end
     drain();
+    expect_register(ADDR_STATUS, {21'h0, 3'b110, BIST_ENABLE_LAST});
     check_counters("bist");
+  endtask
+
+  // The lock tracking is held clear while BIST runs, whatever the enable.
+  task automatic bist_enable_write(input logic [7:0] enable);
+    logic [31:0] status;
+    write_ctrl({ctrl_value[31:8], enable});
+    read_register(ADDR_STATUS, status);
+    if (status !== 32'h0000_0100) begin
+      fail($sformatf("STATUS 0x%08h while BIST runs with LANE_ENABLE 0x%02h, expected BIST_BUSY alone",
+                     status, enable));
+    end
   endtask
 
   // one macro's model holds a read data bit at 1
@@ -1666,6 +1706,7 @@ module rectorite_fec_tb;
   endtask
 
   task automatic test_reset_cycles();
+    block_plan   plan;
     logic [31:0] data;
     logic [31:0] status;
     logic [1:0]  response;
@@ -1724,6 +1765,7 @@ module rectorite_fec_tb;
     bist_start(start_edge);
     wait_cycles(600);
     pulse_core_reset(CORE_RESET_MIN, 0);
+    restart_after_core_reset(0);
     read_register(ADDR_STATUS, status);
     if (status[10:8] !== 3'b000) begin
       fail($sformatf("STATUS 0x%08h after a core reset during BIST, expected BUSY, DONE and PASS at 0", status));
@@ -1732,27 +1774,79 @@ module rectorite_fec_tb;
       expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
     end
 
-    // control-port reset while BIST runs: the lanes finish, no result is taken
+    // The lanes take the streams begun at the release, which must lock and
+    // leave in full. Past the edge at which the stopped run would have ended
+    // there is still no result.
+    while (cycle < start_edge + BIST_BUSY_CLEAR + 2) begin
+      @(posedge core_clk);
+    end
+    read_register(ADDR_STATUS, status);
+    if (status !== 32'h0000_00FF) begin
+      fail($sformatf("STATUS 0x%08h after the end of a BIST run stopped by a core reset, expected every lane locked alone",
+                     status));
+    end
+    for (int j = 0; j < 4; j++) begin
+      expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
+    end
+    wait_position(0, LEAVE_DISTANCE + 2, 0);
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, 1, 0);
+    end
+    drain();
+
+    // Control-port reset while BIST runs, with CTRL and a START written
+    // before it. CTRL returns to its reset value, a START is ignored while
+    // the lanes finish, and the top holds back lane words up to the last
+    // edge of the run, so a lane_sob at that edge is ignored (lanes 0 to 3)
+    // and one at the next is taken (lanes 4 to 7). Block 0 of each new
+    // stream is all zero, so a lane that ignores it locks on block 1.
+    write_ctrl(32'h0000_01FF);
+    for (int k = 0; k < LANES; k++) begin
+      model[k].begin_cut();
+    end
     bist_start(start_edge);
+    for (int k = 0; k < LANES; k++) begin
+      ignore_lane(k, cycle + 1, start_edge + BIST_RESUME);
+      tx[k].plans.delete();
+      plan = clean_plan();
+      plan.zero_payload = 1;
+      tx[k].plans.push_back(plan);
+      start_stream(k, start_edge + BIST_RESUME - ((k < 4) ? 1 : 0));
+    end
     wait_cycles(600);
     pulse_axi_reset(AXI_RESET_MIN);
     read_register(ADDR_STATUS, status);
     if (status[10:8] !== 3'b001) begin
       fail($sformatf("STATUS 0x%08h after a control-port reset during BIST, expected BUSY alone", status));
     end
-    while (cycle < start_edge + BIST_BUSY_CLEAR + 8) begin
-      @(posedge core_clk);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    write_register(ADDR_BIST_CTRL, 32'h1);
+    read_status_at(start_edge + BIST_RESUME - 5, status);
+    if (status !== 32'h0000_0100) begin
+      fail($sformatf("STATUS 0x%08h at edge %0d of a BIST run cut by a control-port reset, expected BUSY alone",
+                     status, BIST_RESUME - 5));
     end
-    read_register(ADDR_STATUS, status);
-    if (status[10:8] !== 3'b000) begin
-      fail($sformatf("STATUS 0x%08h after BIST cut by a control-port reset, expected BUSY, DONE and PASS at 0",
-                     status));
+    read_status_at(start_edge + BIST_RESUME + 1, status);
+    if (status !== 32'h0000_00F0) begin
+      fail($sformatf("STATUS 0x%08h at edge %0d of a BIST run cut by a control-port reset, expected lanes 4 to 7 locked alone",
+                     status, BIST_RESUME + 1));
     end
     for (int j = 0; j < 4; j++) begin
       expect_register(ADDR_BIST_FAIL + 12'(4 * j), 32'h0);
     end
+    wait_position(0, LEAVE_DISTANCE + 2, 0);
+    for (int k = 0; k < LANES; k++) begin
+      push_plans(k, 1, 0);
+    end
+    drain();
+    expect_register(ADDR_STATUS, 32'h0000_00FF);
+    check_counters("BIST cut by resets");
 
-    // a full run after both cuts
+    // a full run after both cuts, which ends the lanes' streams
+    for (int k = 0; k < LANES; k++) begin
+      ignore_lane(k, cycle + 1, cycle + 2);
+    end
     bist_start(start_edge);
     read_status_at(start_edge + BIST_BUSY_CLEAR, status);
     if (status[10:8] !== 3'b110) begin
