@@ -244,9 +244,13 @@ holds has the severity none.
      - Busy decode slots, picks and writes keep the gate open by their own terms, and at every
        open edge the forming reset still has priority over the STALE writes, as before the change.
        The crossings into the cleared boundaries are dropped as not live.
-     - Not yet tested with decodes in flight. ``+test=sync`` resynchronizes lanes that carry no
-       errors at that point. The assertion that every uncontended decode retires within 10 cycles
-       runs in every test.
+     - ``+test=sync`` resynchronizes lane 4 at word 100 of a block while 100 of the 128 decodes of
+       the block before are still in flight, and holds its input for 24 cycles after word 0 of the
+       new first block, so the forming reset lasts while they retire. The new first block and the
+       next carry errors that need both decode phases and must leave corrected, with the lane's
+       counters exact. It fails on a copy of ``syndrome_update.sv`` whose gate opens only in the
+       first cycle of a forming reset. The assertion that every uncontended decode retires within
+       10 cycles runs in every test.
    * - 19
      - A core reset that starts or ends inside a forming reset.
      - none

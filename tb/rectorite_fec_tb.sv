@@ -876,9 +876,15 @@ module rectorite_fec_tb;
     apply_ctrl(value);
   endtask
 
+  localparam int RESYNC_BLOCK  = 3;
+  localparam int RESYNC_WORD   = 100;
+  localparam int RESYNC_SETTLE = 64;
+  localparam int RESYNC_GAP    = 24;
+
   task automatic test_sync();
-    block_plan plan;
-    longint    window_edge;
+    block_plan   plan;
+    longint      window_edge;
+    logic [31:0] corrected;
 
     power_up();
     start_all_streams(31);
@@ -896,6 +902,27 @@ module rectorite_fec_tb;
     plan_at(5, 9).abort_at = 255;
     plan_at(6, 10).missing_sob = 1;
 
+    // One error in every row and every column of block 2 of lane 4 gives
+    // 128 decodes, which the flip queue of that block lets through at one
+    // flip every two cycles, so they are still in flight when the lane
+    // synchronizes again at word 100 of block 3. Their crossings aim at the
+    // forming boundary of block 3, which the new synchronization clears.
+    // The plans after block 3 are those of the new stream, whose first two
+    // blocks carry errors of their own, so that both decode phases must
+    // still work after it.
+    plan = plan_at(4, RESYNC_BLOCK - 1);
+    for (int r = 0; r < ROWS; r++) begin
+      plan.add_error(r, (37 * r + 11) % COLUMNS);
+    end
+    plan = plan_at(4, RESYNC_BLOCK);
+    plan.abort_at = RESYNC_WORD;
+    plan = plan_at(4, RESYNC_BLOCK + 1);
+    plan.add_error(5, 90);
+    plan.add_error(70, 3);
+    plan = plan_at(4, RESYNC_BLOCK + 2);
+    plan.add_error(12, 40);
+    plan.add_error(101, 127);
+
     for (int k = 0; k < LANES; k++) begin
       wait_position(k, 0, 8);
     end
@@ -905,6 +932,29 @@ module rectorite_fec_tb;
       wait_position(k, 1, 0);
     end
     expect_register(ADDR_STATUS, 32'h0000_00FF);
+
+    // Lane 4's input pauses after word 0 of its new first block, so the
+    // forming reset lasts while the decodes in flight retire.
+    while (tx[4].stream < 2 || tx[4].position() < 1) begin
+      @(posedge core_clk);
+    end
+    tx[4].gap_left = RESYNC_GAP;
+
+    // Lane 4's own counters restart once the flips in flight at its new
+    // synchronization have settled, because how many of them were made
+    // depends on the decode timing.
+    while (tx[4].stream < 2 || tx[4].position() < RESYNC_SETTLE) begin
+      @(posedge core_clk);
+    end
+    read_register(ADDR_CORRECTED + 12'(4 * 4), corrected);
+    note($sformatf("sync: lane 4 made %0d of %0d flips before its new synchronization", corrected, ROWS));
+    if (corrected == 0 || corrected >= ROWS) begin
+      fail($sformatf("bench setup: lane 4 made %0d of %0d flips, so no decode was in flight at word %0d",
+                     corrected, ROWS, RESYNC_WORD));
+    end
+    write_register(ADDR_COUNT_CLEAR, 32'h0000_1010);
+    model[4].clear_counters();
+    u_monitor.clear_counts(4);
 
     wait_position(0, 9, 40);
     set_lane_enable(8'h73);
