@@ -185,8 +185,9 @@ for {set column 0} {$column < $columns} {incr column} {
 set west_names {}
 foreach pattern {axi_aw* axi_w* axi_b* core_clk core_rst_n axi_rst_n ctl_clk
                  axi_ar* axi_r* scan_en test_mode scan_in* scan_out*} {
-  foreach port [lsort -dictionary [get_ports $pattern]] {
-    set name [get_full_name $port]
+  # Sorted by name: the port handles' own strings follow their addresses,
+  # which made the west pin order differ from run to run.
+  foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
     if {[lsearch -exact $west_names $name] < 0} {
       lappend west_names $name
     }
