@@ -36,6 +36,7 @@ T8      rectorite_fec  placement   +17.6       0.0        -14.9     0         n/
 T9      rectorite_fec  clock tree  -33.3       -138.6     +7.0      n/a       n/a   3,130         rectorite_fec-route.rst, 10.2
 T10     rectorite_fec  global rte  -25.4       -300.9     +10.1     0         n/a   3,312         rectorite_fec-route.rst, 10.2
 T11     rectorite_fec  ECO, final  -3.5        -5.6       -5.3      0         0     3,312         rectorite_fec-route.rst, 10.2 and 10.3
+X2      rectorite_fec  ECO, final  +7.9        0.0        +2.5      0         0     3,312         rectorite_fec-route.rst, 11.2 (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -43,7 +44,8 @@ assertion guard; E1 is the database that passes sign-off. Its cell area is sign-
 T7 are the top's third pass (commit d140897) on E1's views; the top's earlier passes are recorded
 in rectorite_fec-route.rst sections 4 to 8. T8 to T11 are the top's fourth pass (commit 9d35da2) on
 E1's views written without the SDC's port loads; T11's hold is at FF, before the hold-buffer step of
-the ECO stage.
+the ECO stage. X2 is the ECO stage with the clock swaps of commit df4f337 on T11's routing, with
+sign-off's slack and hold.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
