@@ -147,8 +147,10 @@ proc eco_clock::clock_input {inst} {
 }
 
 # Capture side: the cells from a sink's clock pin back to the first cell
-# that drives more than one load
+# that drives more than one load, or, for a partition, to the first cell
+# with a sink that is not a partition, so that the lane spine is included
 proc eco_clock::private_branch {clock_iterm} {
+  set block [ord::get_db_block]
   set cells {}
   set iterm $clock_iterm
   while {1} {
@@ -157,7 +159,19 @@ proc eco_clock::private_branch {clock_iterm} {
       break
     }
     if {[llength [eco_clock::loads [eco_clock::output_net $driver]]] != 1} {
-      break
+      if {![[$clock_iterm getInst] isBlock]} {
+        break
+      }
+      set partitions_only 1
+      foreach sink [eco_clock::sinks $driver 5000] {
+        if {![[$block findInst $sink] isBlock]} {
+          set partitions_only 0
+          break
+        }
+      }
+      if {!$partitions_only} {
+        break
+      }
     }
     lappend cells $driver
     set iterm [eco_clock::clock_input $driver]
