@@ -359,11 +359,12 @@ lib-check-fails: $(LIB_CHECK_VIEWS)/fec_lane_slow.lib $(LIB_CHECK_OUT)/fec_lane_
 # step failed. It takes hours and stays outside CI.
 #
 # Steps run side by side where their inputs allow, each with its log in
-# build/signoff-logs: the partition's sign-off run and its own checks while
-# the top is built (on SIGNOFF_LANE_JOBS cores beside the top's
-# TOP_THREADS), the top's sign-off run beside the netlist simulations, and
-# the flat timing and idle power last, since they read both runs'
-# parasitics.
+# build/signoff-logs: the partition's sign-off run while the top is built
+# (on SIGNOFF_LANE_JOBS cores beside the top's TOP_THREADS), the top's run
+# beside the partition's own checks and the netlist simulations, and the
+# flat timing and idle power last, since they read both runs' parasitics.
+# The top's run waits for the partition's, whose report its levels check
+# reads.
 SIGNOFF_LOGS      := build/signoff-logs
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_OPTIONS   ?=
@@ -381,8 +382,9 @@ SIGNOFF_STEP = signoff_step() { \
   fi; }; \
   signoff_group() { local failed=0 step; for step in "$$@"; do signoff_step "$$step" || failed=1; done; return $$failed; }
 
+SIGNOFF_LANE_RUN := \
+  "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/fec_lane"
 SIGNOFF_LANE_STEPS := \
-  "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/fec_lane" \
   "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
   "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
   "lib_check|$(MAKE) lib-check lib-check-fails"
@@ -401,15 +403,17 @@ signoff:
 	$(MAKE) lane-handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(SIGNOFF_STEP); failed=0; \
-	signoff_group $(SIGNOFF_LANE_STEPS) & lane=$$!; \
+	signoff_group $(SIGNOFF_LANE_RUN) & lane_run=$$!; \
 	if $(MAKE) top-gds; then \
+	  wait $$lane_run || failed=1; \
+	  signoff_group $(SIGNOFF_LANE_STEPS) & lane=$$!; \
 	  signoff_group $(SIGNOFF_TOP_STEPS) & top=$$!; \
 	  signoff_group $(SIGNOFF_NETLIST_STEPS) || failed=1; \
 	  wait $$top || failed=1; \
 	  wait $$lane || failed=1; \
 	  signoff_group $(SIGNOFF_LAST_STEPS) || failed=1; \
 	else \
-	  echo "FAILED: top-gds"; failed=1; wait $$lane; \
+	  echo "FAILED: top-gds"; failed=1; wait $$lane_run; \
 	fi; \
 	echo "signoff: logs in $(SIGNOFF_LOGS)"; exit $$failed
 

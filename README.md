@@ -175,9 +175,10 @@ make decoders                   # partition synthesis at DECODERS = 3 to 6
 python3 model/run_load.py --blocks 10000 --error-rate 1e-3 --seed 1
 ```
 
-`make signoff` takes hours and stays outside CI. It runs the partition's sign-off run and its own
-checks while the top is built, the top's sign-off run beside the netlist simulations, and the flat
-timing and idle power last, each step with its log in build/signoff-logs. `SIGNOFF_OPTIONS=--record`
+`make signoff` takes hours and stays outside CI. It runs the partition's sign-off run while the top
+is built, the top's sign-off run (after the partition's, whose report it reads) beside the
+partition's own checks and the netlist simulations, and the flat timing and idle power last, each
+step with its log in build/signoff-logs. `SIGNOFF_OPTIONS=--record`
 adds both runs' figures to runs/signoff.csv. Each of the own checks has a `-fails` target that
 runs it on a bad input and passes only when the check fails. `runs/signoff.csv` is written by
 `signoff run --record`.
