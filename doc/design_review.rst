@@ -71,8 +71,8 @@ says where a check still fails or nothing covers the case.
      - The gate-level check of ``signoff`` runs every bench run on the synthesized and the final
        netlist from three random starts and from all ones, which fill the memories as well as the
        registers. Every run passed in the partition's sign-off run (runs/fec_lane-route.rst, section
-       7), and 24 of 24 passed in the top's sign-off run of the fourth pass, which runs the
-       partitions' RTL inside the top's netlist (runs/rectorite_fec-route.rst, sections 6 and 10.4).
+       7), and 24 of 24 passed in the top's sign-off run of release 1.0, which runs the partitions'
+       RTL inside the top's netlist (runs/release-1.0.rst).
        ``+test=bist`` runs BIST before traffic and then clean streams, and ``+test=sync`` starts
        clean streams from reset and puts ``lane_sob`` at word 100 of lane 1. Both compare the counts
        and flags with the bench's model.
@@ -85,10 +85,8 @@ says where a check still fails or nothing covers the case.
        The divider is reset by the core reset alone and holds ``axi_clk`` low meanwhile.
      - ``+test=reset`` clocks the bench master by ``ctl_clk`` and releases ``core_rst_n`` in each of
        two adjacent cycles. It passes on the RTL and in the gate-level runs of both sign-off runs.
-       In the top's sign-off run of the fourth pass the control port, timed against ``ctl_clk`` at
-       its pin, meets setup and hold at SS, TT and FF. The run's only slack misses are two of lane
-       7's lane inputs at SS (setup, -3.5 ps) and 15 of its partition inputs at FF (hold, -5.3 ps),
-       so the top is not signed off (runs/rectorite_fec-route.rst, sections 10.2 and 10.4).
+       In the top's sign-off run of release 1.0 the control port, timed against ``ctl_clk`` at its
+       pin, meets setup and hold at SS, TT and FF with the rest of the top (runs/release-1.0.rst).
    * - 7
      - Decodes selected at word 239 queue five flips for W1, and the last read-modify-write falls
        after the rotation, so word 0 leaves uncorrected. A (W2, W3) decode at word 250 clears the
@@ -120,11 +118,11 @@ says where a check still fails or nothing covers the case.
      - serious
      - Every register that holds still in idle is behind a clock gate (Specification, section 6).
      - Fails. ``make idle-power`` reads the activity of ``+test=idle`` and ``+test=workload`` into
-       the final netlists and sign-off parasitics of the partition's second pass and the top's
-       fourth pass, and gives 17.07% against 15%, 32.44 of 190.03 mW of standard-cell power at TT
-       with 21.54 mW of the idle figure in the clock network (runs/analysis.rst, section Fourth
-       pass). The item is open in signoff/pending. The update units' clock gate, which the forming
-       reset holds open while no block has landed, and the clock trunks of both levels run in idle.
+       the final netlists and sign-off parasitics of release 1.0 and gives 17.16% against 15%,
+       32.60 of 189.96 mW of standard-cell power at TT with 21.72 mW of the idle figure in the clock
+       network (runs/analysis.rst, section Release 1.0). The item is open in signoff/pending. The
+       update units' clock gate, which the forming reset holds open while no block has landed, and
+       the clock trunks of both levels run in idle.
    * - 10
      - A two-error decode costs three bank writes and several reads, so four decoders finishing
        together overrun the write ports. The bank ports, not the decoders, bound the rate of
@@ -145,9 +143,9 @@ says where a check still fails or nothing covers the case.
      - minor
      - A checkerboard of bumps, with an M9 landing strap under each bump joined to the M8 straps of
        its rail.
-     - The top's sign-off run of the fourth pass gives a static drop at the workload's power of
-       0.65% on VDD and 0.60% on VSS, the worst over the whole die, against 1.9%
-       (runs/rectorite_fec-route.rst, section 10.4). Each rail is fed at 2,744 points on the M9
+     - The top's sign-off run of release 1.0 gives a static drop at the workload's power of
+       0.645% on VDD and 0.657% on VSS, the worst over the whole die, against 1.9%
+       (runs/release-1.0.rst). Each rail is fed at 2,744 points on the M9
        fingers under its 56 bumps (signoff/rectorite_fec.sources.toml, written by
        flow/bump_map.tcl), so the drop within 80 um of each edge is no larger. That strip was not
        read on its own.
@@ -306,8 +304,8 @@ holds has the severity none.
      - The top's floorplan stage counts the copies (8 lane resets, 4 fabric resets, 4 column
        starts) in the synthesized netlist and stops on any other count. It stops on the netlist of
        commit 885dd56 (``needs 4 registers u_reset.fabric_reset_n*, found 3``). The top's third
-       and fourth passes were built through that stage, so their netlists hold all four copies
-       (runs/rectorite_fec-route.rst, sections 9 and 10).
+       and fourth passes and release 1.0 were built through that stage, so their netlists hold all
+       four copies (runs/rectorite_fec-route.rst, sections 9, 10 and 12).
    * - 25
      - START written at an ``axi_clk`` edge with the column copies of the start request.
      - none

@@ -721,13 +721,14 @@ A lane input crosses about 150 um of M7 to its port register. The placed top
 the lane inputs and 120.2 ps on the fabric outputs at SS. Both are estimates, with ideal clocks and
 placement parasitics.
 
-The routed top of the third pass (runs/rectorite_fec-route.rst section 9) holds 22,491 placed cells
-of its own, 12,669 of them logic cells, with 3,198 um2 of cell area. With the eight partitions the
-design has 496,507 placed cells and 112 SRAMs, against the plan's estimate of about 212,000
-instances, which followed from the partition estimate above. The lane and fabric wires cross the
-partitions on M7 once the global router takes the partitions as open on M7; 301 of the 528 lane
-chains and 417 of the 513 fabric chains run mostly on M7, and at SS the lane inputs keep +2.9 ps
-and the fabric outputs +45.5 ps of setup slack (flow's figures on the final layout).
+The routed top of release 1.0 (runs/release-1.0.rst, runs/rectorite_fec-route.rst section 12)
+holds 22,584 placed cells of its own, 12,677 of them logic cells, with 3,354 um2 of cell area. With
+the eight partitions the design has 496,600 placed cells and 112 SRAMs, against the plan's estimate
+of about 212,000 instances, which followed from the partition estimate above. The lane and fabric
+wires cross the partitions on M7 once the global router takes the partitions as open on M7; 314 of
+the 528 lane chains and 426 of the 518 fabric chains run mostly on M7. The sign-off run gives +1.7 ps
+of setup slack at SS on the lane inputs and +86.1 ps on the fabric outputs, with no pin over the
+slew limit.
 
 12.4 Decode loop
 ----------------
@@ -783,15 +784,16 @@ fine pitch, so its own current travels only a few tens of micrometres. The top c
 of all eight partitions from the bumps through M9, M8 and M7. At the TT supply of 0.7 V the shares
 are 13.3 mV and 3.5 mV.
 
-The following table gives each level's worst static drop from its sign-off run, at the power of
-the workload run (1.0e-3 on seed 14), and their sum per rail at 1 and 1.25 times that power.
+The following table gives each level's worst static drop from its sign-off run of release 1.0, at
+the power of the workload run (1.0e-3 on seed 14), and their sum per rail at 1 and 1.25 times that
+power.
 
-============  ===================  ==================  ======  ============
-Rail          Partition (8db13e5)  Top (third pass)    Sum     Sum at 1.25x
-============  ===================  ==================  ======  ============
-VDD           0.41%                0.65%               1.06%   1.33%
-VSS           0.38%                0.71%               1.09%   1.36%
-============  ===================  ==================  ======  ============
+============  ===================  ===================  ======  ============
+Rail          Partition (54c98f6)  Top (54c98f6)        Sum     Sum at 1.25x
+============  ===================  ===================  ======  ============
+VDD           0.41%                0.65%                1.06%   1.32%
+VSS           0.38%                0.66%                1.03%   1.29%
+============  ===================  ===================  ======  ============
 
 Both sums stay under the 3% of the requirement at 1.25 times. The figures rest on the macro powers
 of section 11 and on the memories' typical-only views, so they are estimates.
@@ -806,8 +808,11 @@ stayed clocked in idle, which was estimated at 20% to 29% of peak, about 1.1% to
 output control, the decode side's lane view and phase), and about 78 in the top (lane valid and
 lock flags, FIFO pointers, BIST flags, divider, resets and the control port's handshake flags),
 about 1,360 flops in all. By the same estimate they cost about 1.5% to 2.2% of peak, which leaves
-most of the 15% to the clock tree above the gates and to leakage. The ratio is not yet measured. It
-will come from the power of the placed netlists on the testbench's workload and idle runs.
+most of the 15% to the clock tree above the gates and to leakage. Measured on the final netlists of
+release 1.0 with the sign-off parasitics and the testbench's idle and workload runs (``make
+idle-power``), the ratio is 17.16%, 32.60 of 189.96 mW at TT, and misses the target. Of the idle
+figure, 21.72 mW is the clock network: the update units' gate stays open while the forming reset
+lasts, and the trunks of both levels run (runs/analysis.rst).
 
 13 Targets
 ==========

@@ -258,3 +258,45 @@ standard cells      32.440     190.026
 
 The partition is unchanged, so the cause is that of the third pass: the update units' clock gate
 and the trunks of both levels run in idle.
+
+Release 1.0
+===========
+
+``make signoff`` of release 1.0 (runs/release-1.0.rst) ran ``make flat-timing`` and ``make
+idle-power`` on the final netlists and sign-off parasitics of both levels (02:06 to 02:27 on 26
+December). Every session read 9 parasitics files and annotated every driver with a load. Flat
+timing failed on 4 counts. The figures by where the path lies, in ps (worst, then failing
+endpoints):
+
+==============  ===================================  ===================================
+Mode / corner   Setup                                Hold
+==============  ===================================  ===================================
+func / SS       top -20.4 (63), crossing -1.1 (1),   top +5.2, crossing +6.9,
+                inside +6.8                          inside +10.2
+func / FF       +146.5                               crossing -5.2 (26), top +4.1,
+                                                     inside +2.8
+shift / SS      +987.9                               as func / SS
+shift / FF      +994.2                               as func / FF
+==============  ===================================  ===================================
+
+The clock swaps of the ECO stage moved the lane spine and the partitions' clock branches earlier,
+so the hold across the edge at FF improved from -13.8 ps (75 endpoints, lane 7) to -5.2 ps (26
+endpoints, input registers of lanes 2, 3 and 6), where sign-off on the timing model gives +4.1 ps
+or more. The top's setup on the lane data inputs improved from -39.4 to -20.4 ps at SS; sign-off
+gives +1.7 ps on the same path (lane_data[214] to ``g_lane[3].u_input.in_data[22]``), and the gap
+is the reference register's clock arrival that flat timing takes for the input delay.
+
+``make idle-power`` failed at 17.16% against 15% (17.07% on the fourth pass). The power at TT in
+mW:
+
+==================  =========  =========
+Group               Idle       Workload
+==================  =========  =========
+sequential          7.429      59.658
+combinational       3.496      81.163
+clock               21.723     49.420
+standard cells      32.603     189.959
+==================  =========  =========
+
+Since both main targets failed, their ``-fails`` runs did not start inside ``make signoff``; they
+were run afterwards in the same clone, and the result is in runs/release-1.0.rst.

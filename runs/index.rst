@@ -37,6 +37,10 @@ T9      rectorite_fec  clock tree  -33.3       -138.6     +7.0      n/a       n/
 T10     rectorite_fec  global rte  -25.4       -300.9     +10.1     0         n/a   3,312         rectorite_fec-route.rst, 10.2
 T11     rectorite_fec  ECO, final  -3.5        -5.6       -5.3      0         0     3,312         rectorite_fec-route.rst, 10.2 and 10.3
 X2      rectorite_fec  ECO, final  +7.9        0.0        +2.5      0         0     3,312         rectorite_fec-route.rst, 11.2 (trial)
+T12     rectorite_fec  placement   +19.1       0.0        -15.1     0         n/a   2,553         rectorite_fec-route.rst, 12
+T13     rectorite_fec  clock tree  -21.9       -309.0     +7.0      n/a       n/a   3,194         rectorite_fec-route.rst, 12
+T14     rectorite_fec  global rte  -14.1       -38.0      -2.7      0         n/a   3,349         rectorite_fec-route.rst, 12
+T15     rectorite_fec  ECO, final  +1.7        0.0        +4.1      0         0     3,349         rectorite_fec-route.rst, 12; release-1.0.rst
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -45,7 +49,9 @@ T7 are the top's third pass (commit d140897) on E1's views; the top's earlier pa
 in rectorite_fec-route.rst sections 4 to 8. T8 to T11 are the top's fourth pass (commit 9d35da2) on
 E1's views written without the SDC's port loads; T11's hold is at FF, before the hold-buffer step of
 the ECO stage. X2 is the ECO stage with the clock swaps of commit df4f337 on T11's routing, with
-sign-off's slack and hold.
+sign-off's slack and hold. T12 to T15 are the release build from a clean clone (commit 54c98f6,
+whose top flow equals that of 3c1b5e9) on E1's views, rebuilt there with equal netlist and
+parasitics.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
