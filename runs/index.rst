@@ -142,7 +142,7 @@ its signed-off second pass:
   such a switch around anything but an assertion (``rtl/tool_switches``), so the guards are as
   before. Synthesis removes the guard registers, which nothing reads.
 
-Other records: model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
+Other records: release-1.0.rst (the release build and its verdicts), model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
 (cells per unit at DECODERS 3 to 6), fec_lane-ci-place.rst (the CI part of the flow), mutants.rst,
 coverage.rst, dft.rst (scan shift and reset-state simulations), analysis.rst (flat timing and idle
 power), fec_lane-route.rst (the partition's clock tree, routing and sign-off run).

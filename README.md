@@ -10,34 +10,28 @@ staircase blocks. The kit is ASAP7 and the target is sign-off at 1.0 GHz.
 
 ![rectorite_fec after routing](runs/pictures/rectorite_fec_final.png)
 
-The picture shows the top after routing (fourth pass): the eight `fec_lane` partitions in two rows
+The picture shows the top of release 1.0 after routing: the eight `fec_lane` partitions in two rows
 of four, the spine between them with the lane input registers, row assembly, column merges and
 control port, the lane pins on the south edge and the fabric pins on the north edge, and the top's
 power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
 
 ## Status
 
-The design is **not signed off** as a whole.
+This is **release 1.0, commit 54c98f6** (runs/release-1.0.rst). Both levels were built to GDS by
+`make signoff` in a clean clone on 2026-12-25/26. The clone was fast-forwarded to 54c98f6 while the
+target was stopped and started again four times, as the record gives, and make rebuilt a stage only
+where its inputs had changed; no input of any stage differs between the commits that built them and
+54c98f6. Both sign-off runs pass:
 
-- The partition `fec_lane` passes its full sign-off run: `SIGNOFF PASS fec_lane: 28 passed`
-  (database of its second pass, commit af24fa5; run again on the bench and top RTL of commit
-  ce53c76 on 2026-12-25 with the same figures, mutants 26 of 30 and 16 of 20; recorded in
-  runs/signoff.csv; runs/fec_lane-route.rst section 7 for the layout).
-- The top `rectorite_fec` was rebuilt in a fourth pass on that partition (flow of commit 9d35da2;
-  runs/rectorite_fec-route.rst section 10). Its full sign-off run (20:07 to 21:01 on 2026-12-25, on the RTL, bench
-  and constraints of commit f7a4993, recorded in runs/signoff.csv) gives `SIGNOFF FAIL rectorite_fec: 27 passed; failed: levels; open: slack,
-  electrical`. levels failed only because the partition's passing report predated the top's
-  `lane_input.sv` change, which its bench includes; after the partition's rerun, `signoff run
-  --only levels` passes (build/so/top_levels_p4). Setup
-  misses by 3.5 ps at SS on 2 lane 7 input registers, hold by 5.3 ps at FF on 15 of lane 7's
-  partition inputs, and 1 pin is 12 ps over the slew limit; SS and TT hold, clocks, DRC, LVS,
-  routing, drop, gate-level simulation, mutants (27 of 30, 17 of 20) and coverage pass. A
-  hold-buffer step after the ECO stopped twice in detailed routing (runs/rectorite_fec-route.rst
-  10.3).
-- The own checks on the fourth pass's final netlists: scan shift (34 chains), reset state and the
-  BIST of all 112 macros pass; the partition model check (lib-check) passes on the views of this
-  pass. Flat timing (setup -39.4 ps at SS on the lane inputs, hold -13.8 ps at FF into lane 7) and
-  the idle-power ratio (17.07% against 15%) fail (runs/analysis.rst, section Fourth pass).
+- `SIGNOFF PASS fec_lane: 28 passed`, and `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
+  passed` (the partition's database equals that of its second pass, commit af24fa5).
+- `SIGNOFF PASS rectorite_fec: 30 passed`; `signoff run --release` gives `SIGNOFF PASS
+  rectorite_fec: 31 passed`.
+- The own checks on the final netlists: Vt share, floorplan targets, the partition model check,
+  scan shift (4 and 34 chains), reset state and the BIST of all 112 macros pass. Flat timing
+  (setup -20.4 ps at SS on the lane inputs, hold -5.2 ps at FF across) and the idle-power ratio
+  (17.16% against 15%) fail and stay open, so the design is signed off by `signoff` at both
+  levels but does not meet every target of the specification (runs/analysis.rst, section Release 1.0).
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -66,47 +60,47 @@ Known weaknesses of the verification so far:
 - In the idle run the update unit's clock gate stays open in every lane, since its forming reset is
   held while no block has landed. A fix was made and withdrawn in the third pass (runs/index.rst),
   so the idle ratio stays open (runs/analysis.rst).
-- The bench's twelve runs took 23.4 s of simulation together in the top's sign-off run of the
-  fourth pass (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
-- A LANE_ENABLE change is checked only outside BIST (`+test=sync`); a change while BIST runs
-  (doc/design_review.rst case 30) has no run.
+- The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
+  1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
+- The control-port reset during BIST (`+test=reset`, design review case 27) was not run on a broken
+  copy of the RTL; its core-reset part was, and failed as it should.
 
 The following table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
-| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | partition sign-off run, 8db13e5, runs/signoff.csv |
-| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | partition and top sign-off runs, 8db13e5 and f7a4993 |
-| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, 8db13e5; again at 30d4cb2 |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass) | top sign-off run, f7a4993 |
-| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top's sign-off run, f7a4993); 100% and 100% in the partition's sign-off run | runs/coverage.rst, runs/signoff.csv |
-| Partition setup WNS, func SS / TT / FF | 0 | +3.4 / +181.3 / +227.4 ps | partition sign-off run, 8db13e5 |
-| Partition hold WNS, func SS / TT / FF | 0 | +9.3 / +8.6 / +2.8 ps | partition sign-off run, 8db13e5 |
-| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | runs/fec_lane-route.rst section 7 |
-| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, 8db13e5 |
-| Partition power at TT, workload | | 89.33 mW (73.78 mW in the macros' Liberty, an estimate) | runs/signoff.csv |
-| Partition clock | slew at most 60 ps at TT | latency 363 ps at SS, skew 99 ps, slew 48.9 ps, port skew 38.8 ps | partition sign-off run, 8db13e5 |
-| Partition size | about 25,000 cells, corrected after the first synthesis | 49,195 at synthesis, 59,252 placed cells after routing (45,353 logic cells) | runs/signoff.csv |
-| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2), 60.4% of the core in cells | partition sign-off run, 8db13e5 |
-| Top setup WNS, func SS / TT / FF | 0 | -3.5 (2 endpoints, open) / +116.0 / +182.2 ps | top sign-off run, f7a4993 |
-| Top hold WNS, func SS / TT / FF | 0 | +6.1 / +4.8 / -5.3 ps (15 endpoints at FF, lane 7's partition inputs; open) | top sign-off run, f7a4993 |
-| Top slew | at most 320 ps | 1 pin over at SS, 332 ps (open) | top sign-off run, f7a4993 |
-| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 33.0 ps at TT, port skew 28.4 ps, latency 994 ps at SS (pass) | top sign-off run, f7a4993 |
-| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, f7a4993 |
-| Top static drop at the workload's power | at most 1.9% | 0.65% VDD, 0.60% VSS | top sign-off run, f7a4993 |
-| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.06% and 1.32%, VSS 0.98% and 1.23% (estimates, see below) | both sign-off runs |
-| Top power at TT, workload | | 731.6 mW (714.6 mW in the partitions and macros) | top sign-off run, f7a4993 |
-| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, f7a4993 |
-| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,726 placed cells after routing (3,318 um2) | top sign-off run, f7a4993 |
-| Whole design | about 212,000 instances | 496,742 placed cells (8 x 59,252 and 22,726), 375,501 logic cells; 112 SRAMs | both sign-off runs |
-| SLVT share | at most 32% of instances | 4.1% (partition), 3.1% (top) | `make check-vt`; runs/rectorite_fec-route.rst 9.4, flow figure of the fourth pass |
-| Idle standard-cell power | at most 15% of the workload's | 17.07% (32.44 of 190.03 mW at TT; open) | runs/analysis.rst, section Fourth pass |
-| Flat timing across the levels | met | setup -39.4 ps at SS (top, lane inputs), hold -13.8 ps at FF (across, lane 7) (open) | runs/analysis.rst, section Fourth pass |
-| Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,712 and 1,713) | runs/fec_lane-route.rst, runs/rectorite_fec-route.rst |
-| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the fourth pass, ce53c76 |
-| Partition timing model against its own port timing | within 5 ps an arc | largest 3.58 ps at SS, 2.65 ps at TT, 2.19 ps at FF (pass) | `make lib-check` on the views of the fourth pass, 7488880 |
-| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | -3.5 / +102.8 ps (flow's figures on the final layout) | runs/rectorite_fec-route.rst 10.2 |
+| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, 54c98f6 |
+| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.0 (54c98f6) |
+| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, 54c98f6 |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass) | top sign-off run, 54c98f6 |
+| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, 54c98f6 |
+| Partition setup WNS, func SS / TT / FF | 0 | +3.4 / +181.3 / +227.4 ps | partition sign-off run, 54c98f6 |
+| Partition hold WNS, func SS / TT / FF | 0 | +9.3 / +8.6 / +2.8 ps (shift mode the same) | partition sign-off run, 54c98f6 |
+| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, 54c98f6 |
+| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, 54c98f6 |
+| Partition power at TT, workload | | 89.33 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, 54c98f6 |
+| Partition clock | slew at most 60 ps at TT | latency 363 ps at SS, skew 99 ps, slew 48.9 ps, port skew 38.8 ps | partition sign-off run, 54c98f6 |
+| Partition size | about 25,000 cells, corrected after the first synthesis | 49,195 at synthesis, 59,252 placed cells after routing (45,353 logic cells) | partition sign-off run, 54c98f6 |
+| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2), 60.4% of the core in cells | partition sign-off run, 54c98f6 |
+| Top setup WNS, func SS / TT / FF | 0 | +1.7 / +109.4 / +172.3 ps | top sign-off run, 54c98f6 |
+| Top hold WNS, func SS / TT / FF | 0 | +5.2 / +2.7 / +4.1 ps (shift mode the same) | top sign-off run, 54c98f6 |
+| Top slew | at most 320 ps | 0 pins over, worst 315.2 ps at SS | top sign-off run, 54c98f6 |
+| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 37.4 ps at TT, port skew 22.8 ps at SS, mean arrival 950 ps (core_clk) at SS (pass) | top sign-off run, 54c98f6 |
+| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, 54c98f6 |
+| Top static drop at the workload's power | at most 1.9% | 0.65% VDD, 0.66% VSS | top sign-off run, 54c98f6 |
+| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.06% and 1.32%, VSS 1.03% and 1.29% (estimates, see below) | both sign-off runs, 54c98f6 |
+| Top power at TT, workload | | 731.5 mW (714.6 mW in the partitions) | top sign-off run, 54c98f6 |
+| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, 54c98f6 |
+| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,584 placed cells after routing (3,354 um2) | top sign-off run, 54c98f6 |
+| Whole design | about 212,000 instances | 496,600 placed cells (8 x 59,252 and 22,584), 375,501 logic cells; 112 SRAMs | both sign-off runs, 54c98f6 |
+| SLVT share | at most 32% of instances | 4.1% (partition, `make check-vt`), 3.2% (top, flow figure) | release 1.0, 54c98f6 |
+| Idle standard-cell power | at most 15% of the workload's | 17.16% (32.60 of 189.96 mW at TT; open) | `make idle-power`, release 1.0, 54c98f6; runs/analysis.rst |
+| Flat timing across the levels | met | setup -20.4 ps at SS (top, lane inputs) and -1.1 ps (across), hold -5.2 ps at FF (across, lanes 2, 3, 6) (open) | `make flat-timing`, release 1.0, 54c98f6; runs/analysis.rst |
+| Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.0, 54c98f6 |
+| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.0, 54c98f6 |
+| Partition timing model against its own port timing | within 5 ps an arc | largest 3.58 ps at SS, 2.65 ps at TT, 2.19 ps at FF (pass) | `make lib-check`, release 1.0, 54c98f6 |
+| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +1.7 / +86.1 ps | top sign-off run, 54c98f6 |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
 rails hang from the top's grid. Static drop scales with the current, so 1.25 times the workload's
