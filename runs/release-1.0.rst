@@ -1,0 +1,123 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 is commit 54c98f6. Both levels were built from that commit's files to GDS by one
+``make signoff`` in a clean clone, both sign-off runs pass, and ``signoff run --release`` was run at
+both levels on the same build. This record gives the procedure, each verdict and the figures.
+
+1 Procedure
+===========
+
+The clone was made from main at commit fb571b6 into a folder with an empty ``build/``. The release
+commit was reached by fast-forwarding that clone as follows, and ``make`` rebuilt a stage only where
+the content of its inputs had changed.
+
+===================  ===========  ==============================================================
+Time (UTC)           Commit       Step
+===================  ===========  ==============================================================
+25 Dec 22:19-23:27   fb571b6      ``make lane-handoff``: the partition from synthesis to GDS and its
+                                  views. Its final netlist and parasitics equal those of the
+                                  signed-off database of commit af24fa5 (the SPEF differs only in its
+                                  date line), and its three timing models and abstract equal the
+                                  fourth pass's.
+23:29-23:35          6bb9cff      ``make signoff SIGNOFF_OPTIONS=--record``, stopped in the top's
+                                  placement: its floorplan database differed from the fourth pass's
+                                  (rectorite_fec-route.rst, section 11.3).
+23:35-00:45          cc0cbc1      The same, with the west pins in name order, stopped in the top's
+                                  final stage: the ECO stage left 6 hold endpoints at FF
+                                  (rectorite_fec-route.rst, section 11.4).
+00:45-01:00          3c1b5e9      The same from the ECO stage on, stopped when a sign-off run of slack,
+                                  electrical and clocks on the layout showed that the pending slew
+                                  row had nothing left under it.
+01:00-01:01          3c33028      The same with the row removed, stopped because the top's sign-off
+                                  run had started before the partition's, whose report its levels
+                                  check reads.
+01:01-02:27          54c98f6      ``make signoff SIGNOFF_OPTIONS=--record SIGNOFF_LANE_JOBS=5``. No
+                                  stage of either layout was rebuilt, since none of their inputs
+                                  differ from 3c1b5e9.
+===================  ===========  ==============================================================
+
+Between fb571b6 and 54c98f6 the files of the partition's stages are unchanged. The top's layout
+comes from the stages run at cc0cbc1 (synthesis to detailed routing) and at 3c1b5e9 (ECO, final
+stage and GDS), whose inputs equal those of 54c98f6. ``signoff run signoff/fec_lane.toml
+--release`` and ``signoff run signoff/rectorite_fec.toml --release`` ran beside the make target, on
+the same build and commit. The clone's ``../shared`` was linked to the locked limits at 00:11, so
+that the lock check runs.
+
+2 Verdicts
+==========
+
+The following table gives the verdict of each step.
+
+=====================================  ============================================================
+Step                                   Verdict
+=====================================  ============================================================
+Partition sign-off run                 SIGNOFF PASS fec_lane: 28 passed (01:01-01:25)
+Partition release run                  SIGNOFF PASS fec_lane: 29 passed, release bars (01:01-01:30)
+Top sign-off run                       SIGNOFF PASS rectorite_fec: 30 passed (01:25-02:06)
+Top release run                        SIGNOFF PASS rectorite_fec: 31 passed, release bars (01:32-02:34)
+Partition Vt share, floorplan targets  pass (``check-vt``, ``check-floorplan``)
+Partition model check                  pass (``lib-check``, ``lib-check-fails``)
+Scan shift, both levels                pass, 4 and 34 chains (``scan-shift``, ``scan-shift-fails``)
+Reset state, both levels               pass (``four-state``, ``four-state-fails``)
+BIST of the 112 macros, final netlist  pass, 112 of 112 (``bist-netlist``, ``bist-netlist-fails``)
+Flat timing                            fails, 4 counts (``flat-timing``)
+Idle-power ratio                       fails, 17.16% (``idle-power``)
+=====================================  ============================================================
+
+``make signoff`` ended at 02:27 with exit status 2, since flat timing and the idle-power ratio
+failed; both stand in signoff/pending with their figures. Because their main targets failed, make
+did not start ``flat-timing-fails`` and ``idle-power-fails`` inside the step; they were run
+afterwards in the same clone (02:31 to 02:50), and both passed: flat timing failed on a top without
+``u_lane5``, on a 600 ps period and on a partition net without parasitics, and the idle-power check
+failed with the workload as its idle run, each for its own reason.
+
+3 Figures
+=========
+
+The README's table of targets is set from these runs. The partition's figures equal those of its
+earlier run on the same database (rectorite_fec-route.rst section 12 gives the top's in full).
+
+=====================================  =========================  =============================
+Figure                                 fec_lane                   rectorite_fec
+=====================================  =========================  =============================
+Setup WNS, func SS / TT / FF           +3.4 / +181.3 / +227.4 ps  +1.7 / +109.4 / +172.3 ps
+Hold WNS, func SS / TT / FF            +9.3 / +8.6 / +2.8 ps      +5.2 / +2.7 / +4.1 ps
+Setup and hold TNS, both modes         0                          0
+Slew, capacitance                      0 pins over                0 pins over
+Clock-pin slew at TT, port skew at SS  48.9 ps, 38.8 ps           37.4 ps, 22.8 ps
+Static drop, VDD / VSS                 0.411% / 0.376%            0.645% / 0.657%
+Power at TT, workload (seed 14)        89.33 mW                   731.5 mW
+Cells at synthesis, placed             49,195, 59,252             13,994, 22,584
+Die                                    190.08 x 140.40 um         810.432 x 325.080 um
+Router markers, DRC, LVS               0, pass, clean             0, pass, clean
+Mutants, overall and control           26 of 30, 16 of 20         27 of 30, 17 of 20
+Coverage, lines and branches           100%, 100%                 99.8%, 99.7%
+Gate-level runs                        24 of 24                   24 of 24
+=====================================  =========================  =============================
+
+The drop of each rail summed over both levels is 1.06% on VDD and 1.03% on VSS, 1.32% and 1.29% at
+1.25 times the workload's power, against 3%. These sums rest on the macro powers of 1.5 mW and
+1.0 mW and on the memories' typical-only views, so they are estimates. The whole design holds
+496,600 placed cells (8 x 59,252 and 22,584) and 112 SRAMs.
+
+The own checks that fail are given in runs/analysis.rst (section Release 1.0). Flat timing fails
+at the top on the lane data inputs (setup -20.4 ps at SS, 63 endpoints), across the edge in setup
+(-1.1 ps at SS, 1 endpoint) and in hold (-5.2 ps at FF, 26 endpoints, input registers of lanes 2, 3
+and 6 into their partitions). Sign-off, which times the partitions by their models, passes both.
+The idle-power ratio is 17.16% against 15%.
+
+4 Hand-off, CI and what was not run
+===================================
+
+``make handoff`` was run in the clone after ``make signoff``. It ended at 02:33 with 17 files in
+build/handoff (partition GDS, LEF, models at SS, TT and FF, netlist, SPEF, SDC of both modes and grid; top GDS,
+netlist, SPEF, SDC of both modes, bump map and grid) and their checksums under the commit's name.
+``.ci/run`` was run on this commit in a separate clean clone with an empty HOME, on 6 cores beside
+the release, and passed in 27.7 minutes. The DRC deck of the top ran on 542 of the die's 2,706
+windows, as ``signoff`` draws them.
+
+No single uninterrupted ``make signoff`` from a fresh clone of 54c98f6 was made: the run above was
+stopped and started again as the table of section 1 gives, and the layouts it signs off were built
+in the same clone at earlier commits whose stage inputs equal those of 54c98f6.
