@@ -42,8 +42,8 @@ Between fb571b6 and 54c98f6 the files of the partition's stages are unchanged. T
 comes from the stages run at cc0cbc1 (synthesis to detailed routing) and at 3c1b5e9 (ECO, final
 stage and GDS), whose inputs equal those of 54c98f6. ``signoff run signoff/fec_lane.toml
 --release`` and ``signoff run signoff/rectorite_fec.toml --release`` ran beside the make target, on
-the same build and commit. The clone's ``../shared`` was linked to the locked limits at 00:11, so
-that the lock check runs.
+the same build and commit. The lock files were made reachable from the clone's folder at 00:11,
+so that the lock check runs; the partition's first run at cc0cbc1 had judged it not applicable.
 
 2 Verdicts
 ==========
