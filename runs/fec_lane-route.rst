@@ -59,18 +59,18 @@ improved from -17.7 to +1.4 ps of setup WNS with the same RTL.
 The following table compares the tree stage (after the tree and the balance, before repair) with
 the stage's result after repair, for the final recipe.
 
-=====================================  ==============  ===================
-Figure (SS setup, FF hold)             Tree, balanced  After repair (4_cts)
-=====================================  ==============  ===================
-Setup WNS / TNS (ps)                   -219.7 / -4,754  -52.0 / -123.8
-Setup violations                       135             13
-Hold WNS at FF (ps), violations        -51.1, 2,687    +5.4, 0
-Clock latency min / max (ps)           369.6 / 457.6   349.2 / 454.5
-Clock pin slew, worst (ps)             65.1            65.1
-Balance buffers                        129             129
-Cells                                  n/a             57,409 (7,720 hold buffers)
-Utilization                            n/a             59.9%
-=====================================  ==============  ===================
+=====================================  ===============  ===================
+Figure (SS setup, FF hold)             Tree, balanced   After repair (4_cts)
+=====================================  ===============  ===================
+Setup WNS / TNS (ps)                   -219.7 / -4,754   -52.0 / -123.8
+Setup violations                       135              13
+Hold WNS at FF (ps), violations        -51.1, 2,687     +5.4, 0
+Clock latency min / max (ps)           369.6 / 457.6    349.2 / 454.5
+Clock pin slew, worst (ps)             65.1             65.1
+Balance buffers                        129              129
+Cells                                  n/a              57,409 (7,720 hold buffers)
+Utilization                            n/a              59.9%
+=====================================  ===============  ===================
 
 The worst setup paths before repair are the enables of three clock gates (the update unit's and two
 decoders'), whose clock pins stand about 170 ps ahead of the registers that launch their enables,

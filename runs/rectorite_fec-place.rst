@@ -33,20 +33,20 @@ them untimed for setup, and the scan data ports get a 100 ps outside share outsi
 
 The following table gives the figures of the placed top.
 
-================================  =====================
-Figure                            Value
-================================  =====================
-die (um)                          810.43 x 325.08
-top's own cells (synthesis)       13,934
-cells placed (no taps)            15,453
-cell area (um2)                   2,406
-setup WNS / TNS core_clk (ps)     +5.7 / 0
-setup WNS axi_clk / ctl_clk (ps)  +41.4 / +725.9
-lane inputs / fabric outputs (ps) +95.2 / +120.2 slack
-hold WNS at FF / SS (ps)          +1.1 / +14.0
-global route usage / overflow     11.1% / 0
-IR drop VDD / VSS (flow estimate) 0.43% / 0.41%
-================================  =====================
+=================================  =====================
+Figure                             Value
+=================================  =====================
+die (um)                           810.43 x 325.08
+top's own cells (synthesis)        13,934
+cells placed (no taps)             15,453
+cell area (um2)                    2,406
+setup WNS / TNS core_clk (ps)      +5.7 / 0
+setup WNS axi_clk / ctl_clk (ps)   +41.4 / +725.9
+lane inputs / fabric outputs (ps)  +95.2 / +120.2 slack
+hold WNS at FF / SS (ps)           +1.1 / +14.0
+global route usage / overflow      11.1% / 0
+IR drop VDD / VSS (flow estimate)  0.43% / 0.41%
+=================================  =====================
 
 The die is taller than the plan's 274 um because the partition came out 140.40 um tall at 54%
 utilization. The IR figure is the flow's own estimate with each partition drawn as an assumed
