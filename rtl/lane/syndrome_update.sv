@@ -121,9 +121,21 @@ module syndrome_update
   logic                server_write_valid;
   logic                crossing_state_valid;
 
+  // The forming reset lasts for as long as no real block has landed, which
+  // is all of an idle lane's time. Its first cycle sets the forming
+  // boundary's registers, so later cycles open the gate only by other terms.
+  logic forming_reset_applied;
+  logic forming_reset_first;
+
+  always_ff @(posedge clk) begin
+    forming_reset_applied <= rst_n & forming_reset;
+  end
+
+  assign forming_reset_first = forming_reset & !forming_reset_applied;
+
   assign gate_enable = (|slot_busy) | (|grant_valid) | (|clear_valid) | pick_valid | server_write_valid
                      | form_valid | arrival_valid | formation_valid | formation_write_valid | (|state_write_enable)
-                     | rotate | forming_reset | !rst_n;
+                     | rotate | forming_reset_first | !rst_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -781,6 +793,12 @@ module syndrome_update
           assert (check_age[slot] + 8'd3 - check_wait[slot] <= 8'd10)
             else $error("slot %0d took %0d cycles with %0d contended", slot, check_age[slot] + 8'd3, check_wait[slot]);
         end
+      end
+
+      // after its first cycle, the forming reset finds its registers set
+      if (forming_reset && forming_reset_applied) begin
+        assert (&forming_stale && forming_tail_formed == '0 && previous_stale == '0 && previous_unformed == '0)
+          else $error("forming boundary registers changed during a forming reset");
       end
 
       // nothing aimed at W1 or (W1,W2) is outstanding at a rotation
