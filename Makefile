@@ -101,6 +101,9 @@ $(BUILD)/hash/gds: $(BUILD)/6_final.odb FORCE
 -include flow/coverage.mk
 -include flow/bench_model.mk
 
+# Update-unit registers under the release's clock gate and the working tree's
+-include flow/gate_equivalence.mk
+
 # The project's own checks on the final netlists
 -include flow/dft.mk
 -include flow/analysis.mk
