@@ -33,6 +33,22 @@ ANALYSIS_INPUTS = --partition-out $(PARTITION_OUT) --top-out $(TOP_OUT) \
 flat-timing:
 	$(NICE) $(PYTHON) flow/flat_timing.py $(ANALYSIS_INPUTS) --out $(ANALYSIS_OUT)/flat_timing
 
+# Mean core_clk arrival at each level's registers, func mode at SS and FF.
+# The verdict on timing is flat-timing's, so only the FLAT-CLOCK lines count
+# here, and the target fails without them.
+FLAT_CLOCKS = $(ANALYSIS_OUT)/flat_clock_means
+
+.PHONY: flat-clock-means
+flat-clock-means:
+	@mkdir -p $(ANALYSIS_OUT)
+	-$(NICE) $(PYTHON) flow/flat_timing.py $(ANALYSIS_INPUTS) --modes func --corners slow fast \
+	  --extra-sdc flow/flat_clock_means.sdc --out $(FLAT_CLOCKS) > $(FLAT_CLOCKS).log 2>&1
+	@for corner in slow fast; do \
+	  grep -q 'FLAT-CLOCK u_lane7' $(FLAT_CLOCKS)/func_$$corner.log || \
+	    { echo "flat-clock-means: no figures at $$corner, see $(FLAT_CLOCKS)/func_$$corner.log"; exit 1; }; \
+	  echo "func/$$corner"; grep -h '^FLAT-CLOCK' $(FLAT_CLOCKS)/func_$$corner.log; \
+	done
+
 # The check must fail on a top netlist that lacks one partition instance, on
 # a core_clk period of 600 ps and on a partition parasitics file without its
 # first net, each for its own reason.
