@@ -13,6 +13,11 @@ TOP_CONFIG  := signoff/rectorite_fec.toml
 # The stages repeat exactly only at one thread count
 TOP_THREADS ?= 12
 
+# Trial ECO step that moves each partition's clock branch back to its
+# neighbours at SS (runs/analysis.rst); off in the flow. The ECO stage's hash
+# does not follow it: remove build/rectorite_fec/hash/5_2_eco after a change.
+TOP_ECO_BALANCE ?= 0
+
 # The partition stays a black box, defined by its timing model: its RTL and
 # the wrappers of its SRAMs are left out of the top's synthesis.
 TOP_JSON    := designs/rectorite_fec.json
@@ -144,7 +149,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/hash/5_route
 # session of the slow corner and hold in one of the fast corner
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_1_eco.log,FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_0_balance.log,FLOW_ECO_BALANCE=$(TOP_ECO_BALANCE) FLOW_STEP=balance $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_1_eco.log,FLOW_ECO_BALANCE=$(TOP_ECO_BALANCE) FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=clock $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)

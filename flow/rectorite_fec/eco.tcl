@@ -17,10 +17,17 @@ set ::clock_tree_built 1
 
 set step $::env(FLOW_STEP)
 
+# The partition-branch balance is a trial step (runs/analysis.rst), run only
+# with FLOW_ECO_BALANCE=1
+set balance [expr {[info exists ::env(FLOW_ECO_BALANCE)] && $::env(FLOW_ECO_BALANCE) eq "1"}]
+
 # Margins in ps
 set setup_margin 3
 set hold_margin  4
 set port_margin  10
+
+# How late a partition may be clocked against its neighbours at SS
+set balance_tolerance 0
 
 # Extraction runs in a session of its own and saves nothing, since a
 # database saved after it loses the router's patches.
@@ -32,8 +39,22 @@ if {$step eq "extract"} {
   exit
 }
 
-if {$step eq "setup"} {
+if {$step eq "balance"} {
+  if {!$balance} {
+    exit
+  }
   top_load 5_route slow $build/5_2_eco.spef
+  top_timing_figures 5_2_0_balance_before
+  flow_write_figures 5_2_0_balance_before
+  set ::flow::figures [dict create]
+
+  flow_figure eco_balance_swaps [eco_clock::balance_lanes slow $balance_tolerance $setup_margin $hold_margin]
+  eco_clock::write_swaps $build/reports/5_2_eco.balance
+  top_timing_figures 5_2_0_balance
+  flow_save 5_2_0_balance
+  flow_write_figures 5_2_0_balance
+} elseif {$step eq "setup"} {
+  top_load [expr {$balance ? "5_2_0_balance" : "5_route"}] slow $build/5_2_eco.spef
   top_timing_figures 5_2_1_eco_before
   flow_write_figures 5_2_1_eco_before
   set ::flow::figures [dict create]
@@ -77,7 +98,7 @@ if {$step eq "setup"} {
   flow_write_figures 5_2_3_eco
 } elseif {$step eq "check"} {
   top_load 5_2_3_eco slow $build/5_2_eco.spef
-  lassign [eco_clock::check_setup $build/reports/5_2_eco.clock slow $setup_margin] kept undone
+  lassign [eco_clock::check_setup $build/reports/5_2_eco.clock slow $setup_margin $hold_margin] kept undone
   flow_figure eco_clock_swaps_kept $kept
   flow_figure eco_clock_swaps_undone [llength $undone]
   top_timing_figures 5_2_eco

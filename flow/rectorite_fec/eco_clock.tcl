@@ -365,13 +365,16 @@ proc eco_clock::write_swaps {file} {
 }
 
 # -----------------------------------------------------------------------------
-# Slow session: setup of the paths beside each clock swap
+# Slow session: setup and hold of the paths beside each clock swap
 # -----------------------------------------------------------------------------
 # The swaps of the fast session, last first: each is undone for a moment,
 # and put back only where the setup of the paths that it shortens (into the
 # sinks of a faster capture side, out of the sinks of a slower launch side)
-# keeps min(margin, its slack without the swap). Returns {kept undone}.
-proc eco_clock::check_setup {file corner setup_margin} {
+# keeps min(margin, its slack without the swap), and the hold of the paths on
+# the sinks' other side likewise. A faster lane spine once took the BIST fail
+# bits of two partitions to u_bist 9 ps under hold at SS, which the fast
+# session can't see. Returns {kept undone}.
+proc eco_clock::check_setup {file corner setup_margin hold_margin} {
   set block [ord::get_db_block]
   set in [open $file]
   set lines [split [string trim [read $in]] \n]
@@ -387,16 +390,84 @@ proc eco_clock::check_setup {file corner setup_margin} {
     # A faster capture side shortens the paths into its sinks; a slower
     # launch side lengthens the paths out of its sinks.
     set side [expr {[eco_vt::step $old 1] eq $new ? "to" : "from"}]
+    set other [expr {$side eq "to" ? "from" : "to"}]
     set with [eco_clock::side_slack $inst $side max $corner]
+    set hold_with [eco_clock::side_slack $inst $other min $corner]
     eco_clock::set_cell $name $old
     set without [eco_clock::side_slack $inst $side max $corner]
-    if {$with >= min($setup_margin, $without)} {
+    set hold_without [eco_clock::side_slack $inst $other min $corner]
+    if {$with >= min($setup_margin, $without) && $hold_with >= min($hold_margin, $hold_without)} {
       eco_clock::set_cell $name $new
       incr kept
     } else {
       lappend undone [list $name $old $new [format %.2f $with] [format %.2f $without]]
-      puts "eco_clock: $name back to $old, setup beside it [format %.2f $with] ps with $new, [format %.2f $without] without"
+      puts "eco_clock: $name back to $old, setup beside it [format %.2f $with] ps with $new, [format %.2f $without] without,\
+            hold [format %.2f $hold_with] and [format %.2f $hold_without]"
     }
   }
   return [list $kept $undone]
+}
+
+# -----------------------------------------------------------------------------
+# Slow session: partition branches against their neighbours
+# -----------------------------------------------------------------------------
+# After routing, the partitions' registers were clocked 20.4 ps after the
+# top's at SS on the mean (flat_clock_means.sdc on release 1.0), and the port
+# budgets of the flat design count from that later mean. Each partition's
+# own branch, the delay cells above its pin with no other sink, takes faster
+# variants until its registers are no later than its neighbours' mean. A swap
+# is kept only where the partition moves earlier, the setup into it keeps
+# min(margin, its slack before) and the hold out of it likewise. Returns the
+# number of swaps.
+proc eco_clock::lane_branch {lane} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach cell [eco_clock::private_branch [[$block findInst $lane] findITerm core_clk]] {
+    if {[eco_clock::sinks $cell 2] ne [list $lane]} {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+proc eco_clock::balance_lanes {corner tolerance setup_margin hold_margin} {
+  variable swaps
+  set count [llength $swaps]
+  set latency [lane_latency $corner]
+  foreach cell [get_cells -filter "ref_name == fec_lane" *] {
+    set lane [get_full_name $cell]
+    set mean [mean_arrival_ps [lane_neighbours $lane] $corner]
+    set pin [get_pins $lane/core_clk]
+    set error [expr {[clock_arrival_ps $pin $corner] + $latency - $mean}]
+    set start $error
+    set branch [eco_clock::lane_branch $lane]
+    foreach inst [concat $branch $branch] {
+      if {$error <= $tolerance} {
+        break
+      }
+      set name [$inst getName]
+      set old [get_property [get_cells $name] ref_name]
+      set new [eco_vt::step $old 1]
+      if {$new eq {}} {
+        continue
+      }
+      set setup_before [eco_clock::side_slack $inst to max $corner]
+      set hold_before [eco_clock::side_slack $inst from min $corner]
+      eco_clock::swap $inst $new
+      set after [expr {[clock_arrival_ps $pin $corner] + $latency - $mean}]
+      set setup_after [eco_clock::side_slack $inst to max $corner]
+      set hold_after [eco_clock::side_slack $inst from min $corner]
+      if {$after >= $error || $setup_after < min($setup_margin, $setup_before)
+          || $hold_after < min($hold_margin, $hold_before)} {
+        eco_clock::set_cell $name $old
+        set swaps [lrange $swaps 0 end-1]
+        continue
+      }
+      set error $after
+    }
+    puts [format "eco_clock: %s clocked %+.1f ps from its neighbours at %s, %+.1f before (%d cells in its branch)" \
+            $lane $error $corner $start [llength $branch]]
+  }
+  return [expr {[llength $swaps] - $count}]
 }
