@@ -140,8 +140,10 @@ $(BUILD)/6_final.odb: $(BUILD)/hash/6_final
 	$(call run,$(BUILD)/logs/6_final.log,$(OPENROAD) flow/$(DESIGN)/finish.tcl)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/hash/5_2_eco
-	$(call run,$(BUILD)/logs/5_2_1_eco.log,FLOW_STEP=extract $(OPENROAD) flow/$(DESIGN)/eco.tcl)
-	$(call run,$(BUILD)/logs/5_2_eco.log,FLOW_STEP=repair $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(call run,$(BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(call run,$(BUILD)/logs/5_2_1_eco.log,FLOW_STEP=setup $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(call run,$(BUILD)/logs/5_2_2_eco.log,FLOW_STEP=hold $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(call run,$(BUILD)/logs/5_2_eco.log,FLOW_STEP=buffers $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/hash/gds
 	$(call run,$(BUILD)/logs/6_gds.log,$(NICE) $(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD))
