@@ -200,8 +200,9 @@ Cases 16 to 32 work the RTL changes made after the freeze (commits b749b8c and 8
 way: the update unit's clock gate during a forming reset, the fabric reset copies, the BIST start
 copies of the partition columns, the lane words held back during BIST, and the guards that hide
 simulation-only code from synthesis. The gate change (cases 16 to 20) and the guards (case 32) were
-withdrawn in the same pass (runs/index.rst, Changes after the freeze), so those cases stand for the
-next form of the change. The following table lists every case worked, and a case that
+withdrawn in the same pass (runs/index.rst, Changes after the freeze). The gate change was made
+again after release 1.0 in the same form, with an assertion on the forming boundary's registers,
+and cases 16 to 20 give its tests. The following table lists every case worked, and a case that
 holds has the severity none.
 
 .. list-table::
@@ -221,12 +222,13 @@ holds has the severity none.
      - In the later cycles no other enable term is set. Every register behind the gate would load
        the value that the forming reset forces again, its own value, or a value that is read only
        with a valid bit that stays 0, so closing the gate changes no behaviour.
-     - ``+test=idle``. On the changed RTL, a comparison of every register of the eight update units
-       in every cycle of the 15 bench runs of that day, old gate against new, found no difference,
-       and in the idle run the new gate was open in 216 lane-cycles against 32,472 (runs/index.rst,
-       Changes after the freeze). The change was withdrawn after its partition rebuild reached
-       global route at -79.9 ps of setup WNS, so no final netlist of it exists and its idle-power
-       ratio was not measured. The ratio of the current design is 17.07% against 15% (case 9).
+     - ``+test=idle``, with the assertion that in every later cycle of a forming reset the STALE
+       vector is all ones and the tail flags are clear, which fails in the idle run on a copy
+       whose forming reset no longer sets the STALE vector. ``make gate-equivalence`` compares
+       every register of the eight update units in every cycle of the bench's 12 runs, release
+       1.0's gate against the changed one, and found no difference; in the idle run the new gate
+       is open in 216 lane-cycles against 32,472. ``make gate-equivalence-fails`` fails on a copy
+       without the ``form_valid`` term (runs/index.rst, After release 1.0).
    * - 17
      - The first block after reset. The forming reset ends when word 2 of the block lands, and row
        0's formation arrives later.
@@ -246,9 +248,9 @@ holds has the severity none.
        the block before are still in flight, and holds its input for 24 cycles after word 0 of the
        new first block, so the forming reset lasts while they retire. The new first block and the
        next carry errors that need both decode phases and must leave corrected, with the lane's
-       counters exact. It fails on a copy of ``syndrome_update.sv`` whose gate opens only in the
-       first cycle of a forming reset. The assertion that every uncontended decode retires within
-       10 cycles runs in every test.
+       counters exact. It passes on the changed gate and fails (row flag of block 0, row 70) on a
+       copy whose gate also leaves out the ``form_valid`` term. The assertion that every
+       uncontended decode retires within 10 cycles runs in every test.
    * - 19
      - A core reset that starts or ends inside a forming reset.
      - none
@@ -261,11 +263,10 @@ holds has the severity none.
      - none
      - ``scan_en`` holds the unit's gate open, and the flag is an ordinary scan flop. Functional
        operation after a test starts from reset, which opens the gate.
-     - No netlist of the changed RTL was finished, since the change was withdrawn (runs/index.rst,
-       Changes after the freeze), so its scan shift has not run. The gate-level scan shift passes on
-       the current final netlists, whose update unit keeps the gate of the signed-off partition, on
-       the partition's 4 chains (runs/dft.rst, section 7) and on the top's 34
-       (runs/rectorite_fec-route.rst, section 10.4).
+     - The gate-level scan shift passes on the final netlist of the partition's third pass, which
+       carries the changed gate, on all 4 chains of 2,253 flops (``make
+       scan-shift-lane``, runs/fec_lane-route.rst, section 8). The top was not rebuilt on it, so the
+       top's 34 chains were last shifted on release 1.0 (runs/release-1.0.rst).
    * - 21
      - Fabric slot reset against ``core_reset_n`` at assertion and release.
      - none

@@ -407,7 +407,8 @@ Registers                                   Gate enable
 syndrome engine, data memory, output stage  valid input, or a formation or flip in flight
 component decoders                          a codeword PENDING, or a decode in the loop
 codeword states                             their write strobes
-syndrome update unit                        an update queued or in flight
+syndrome update unit                        an update queued or in flight, a rotation, or
+                                            the first cycle of a forming reset
 memory BIST                                 BIST running
 top port registers and row assemblers       ``lane_valid`` of their lane
 fabric FIFO rows                            their write

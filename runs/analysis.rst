@@ -300,3 +300,117 @@ standard cells      32.603     189.959
 
 Since both main targets failed, their ``-fails`` runs did not start inside ``make signoff``; they
 were run afterwards in the same clone, and the result is in runs/release-1.0.rst.
+
+After release 1.0
+=================
+
+Clock arrival by level
+----------------------
+
+``make flat-clock-means`` (``flow/flat_clock_means.sdc``, read by the flat timing script) on the
+release's final netlists and sign-off parasitics gave the mean ``core_clk`` arrival at the top's
+registers and at each partition's, in func mode:
+
+==============  ==============  ==============  ==============  ==============
+Registers       SS mean (ps)    SS insertion    FF mean (ps)    FF insertion
+==============  ==============  ==============  ==============  ==============
+top, 3,218      949.8           n/a             571.1           n/a
+partitions      970.2           n/a             595.8           n/a
+u_lane0         1,007.3         333.4           591.5           197.0
+u_lane1         968.1           333.5           584.6           197.0
+u_lane2         977.2           333.6           603.5           197.1
+u_lane3         946.9           332.7           607.8           196.8
+u_lane4         981.8           333.4           576.8           197.0
+u_lane5         996.2           333.6           600.6           197.1
+u_lane6         947.7           332.7           596.0           196.8
+u_lane7         936.3           332.7           605.6           196.9
+==============  ==============  ==============  ==============  ==============
+
+The insertion column is each partition's mean register arrival less its clock root's. It equals
+the latency that the partition's views carry (333.2 ps at SS, 202.0 ps at FF) to within 0.9 ps at
+SS and 5.2 ps at FF, so the partition's own tree is as the top assumed. The 72,200 partition
+registers are clocked 20.4 ps after the top's 3,218 at SS and 24.7 ps after them at FF, and that
+is the whole of flat timing's setup miss on the lane data inputs: the port budget counts from the
+mean over every register, and sign-off's from the top's own (-20.4 ps flat against +1.7 ps
+sign-off on lane_data[214]). The offset comes from the top's tree. At the top's clock tree stage the
+partitions were within -24.9 to +17.1 ps of their neighbouring top registers at FF, and on the
+routed database +3.0 to +42.3 ps (the FLOW lines of the release's 4_cts and 6_final_fast logs).
+
+Each partition's branch above its pin is a chain of 8 to 19 BUFx4 delay cells. Lanes 3, 6 and 7,
+whose chains are mostly SLVT, are the late ones at FF, and lanes 0, 1, 2, 4 and 5, mostly LVT, at
+SS, so no single shift of a branch serves both corners.
+
+Trials on the release's routing
+-------------------------------
+
+Two ECO trials ran on a copy of the release's routed top (``5_route.odb`` and its extraction), each
+through the ECO stage, the final stage and ``signoff run --only timing``, then ``make flat-timing``
+with the release's partition.
+
+- X3: a first slow session (``TOP_ECO_BALANCE=1``, ``eco_clock::balance_lanes``) moves each
+  partition's branch cells to faster variants until its registers are no later than its neighbours'
+  at SS, keeping a swap only where setup into the partition and hold out of it keep their margins.
+  It made 82 swaps and left the partitions at -3.5 to +24.9 ps against +31.8 to +64.8 ps before.
+- X4: no branch balance, and a hold margin of 13 ps on paths into a partition's pins in the fast
+  session, for the model's 4 to 9 ps gap at the inputs. It made 65 more data-cell swaps, none on the
+  worst paths, whose inverters are already RVT and whose launch registers are on the critical list.
+
+In X3's first form, without a hold rule in the balance, the BIST fail bits of lanes 1 and 5 ended
+at -26.9 ps of hold at SS. With the rule, the fast session's clock swaps on the lane spine still
+took them to -9.0 ps, which no check saw, since the check session read only setup. The check
+session now also keeps a clock swap only where the hold on the other side of its sinks keeps its
+margin at SS, and it undid two of X3's four spine swaps. That rule is in the flow and changes nothing on the release's routing, whose 24 clock
+swaps all stay (setup +1.7 ps, hold +5.2 ps at SS, as before).
+
+The following table gives sign-off's worst slack and flat timing's figures in ps (failing
+endpoints in parentheses).
+
+=========================  =============  ====================  ====================
+Figure                     Release 1.0    X3 (balance)          X4 (input margin)
+=========================  =============  ====================  ====================
+sign-off setup, func SS    +1.7           +2.4                  +2.4
+sign-off hold, func FF     +4.1           +0.3                  +4.1
+flat setup, top, SS        -20.4 (63)     -3.1 (5)              -20.4 (63)
+flat setup, crossing, SS   -1.1 (1)       +12.1                 -1.1 (1)
+flat hold, crossing, SS    +6.9           -16.5 (11)            +6.9
+flat hold, crossing, FF    -5.2 (26)      -8.2 (54)             -5.2 (26)
+=========================  =============  ====================  ====================
+
+X3 takes the top's setup miss from -20.4 to -3.1 ps, as the clock means predict, but opens a hold
+miss across the edge at SS on the BIST fail bits (``u_lane1/u_memory_bist.bist_fail[8]`` to
+``u_bist.fail[22]``, -16.5 ps), where sign-off on the timing model gives +7.1 ps. The model's arc
+for ``bist_fail[8]`` is its latest clock-to-output, 479.8 ps at SS before the top's derate, against
+460.1 ps for the same path in the partition's own netlist in the flat design, so the top's hold on the partition's
+outputs is optimistic by about a tenth of the arc. lib-check gives the same gap, 27.9 ps at SS, and
+the README's weakness note now states it so. With the partitions late at SS, as in the release,
+those paths keep +6.9 ps in flat timing. X3's spine swaps at FF were undone by the new check, so
+lane 7's inputs kept their miss at FF.
+
+Neither trial is taken into the flow: X3 trades the setup miss for hold misses that need data-path
+delay on the BIST fail bits and on lanes 3, 6 and 7's inputs, which Vt swaps can't give, and X4
+gains nothing. The next attempt needs both the branch balance and hold buffers on those paths in
+the routed ECO, with the hold margin on partition outputs raised by the model's gap.
+
+Idle power with the update-unit gate
+------------------------------------
+
+The update unit's clock gate now opens for the forming reset only in the reset's first cycle
+(runs/index.rst, After release 1.0). ``make idle-power`` read the rebuilt partition's netlist and
+parasitics from its sign-off run (build/signoff/fec_lane, the first of its three ECO forms in
+fec_lane-route.rst section 8, whose later forms change only Vt and add hold buffers) and the
+release's top, whose netlist and parasitics the change does not touch. It passed at 11.23% against
+15% (17.16% on release 1.0). The power at TT in mW:
+
+==================  =========  =========
+Group               Idle       Workload
+==================  =========  =========
+sequential          1.632      59.896
+combinational       3.522      79.862
+clock               16.033     48.878
+standard cells      21.153     188.370
+==================  =========  =========
+
+In the idle run 74,331 of the 75,535 register clock pins are stopped, against 69,371 before, and
+the clock network's idle share falls from 21.72 to 16.03 mW. The trunks of both levels still run
+in idle. The figure is not yet that of a full build, since the top was not rebuilt on the new
+partition's views.

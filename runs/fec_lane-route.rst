@@ -243,3 +243,47 @@ and the final netlist from three random starts and from all ones.
 
 The drop now peaks at the same macro clock buffer in the 9 um channel between two banks, where the
 rail segment is fed from a strap on each side.
+
+8 Third pass: update-unit gate
+==============================
+
+The third pass builds the partition from the RTL with the update unit's new clock gate (runs/index.rst,
+After release 1.0) with the flow of release 1.0, from synthesis to GDS (``make lane-handoff
+THREADS=8`` in a working tree of its own). Synthesis gave 49,499 cells against 49,195, although the
+gate adds one register; the assertion added with it changes the order of the logic that reaches ABC,
+as the guard did before (runs/index.rst). The flow's own figures:
+
+==========================  ==========  ==========  =========  ==========================
+Stage                       Setup WNS   Setup TNS   Hold WNS   Other
+==========================  ==========  ==========  =========  ==========================
+4_cts                       -45.8 ps    -224.8 ps   +7.1 ps    57,911 cells after repair
+5_1_grt                     -22.3 ps    -440.6 ps   -4.7 ps    overflow 0
+5_route (RCX)               -13.5 ps    -127.6 ps   -7.5 ps    0 router markers
+5_2_eco (RCX)               +3.9 ps     0           +3.4 ps    flow's two-corner session
+==========================  ==========  ==========  =========  ==========================
+
+The sign-off run on that database failed on hold alone:
+
+.. code-block:: text
+
+   signoff run signoff/fec_lane.toml -j 4 --out build/signoff/fec_lane
+   fail hold/func/SS: -0.009271 ns (at least 0), scan_in[1] to u_data_memory.rmw_bit[23]$_DFF_P_/SI; 1 of 19566 endpoints miss
+   fail hold/func/FF: -0.002842 ns (at least 0), cfg_correct to u_lane_control.correct_enable$_SDFF_PN0_/D; 4 of 19566 endpoints miss
+   SIGNOFF FAIL fec_lane (not signed off): 28 passed; failed: slack
+
+Both misses start at input ports, whose input delay counts from the register nearest the mean clock
+arrival. The ECO stage timed both corners in one session and read the SDC before the parasitics,
+so it picked that register on estimated wires for both corners at once. At SS it took
+``u_decode_core.g_decoder[0].u_decoder.cube_sram[0]`` at 341.4 ps, where sign-off takes
+``u_syndrome_engine.accumulator_even[310]`` at 319.5 ps, and saw +12.6 ps on the path that misses
+by 9.3 ps. At FF the two-corner pick read +9.3 ps on ``correct_enable``, where a session of the
+fast corner alone reads -4.6 ps. The earlier passes met sign-off with the same flaw by margin alone.
+
+The ECO stage now runs one corner a session and reads the SDC after the parasitics, as the top's
+does: a slow session mends setup and hold against setup and lists the cells near the setup margin,
+and a fast session mends hold on the others. Its slow session saw the SS miss (-9.3 ps) and closed
+it (+6.5 ps). The fast session left ``correct_enable`` at -2.8 ps, whose path holds two hold
+buffers, an input buffer and an AND gate that are all RVT already, so no swap remains. A last fast
+session therefore inserts a BUFx2_R ahead of every endpoint still under its hold margin (10 ps
+from input ports, 4 ps elsewhere) whose register is not on the setup-critical list, legalizes only
+the new cells, and routes again.

@@ -142,6 +142,26 @@ its signed-off second pass:
   such a switch around anything but an assertion (``rtl/tool_switches``), so the guards are as
   before. Synthesis removes the guard registers, which nothing reads.
 
+After release 1.0
+-----------------
+
+- The update unit's clock gate opens for the forming reset only in the reset's first cycle, as in
+  commit b749b8c (``syndrome_update.sv``). Reason: the idle-power ratio of release 1.0, 17.16%
+  against 15%, with 6,156 register clock pins still toggling in idle, most of them the update
+  units' (analysis.rst, section Release 1.0). The forming reset lasts for as long as no real block
+  has landed, and its first cycle sets the forming boundary's registers, which later cycles would
+  only set again. A new assertion checks that in every later cycle of a forming reset the STALE
+  vector is all ones and the tail flags are clear; it fails in the idle run on a copy whose forming
+  reset no longer sets the STALE vector. ``make gate-equivalence`` (``tests/gate_equivalence``)
+  compared every register of the eight update units in every cycle of the bench's 12 runs, release
+  1.0's gate against the new one, and found no difference; the new gate is open in 216 of 32,472
+  lane-cycles of the idle run. ``make gate-equivalence-fails`` fails on a copy without the
+  ``form_valid`` term. The bench passes at both levels on the changed RTL
+  (``signoff run --only bench``). The third pass of the partition rests on it
+  (fec_lane-route.rst, section 8), and its idle ratio with release 1.0's top is 11.23%
+  (analysis.rst, section After release 1.0). ``+test=sync`` does not fail on this gate, as the
+  design review once stated; it fails on a copy that also leaves out ``form_valid``.
+
 Other records: release-1.0.rst (the release build and its verdicts), model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
 (cells per unit at DECODERS 3 to 6), fec_lane-ci-place.rst (the CI part of the flow), mutants.rst,
 coverage.rst, dft.rst (scan shift and reset-state simulations), analysis.rst (flat timing and idle

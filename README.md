@@ -52,14 +52,16 @@ Known weaknesses of the verification so far:
 - No run reaches the output stage's store of late flips for the leaving block, and a directed
   search found no input that does (runs/coverage.rst section 3); it may be unreachable, which is
   not proved.
-- The partition's timing model has no earliest clock-to-output. With the top's early derate of
-  0.95 on the model's arcs, the top times the partition's outputs up to 4.2 ps later than their
-  earliest arrival at SS (`bist_fail[9]`, 467.1 ps against 462.9 ps) and earlier at FF, so its hold
-  on those outputs is optimistic by that much at SS; the top's hold repair keeps a 10 ps margin, and
-  flat timing reads the partition's own netlist (lib-check, build/lib_check/lib_check.txt).
-- In the idle run the update unit's clock gate stays open in every lane, since its forming reset is
-  held while no block has landed. A fix was made and withdrawn in the third pass (runs/index.rst),
-  so the idle ratio stays open (runs/analysis.rst).
+- The partition's timing model has no earliest clock-to-output: each output's arc is its latest
+  one, which exceeds the earliest arrival by up to 27.9 ps at SS, 17.9 ps at TT and 12.4 ps at FF
+  (`bist_fail[9]` and `bist_fail[8]`, lib-check on release 1.0). The top's early derate of 0.95
+  applies to both alike, so the top's hold on the partition's outputs is optimistic by up to
+  26.5 ps at SS. An earlier figure of 4.2 ps compared the derated arc with the underated arrival
+  and was wrong. Flat timing, which reads the partition's own netlist, shows it once a
+  partition's clock moves earlier (runs/analysis.rst, After release 1.0).
+- In release 1.0 the update unit's clock gate stays open in every idle lane, since its forming
+  reset is held while no block has landed. The gate change since the release closes it
+  (runs/index.rst, After release 1.0).
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - The control-port reset during BIST (`+test=reset`, design review case 27) was not run on a broken
@@ -163,6 +165,8 @@ make scan-shift four-state      # gate-level scan shift and reset-state runs of 
 make flat-timing idle-power     # flat timing of both levels, idle-power ratio
 make bist-netlist               # BIST of all 112 macros on both levels' final netlists
 make lib-check                  # partition timing model against its own port timing
+make flat-clock-means           # mean core_clk arrival by level in the flat design
+make gate-equivalence           # update-unit registers, release 1.0's clock gate against the tree's
 make bench-model                # bench against the model's outcomes on further seeds
 make handoff                    # both levels' hand-off views, bump map and grids in build/handoff
 make coverage                   # RTL line and branch coverage of the bench
