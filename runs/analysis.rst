@@ -395,19 +395,19 @@ Idle power with the update-unit gate
 ------------------------------------
 
 The update unit's clock gate now opens for the forming reset only in the reset's first cycle
-(runs/index.rst, After release 1.0). ``make idle-power`` read the rebuilt partition's netlist and
-parasitics from its sign-off run (build/signoff/fec_lane, the first of its three ECO forms in
-fec_lane-route.rst section 8, whose later forms change only Vt and add hold buffers) and the
-release's top, whose netlist and parasitics the change does not touch. It passed at 11.23% against
-15% (17.16% on release 1.0). The power at TT in mW:
+(runs/index.rst, After release 1.0). ``make idle-power ANALYSIS_OUT=build/analysis_final`` read the
+final netlist and sign-off parasitics of the partition's third pass (fec_lane-route.rst, section 8)
+and release 1.0's top, whose netlist and parasitics the change does not touch. It passed at 11.22%
+against 15% (17.16% on release 1.0). A first run on the third pass's first ECO form, before its
+hold buffers, gave 11.23%. The power at TT in mW:
 
 ==================  =========  =========
 Group               Idle       Workload
 ==================  =========  =========
-sequential          1.632      59.896
-combinational       3.522      79.862
-clock               16.033     48.878
-standard cells      21.153     188.370
+sequential          1.632      59.898
+combinational       3.522      80.070
+clock               16.034     48.882
+standard cells      21.154     188.582
 ==================  =========  =========
 
 In the idle run 74,331 of the 75,535 register clock pins are stopped, against 69,371 before, and

@@ -287,3 +287,39 @@ buffers, an input buffer and an AND gate that are all RVT already, so no swap re
 session therefore inserts a BUFx2_R ahead of every endpoint still under its hold margin (10 ps
 from input ports, 4 ps elsewhere) whose register is not on the setup-critical list, legalizes only
 the new cells, and routes again.
+
+The buffer session inserted 57 BUFx2_R cells (3 endpoints skipped as setup-critical) and routed the
+partition again with 0 router markers and 0 antenna nets; its own figure, -4.6 ps at FF, was read
+with the new nets unextracted. The final stage's extraction gives setup +3.3 ps at SS and hold
++1.2 ps at FF, as sign-off does. The sign-off run on the final database and GDS:
+
+.. code-block:: text
+
+   signoff run signoff/fec_lane.toml -j 4 --out build/signoff/fec_lane_b
+   SIGNOFF PASS fec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====  ======  ==============  ==============
+Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
+=====  ======  ==============  ==============
+func   SS      +3.3            +12.7
+func   TT      +166.6          +11.9
+func   FF      +206.5          +1.2
+shift  SS      +3,701.3        +12.7
+shift  TT      +3,766.6        +11.9
+shift  FF      +3,806.5        +1.2
+=====  ======  ==============  ==============
+
+Other figures of the run: static drop 0.408% on VDD and 0.376% on VSS against 0.5%; clock-pin
+slew 56.8 ps at TT against 60 ps, port skew 40.3 ps at SS against 50 ps; 0 DRC violations beyond
+the markers of the rules that stock blocks break too, 0 router violations and 387,723 um of signal
+wire; 49,499 cells at synthesis, 58,741 placed cells (45,631 logic cells, 9,012 registers),
+8,256 um2 of cell area; 89.11 mW at TT over the workload; mutants 26 of 30 overall and 16 of 20 in
+control; RTL coverage of the bench 100% of lines and branches; every gate-level run passes. The
+hold at FF (+1.2 ps, ``select_read_address[14]`` into a syndrome bank) and the clock-pin slew are
+closer to their limits than on the second pass (+2.8 ps, 48.9 ps).
+
+The own checks on the final netlist pass: ``check-vt`` (SLVT 4.6%), ``check-floorplan``,
+``lib-check`` (largest difference 2.25 ps at SS; the model's latest clock-to-output exceeds the
+earliest arrival by up to 30.4 ps, ``scan_out[0]``), ``scan-shift-lane`` (4 chains of 2,253 flops),
+``four-state-lane`` and ``bist-netlist`` with release 1.0's top (112 of 112 macros). The top was not
+rebuilt on this pass's views.

@@ -41,6 +41,12 @@ T12     rectorite_fec  placement   +19.1       0.0        -15.1     0         n/
 T13     rectorite_fec  clock tree  -21.9       -309.0     +7.0      n/a       n/a   3,194         rectorite_fec-route.rst, 12
 T14     rectorite_fec  global rte  -14.1       -38.0      -2.7      0         n/a   3,349         rectorite_fec-route.rst, 12
 T15     rectorite_fec  ECO, final  +1.7        0.0        +4.1      0         0     3,349         rectorite_fec-route.rst, 12; release-1.0.rst
+C3      fec_lane, D=3  clock tree  -45.8       -224.8     +7.1      n/a       n/a   8,206         fec_lane-route.rst, 8
+R5      fec_lane, D=3  global rte  -22.3       -440.6     -4.7      0         n/a   8,236         fec_lane-route.rst, 8
+R6      fec_lane, D=3  routed      -13.5       -127.6     -7.5      0         0     8,236         fec_lane-route.rst, 8
+E2      fec_lane, D=3  ECO, final  +3.3        0.0        +1.2      0         0     8,256         fec_lane-route.rst, 8
+X3      rectorite_fec  ECO, final  +2.4        0.0        +0.3      0         n/a   n/a           analysis.rst, After release 1.0 (trial)
+X4      rectorite_fec  ECO, final  +2.4        0.0        +4.1      0         n/a   n/a           analysis.rst, After release 1.0 (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -52,6 +58,10 @@ the ECO stage. X2 is the ECO stage with the clock swaps of commit df4f337 on T11
 sign-off's slack and hold. T12 to T15 are the release build from a clean clone (commit 54c98f6,
 whose top flow equals that of 3c1b5e9) on E1's views, rebuilt there with equal netlist and
 parasitics.
+
+C3 to E2 are the partition's third pass, from the RTL with the update unit's new clock gate, with
+the ECO stage of commit c59561a; E2's timing is sign-off's and passes. X3 and X4 are ECO trials on
+T15's routing (on a copy of its database), with sign-off's slack and hold, judged by flat timing.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
@@ -158,7 +168,7 @@ After release 1.0
   lane-cycles of the idle run. ``make gate-equivalence-fails`` fails on a copy without the
   ``form_valid`` term. The bench passes at both levels on the changed RTL
   (``signoff run --only bench``). The third pass of the partition rests on it
-  (fec_lane-route.rst, section 8), and its idle ratio with release 1.0's top is 11.23%
+  (fec_lane-route.rst, section 8), and its idle ratio with release 1.0's top is 11.22%
   (analysis.rst, section After release 1.0). ``+test=sync`` does not fail on this gate, as the
   design review once stated; it fails on a copy that also leaves out ``form_valid``.
 

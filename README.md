@@ -35,6 +35,17 @@ where its inputs had changed; no input of any stage differs between the commits 
 
 Every open item is listed with its figure in `signoff/pending`.
 
+Since release 1.0, main carries a change of the RTL and of the partition's ECO stage. The update
+unit's clock gate opens for the forming reset only in its first cycle, which every register of the
+update units in every cycle of the bench's runs shows to be equivalent (`make gate-equivalence`,
+runs/index.rst, After release 1.0). The partition's ECO stage times one corner a session with the
+SDC read after the parasitics, as sign-off does, and adds hold buffers where no Vt swap remains
+(runs/fec_lane-route.rst, section 8). The partition's third pass, built from both, gives `SIGNOFF
+PASS fec_lane: 29 passed` (setup +3.3 ps at SS, hold +1.2 ps at FF), and with release 1.0's top
+the idle ratio is 11.22% against 15% (runs/analysis.rst, After release 1.0). The top has not been
+rebuilt on the third pass's views, so no `make signoff` of main has run, and the table below gives
+release 1.0's figures.
+
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
 
@@ -97,7 +108,7 @@ The following table compares the targets with the measured results.
 | Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,584 placed cells after routing (3,354 um2) | top sign-off run, 54c98f6 |
 | Whole design | about 212,000 instances | 496,600 placed cells (8 x 59,252 and 22,584), 375,501 logic cells; 112 SRAMs | both sign-off runs, 54c98f6 |
 | SLVT share | at most 32% of instances | 4.1% (partition, `make check-vt`), 3.2% (top, flow figure) | release 1.0, 54c98f6 |
-| Idle standard-cell power | at most 15% of the workload's | 17.16% (32.60 of 189.96 mW at TT; open) | `make idle-power`, release 1.0, 54c98f6; runs/analysis.rst |
+| Idle standard-cell power | at most 15% of the workload's | 17.16% (32.60 of 189.96 mW at TT; open); 11.22% with the partition's third pass and release 1.0's top (pass) | `make idle-power`, release 1.0, 54c98f6; third pass, c59561a; runs/analysis.rst |
 | Flat timing across the levels | met | setup -20.4 ps at SS (top, lane inputs) and -1.1 ps (across), hold -5.2 ps at FF (across, lanes 2, 3, 6) (open) | `make flat-timing`, release 1.0, 54c98f6; runs/analysis.rst |
 | Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.0, 54c98f6 |
 | Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.0, 54c98f6 |
