@@ -41,6 +41,7 @@ T12     rectorite_fec  placement   +19.1       0.0        -15.1     0         n/
 T13     rectorite_fec  clock tree  -21.9       -309.0     +7.0      n/a       n/a   3,194         rectorite_fec-route.rst, 12
 T14     rectorite_fec  global rte  -14.1       -38.0      -2.7      0         n/a   3,349         rectorite_fec-route.rst, 12
 T15     rectorite_fec  ECO, final  +1.7        0.0        +4.1      0         0     3,349         rectorite_fec-route.rst, 12; release-1.0.rst
+T16     rectorite_fec  ECO, final  +0.9        0.0        +4.0      0         0     3,354         release-1.0.rst, section 5
 C3      fec_lane, D=3  clock tree  -45.8       -224.8     +7.1      n/a       n/a   8,206         fec_lane-route.rst, 8
 R5      fec_lane, D=3  global rte  -22.3       -440.6     -4.7      0         n/a   8,236         fec_lane-route.rst, 8
 R6      fec_lane, D=3  routed      -13.5       -127.6     -7.5      0         0     8,236         fec_lane-route.rst, 8
@@ -59,6 +60,8 @@ sign-off's slack and hold. T12 to T15 are the release build from a clean clone (
 whose top flow equals that of 3c1b5e9) on E1's views, rebuilt there with equal netlist and
 parasitics.
 
+T16 is the top of the rebuild of release 1.0 in one run (commit 9f4f3d5, sign-off's figures from
+its release run), whose layout differs from T15's from the clock-tree stage on.
 C3 to E2 are the partition's third pass, from the RTL with the update unit's new clock gate, with
 the ECO stage of commit c59561a; E2's timing is sign-off's and passes. X3 and X4 are ECO trials on
 T15's routing (on a copy of its database), with sign-off's slack and hold, judged by flat timing.

@@ -121,3 +121,61 @@ windows, as ``signoff`` draws them.
 No single uninterrupted ``make signoff`` from a fresh clone of 54c98f6 was made: the run above was
 stopped and started again as the table of section 1 gives, and the layouts it signs off were built
 in the same clone at earlier commits whose stage inputs equal those of 54c98f6.
+
+5 Rebuild in one run
+====================
+
+Release 1.0 was built once more by a single ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh
+clone of main at commit 9f4f3d5, whose design, constraint, flow and sign-off files equal those of
+54c98f6 (the later commits change the README, the documents, the run records and the pending
+list). A first clone's run, started at 03:29 on 26 December, was stopped at 04:00 by the kernel's
+out-of-memory killer in the partition's detailed route, beside a development route in another
+working tree; the clone was deleted and made again, and the run below is the second. It ran from
+04:03 to 07:52 without a restart. Its partition's detailed route was held from 04:22 to 04:42 by a
+stop signal, for memory, while the other tree's route ended.
+
+==================================  ==============================================================
+Step                                Verdict
+==================================  ==============================================================
+Partition, synthesis to GDS         04:03 to 05:33
+Partition sign-off run              SIGNOFF PASS fec_lane: 28 passed (05:35 to 06:13)
+Top, synthesis to GDS               05:33 to 07:00
+Top sign-off run                    killed by the out-of-memory killer after 483 s (07:07)
+Partition Vt share, floorplan,      pass (``check-vt``, ``check-floorplan``, ``lib-check``,
+model check                         ``lib-check-fails``)
+Scan shift, reset state, BIST       pass (``scan-shift``, ``four-state``, ``bist-netlist`` and
+                                    their ``-fails`` runs; 4 and 34 chains, 112 of 112 macros)
+Flat timing                         fails, 4 counts; ``flat-timing-fails`` passes (run after)
+Idle-power ratio                    fails, 17.16%; ``idle-power-fails`` passes (run after)
+Partition release run               SIGNOFF PASS fec_lane: 29 passed (07:37 to 08:15)
+Top release run                     SIGNOFF FAIL rectorite_fec: 30 passed, routing check's tool
+                                    killed by the out-of-memory killer (07:01 to 08:21)
+==================================  ==============================================================
+
+The partition's final netlist, DEF and parasitics equal release 1.0's (the SPEF but for its date
+line), as do its three timing models, and its GDS differs only in the dates of its library and
+structure records. Its sign-off run gave release 1.0's figures exactly, so ``--record`` left
+runs/signoff.csv unchanged.
+
+The top's synthesis, floorplan and placement equal release 1.0's (``3_place.odb`` is byte-equal),
+but its clock-tree stage does not repeat: from the same placement, at the same 12 threads, two
+cells came out with the other vertical orientation (``clkdelay_5647329`` and ``hold9329``, FS
+against S), and the detailed routes and the ECO stage differ from there on (45, 319 and 23 swaps
+against 44, 333 and 24; the flow's own setup WNS at SS +0.9 ps against +1.7 ps). The stage's last
+steps are a detailed placement and ``optimize_mirroring``, the likely source; this is open.
+
+The top's sign-off run was killed at 07:07, together with two routing-check tools of a partition
+release run started beside it outside the make target, when the machine ran out of memory. It had exported the
+layout and written the SS and FF parasitics, so the flat timing and the idle power ran on them.
+``signoff run signoff/rectorite_fec.toml --release`` ran on the same build from 07:01, beside the
+make target, and lost one tool of its routing check to the same event (``openroad exited with -9``
+on tile 17), so it failed on that check with the other 30 passed. Its figures: setup WNS at SS, TT
+and FF +0.9, +111.6 and +172.6 ps, hold +5.2, +3.2 and +4.0 ps, TNS 0; 0 pins over the slew limit
+(worst 315.2 ps at SS); clock-pin slew 37.5 ps at TT, port skew 22.1 ps at SS; static drop 0.645%
+on VDD and 0.657% on VSS; 731.5 mW at TT; 13,994 cells at synthesis and 22,584 placed; DRC clean
+on its 542 windows; mutants 27 of 30; coverage 99.8% of lines and 99.7% of branches. The partition's
+release run, started again at 07:37 after its first try had lost a routing tool at 07:07, passed.
+
+Flat timing failed on 4 counts, as on release 1.0: setup -21.0 ps at SS at the top (62 endpoints,
+lane_data[214] into ``g_lane[3].u_input.in_data[22]``), -0.8 ps across (1 endpoint), and hold
+-5.6 ps at FF across (26 endpoints). The idle ratio is 17.16% (32.60 of 189.96 mW).

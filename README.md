@@ -33,6 +33,14 @@ where its inputs had changed; no input of any stage differs between the commits 
   (17.16% against 15%) fail and stay open, so the design is signed off by `signoff` at both
   levels but does not meet every target of the specification (runs/analysis.rst, section Release 1.0).
 
+A second build of the same design files from a fresh clone (commit 9f4f3d5), by one `make signoff`
+without a restart, reproduced the partition exactly (`SIGNOFF PASS fec_lane: 28 passed`, equal
+netlist, parasitics and models) and the top up to its placement. The top's clock-tree stage does not
+repeat: two cells came out with the other orientation, and its routing and ECO differ from there
+on. That run's top sign-off step was killed when the machine ran out of memory beside release runs
+started outside the make target, so the top was judged by `signoff run --release` on the same build; its own
+checks, flat timing and idle ratio gave release 1.0's results (runs/release-1.0.rst, section 5).
+
 Every open item is listed with its figure in `signoff/pending`.
 
 Since release 1.0, main carries a change of the RTL and of the partition's ECO stage. The update
@@ -70,6 +78,10 @@ Known weaknesses of the verification so far:
   26.5 ps at SS. An earlier figure of 4.2 ps compared the derated arc with the underated arrival
   and was wrong. Flat timing, which reads the partition's own netlist, shows it once a
   partition's clock moves earlier (runs/analysis.rst, After release 1.0).
+- The top's clock-tree stage does not repeat exactly at its 12 threads: from a byte-equal
+  placement, two cells came out with the other orientation (runs/release-1.0.rst, section 5), so a
+  clean rebuild of the top gives an equivalent layout, not the same one. The partition's stages
+  repeat exactly.
 - In release 1.0 the update unit's clock gate stays open in every idle lane, since its forming
   reset is held while no block has landed. The gate change since the release closes it
   (runs/index.rst, After release 1.0).
@@ -159,7 +171,8 @@ outcomes with their failing cases, the partition through global placement with t
 (unconstrained endpoints, SDC names that match nothing, macro legality, supplies) and the floorplan
 targets with their failing cases, the partition's scan shift and reset-state simulations on its
 placed netlist with their failing cases, and `signoff run --early` on both levels. Each part writes
-build/ci/NAME.log. In a clean clone with an empty HOME it took 22.2 minutes on 8 cores (2300cdd), 27.7 on 6
+build/ci/NAME.log. In a clean clone with an empty HOME it took 27 minutes on 6 cores (b5bd8bf, beside the
+release rebuild), 22.2 minutes on 8 cores (2300cdd), 27.7 on 6
 (54c98f6, beside the release run), 21.7 minutes on 8 cores (21eb1cb), 21.5 on 8
 (f7a4993, beside a routing run), 23.1 minutes on 8 cores (b8438fc),
 35.5 minutes on 5 (b59229e) and 53 minutes on 3 (b240ec7); sign-off's mutant check sets the time.
