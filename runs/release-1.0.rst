@@ -150,6 +150,8 @@ Idle-power ratio                    fails, 17.16%; ``idle-power-fails`` passes (
 Partition release run               SIGNOFF PASS fec_lane: 29 passed (07:37 to 08:15)
 Top release run                     SIGNOFF FAIL rectorite_fec: 30 passed, routing check's tool
                                     killed by the out-of-memory killer (07:01 to 08:21)
+Top sign-off run, again             SIGNOFF PASS rectorite_fec: 30 passed (08:22 to 08:53, alone
+                                    on the machine)
 ==================================  ==============================================================
 
 The partition's final netlist, DEF and parasitics equal release 1.0's (the SPEF but for its date
@@ -175,6 +177,11 @@ and FF +0.9, +111.6 and +172.6 ps, hold +5.2, +3.2 and +4.0 ps, TNS 0; 0 pins ov
 on VDD and 0.657% on VSS; 731.5 mW at TT; 13,994 cells at synthesis and 22,584 placed; DRC clean
 on its 542 windows; mutants 27 of 30; coverage 99.8% of lines and 99.7% of branches. The partition's
 release run, started again at 07:37 after its first try had lost a routing tool at 07:07, passed.
+The top's sign-off run was then run again on the same build, with ``--record`` and nothing beside
+it, and gave ``SIGNOFF PASS rectorite_fec: 30 passed``, with the release run's figures above and the
+routing check passed. Its ``--record`` changed three of the top's rows in the clone's
+runs/signoff.csv (setup slack 0.000891 ns, hold slack 0.00321 ns, wire 415,590 um); the committed
+file keeps release 1.0's, which the README's table gives.
 
 Flat timing failed on 4 counts, as on release 1.0: setup -21.0 ps at SS at the top (62 endpoints,
 lane_data[214] into ``g_lane[3].u_input.in_data[22]``), -0.8 ps across (1 endpoint), and hold

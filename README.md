@@ -38,7 +38,7 @@ without a restart, reproduced the partition exactly (`SIGNOFF PASS fec_lane: 28 
 netlist, parasitics and models) and the top up to its placement. The top's clock-tree stage does not
 repeat: two cells came out with the other orientation, and its routing and ECO differ from there
 on. That run's top sign-off step was killed when the machine ran out of memory beside release runs
-started outside the make target, so the top was judged by `signoff run --release` on the same build; its own
+started outside the make target. Its sign-off run, run again alone on the same build, gives `SIGNOFF PASS rectorite_fec: 30 passed`; its own
 checks, flat timing and idle ratio gave release 1.0's verdicts (runs/release-1.0.rst, section 5).
 
 Every open item is listed with its figure in `signoff/pending`.
