@@ -64,6 +64,19 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The partition's timing model carries only its latest clock-to-output, and
+# the earliest arrival at an output pin is up to 6.2% below it (lib-check,
+# the model's conditions: bist_fail[11] at SS, 25.8 ps below 419.7 ps).
+# Where the partition is read as its model, its early derate also takes that
+# share, 0.95 x 0.938 = 0.891, so that hold on the paths that it launches is
+# not judged on its latest arrival. Read as a netlist, as in flat timing,
+# its own cells keep the derate above.
+foreach lane [get_cells -quiet u_lane*] {
+  if {![get_property $lane is_hierarchical]} {
+    set_timing_derate -early 0.89 -cell_delay $lane
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Test controls
 # -----------------------------------------------------------------------------
@@ -95,7 +108,8 @@ set core [at_mean_arrival core_clk]
 # -----------------------------------------------------------------------------
 # The PCS sits at the die edge, 450 ps after the mean core_clk arrival
 set lanes [get_ports {lane_valid* lane_sob* lane_data*}]
-set_input_delay {*}$core -max 450 $lanes
+set lane_input_max 450
+set_input_delay {*}$core -max $lane_input_max $lanes
 set_input_delay {*}$core -min 0   $lanes
 
 # -----------------------------------------------------------------------------

@@ -13,10 +13,11 @@ TOP_CONFIG  := signoff/rectorite_fec.toml
 # The stages repeat exactly only at one thread count
 TOP_THREADS ?= 12
 
-# Trial ECO step that moves each partition's clock branch back to its
-# neighbours at SS (runs/analysis.rst); off in the flow. The ECO stage's hash
-# does not follow it: remove build/rectorite_fec/hash/5_2_eco after a change.
-TOP_ECO_BALANCE ?= 0
+# The ECO step that moves each partition's clock branch back to its
+# neighbours at SS, for flat timing's port budgets (runs/analysis.rst); 0
+# leaves it out. The ECO stage's hash does not follow the variable: remove
+# build/rectorite_fec/hash/5_2_eco after a change.
+TOP_ECO_BALANCE ?= 1
 
 # The partition stays a black box, defined by its timing model: its RTL and
 # the wrappers of its SRAMs are left out of the top's synthesis.
@@ -79,7 +80,7 @@ $(TOP_BUILD)/hash/5_route: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/route.tcl)
 
 $(TOP_BUILD)/hash/5_2_eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/eco_vt.tcl flow/rectorite_fec/eco_clock.tcl flow/rectorite_fec/eco.tcl)
+	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/eco_vt.tcl flow/rectorite_fec/eco_clock.tcl flow/rectorite_fec/eco.tcl flow/rectorite_fec/eco_buffers.tcl)
 
 $(TOP_BUILD)/hash/6_final: $(TOP_BUILD)/5_2_eco.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/finish.tcl flow/rectorite_fec/views.tcl)
@@ -145,15 +146,19 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/hash/5_1_grt
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/hash/5_route
 	$(call top_run,$(TOP_BUILD)/logs/5_route.log,$(TOP_OPENROAD) flow/rectorite_fec/route.tcl)
 
-# Threshold-voltage swaps on the routed database: extraction, then setup in a
-# session of the slow corner and hold in one of the fast corner
+# The ECO stage on the routed database: extraction; the partitions' branch
+# balance and threshold-voltage swaps for setup in sessions of the slow
+# corner, for hold in one of the fast corner, clock swaps for hold and their
+# setup check; then hold buffers for each corner and detailed routing again
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_balance.log,FLOW_ECO_BALANCE=$(TOP_ECO_BALANCE) FLOW_STEP=balance $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_1_eco.log,FLOW_ECO_BALANCE=$(TOP_ECO_BALANCE) FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_2_eco.log,FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=clock $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_4_eco.log,FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_5_eco.log,FLOW_STEP=slow $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=fast $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
 
 # The final stage also writes the netlist, DEF, SDC and parasitics beside
 # the database, then the figures of each corner in a session of its own.
@@ -257,10 +262,6 @@ top-grt:        $(TOP_BUILD)/5_1_grt.odb
 top-route:      $(TOP_BUILD)/5_route.odb
 top-eco:        $(TOP_BUILD)/5_2_eco.odb
 
-# Hold buffers on the ECO stage's output, outside the chain (see the script)
-.PHONY: top-eco-buffers
-top-eco-buffers: $(TOP_BUILD)/5_2_eco.odb
-	$(call top_run,$(TOP_BUILD)/logs/5_2_4_eco.log,FLOW_STEP=buffers $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
 top-final:      $(TOP_BUILD)/6_final.odb
 top-gds:        $(TOP_BUILD)/6_final.gds
 top-views:      $(foreach corner,slow fast typical,$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib) \

@@ -129,6 +129,18 @@ proc lane_latency {corner} {
   return $value
 }
 
+# Number of core_clk registers in one partition, as lane_views.tcl counted
+proc lane_registers {} {
+  global lane_views
+  set stream [open $lane_views/fec_lane_slow.latency]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^registers\s+(\d+)} $text -> value]} {
+    error "no register count in $lane_views/fec_lane_slow.latency"
+  }
+  return $value
+}
+
 # Rising arrival of a clock at a pin of its tree, midway between early and
 # late, in ps. Every clock counts from the same core_clk edge, so the
 # arrivals of axi_clk registers compare with those of core_clk registers.

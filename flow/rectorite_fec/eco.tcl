@@ -8,7 +8,12 @@
 # fast session mends hold on the other cells. Hold misses that no data-path
 # swap can mend are then mended in the clock at the fast corner, and a last
 # session of the slow corner keeps those clock swaps only where setup keeps
-# its margin (flow/rectorite_fec/eco_clock.tcl).
+# its margin (flow/rectorite_fec/eco_clock.tcl). Ahead of them, a session of
+# the slow corner moves each partition's clock branch back to its neighbours
+# (eco_clock::balance_lanes), so that the partitions' registers are clocked
+# with the top's and flat timing's port budgets hold (runs/analysis.rst).
+# Hold buffers follow in flow/rectorite_fec/eco_buffers.tcl, which saves
+# 5_2_eco.
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
 source flow/eco_vt.tcl
@@ -17,11 +22,12 @@ set ::clock_tree_built 1
 
 set step $::env(FLOW_STEP)
 
-# The partition-branch balance is a trial step (runs/analysis.rst), run only
-# with FLOW_ECO_BALANCE=1
-set balance [expr {[info exists ::env(FLOW_ECO_BALANCE)] && $::env(FLOW_ECO_BALANCE) eq "1"}]
+# FLOW_ECO_BALANCE=0 leaves the branch balance out
+set balance [expr {![info exists ::env(FLOW_ECO_BALANCE)] || $::env(FLOW_ECO_BALANCE) ne "0"}]
 
-# Margins in ps
+# Margins in ps. The sessions of the slow corner close the lane inputs
+# against flat timing's budget where it counts later than the SDC's
+# (eco_clock::flat_budget).
 set setup_margin 3
 set hold_margin  4
 set port_margin  10
@@ -55,6 +61,7 @@ if {$step eq "balance"} {
   flow_write_figures 5_2_0_balance
 } elseif {$step eq "setup"} {
   top_load [expr {$balance ? "5_2_0_balance" : "5_route"}] slow $build/5_2_eco.spef
+  flow_figure eco_flat_offset_ps [format %.1f [eco_clock::flat_budget slow]]
   top_timing_figures 5_2_1_eco_before
   flow_write_figures 5_2_1_eco_before
   set ::flow::figures [dict create]
@@ -98,12 +105,13 @@ if {$step eq "balance"} {
   flow_write_figures 5_2_3_eco
 } elseif {$step eq "check"} {
   top_load 5_2_3_eco slow $build/5_2_eco.spef
+  flow_figure eco_flat_offset_ps [format %.1f [eco_clock::flat_budget slow]]
   lassign [eco_clock::check_setup $build/reports/5_2_eco.clock slow $setup_margin $hold_margin] kept undone
   flow_figure eco_clock_swaps_kept $kept
   flow_figure eco_clock_swaps_undone [llength $undone]
-  top_timing_figures 5_2_eco
-  flow_save 5_2_eco
-  flow_write_figures 5_2_eco
+  top_timing_figures 5_2_4_eco
+  flow_save 5_2_4_eco
+  flow_write_figures 5_2_4_eco
 } else {
   error "eco.tcl: unknown FLOW_STEP $step"
 }

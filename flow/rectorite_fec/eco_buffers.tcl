@@ -1,162 +1,312 @@
 # =============================================================================
 # eco_buffers.tcl : rectorite_fec hold buffers on the routed database
 # =============================================================================
-# Not part of the chain: both tries on the fourth pass stopped in detailed
-# routing with DRT-1231 on pins of untouched nets. Run by make top-eco-buffers
-# on the ECO stage's output; it writes 5_2_4_eco.odb beside it.
+# The last part of the ECO stage, for hold misses that no threshold-voltage
+# swap can mend: a path whose cells are all slow already, such as a lane
+# input register into its partition's pin, or a partition's BIST fail bit
+# into the BIST controller, whose hold the SDC judges on the partition's
+# early derate. Each endpoint under its margin gets a BUFx2_R in front of its
+# pin, more in later rounds if one is not enough, beside the endpoint's cell,
+# or beside the net's driver where the endpoint is a partition pin, so that
+# the driver keeps the long wire. The top's timing runs in sessions of one
+# corner (clocks.tcl), so FLOW_STEP names the session:
+#   slow   buffers for the slow corner's hold, each endpoint only as many as
+#          its setup slack at SS allows; writes the setup slack of every
+#          endpoint near the margin for the next session; saves 5_2_5_eco
+#   fast   buffers for the fast corner's hold under the same setup bound,
+#          then global and detailed routing; saves 5_2_eco
+# Only the new cells move; fillers in their way are removed and placed again.
+# Detailed routing then runs on every signal net from new guides: on the
+# fourth pass, two incremental routes after buffer insertion stopped with
+# DRT-1231 on pins of nets that the step had not touched
+# (runs/rectorite_fec-route.rst, section 10.3).
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
 source flow/eco_vt.tcl
+source flow/rectorite_fec/eco_clock.tcl
 set ::clock_tree_built 1
 
-set hold_margin 4
+set step $::env(FLOW_STEP)
 
-top_load 5_2_eco fast $build/5_2_eco.spef
-top_timing_figures 5_2_4_eco_before
-flow_write_figures 5_2_4_eco_before
+# Margins in ps: every hold endpoint; an input pin of a partition, whose
+# model sets aside the derate of the partition's own clock tree (4 to 9 ps
+# at FF in flat timing on release 1.0, runs/analysis.rst); setup that the
+# buffers must leave
+set hold_margin  4
+set input_margin 14
+set setup_margin 3
+# Delay of one BUFx2_R at SS on a short net, for the setup bound, and the
+# most buffers that one endpoint takes in one session
+set buffer_delay 25
+set buffer_most  3
+
+set block_master fec_lane
+
+# The setup slack at SS of each endpoint within this much of the margin is
+# written for the fast session; an endpoint not listed has more
+set setup_listed 100
+
+# -----------------------------------------------------------------------------
+# Procedures
+# -----------------------------------------------------------------------------
+namespace eval eco_buffers {
+  variable setup_slack [dict create]
+  variable count [dict create]
+  variable added 0
+  variable new_cells {}
+}
+
+# Is the pin one of a partition's?
+proc eco_buffers::partition_pin {pin} {
+  if {[get_ports -quiet [get_full_name $pin]] ne {}} {
+    return 0
+  }
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::block_master}]
+}
+
+proc eco_buffers::margin {pin} {
+  if {[eco_buffers::partition_pin $pin]} {
+    return $::input_margin
+  }
+  return $::hold_margin
+}
+
+# Buffers the endpoint may still take under its setup slack at SS
+proc eco_buffers::room {name} {
+  variable setup_slack
+  variable count
+  set taken [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
+  if {[dict exists $setup_slack $name]} {
+    set slack [dict get $setup_slack $name]
+  } else {
+    set slack $::setup_listed
+  }
+  set most [expr {int(floor(($slack - $::setup_margin) / double($::buffer_delay)))}]
+  set most [expr {min($most, $::buffer_most)}]
+  return [expr {$most - $taken}]
+}
+
+# One buffer in front of the endpoint pin. Returns 1 if one was placed.
+proc eco_buffers::insert {name prefix} {
+  variable count
+  variable added
+  variable new_cells
+  set pin [get_pins -quiet $name]
+  if {$pin eq {}} {
+    return 0
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {}} {
+    return 0
+  }
+  # Beside the endpoint's cell, unless that is a partition
+  set owner [$db_pin getInst]
+  if {[$owner isBlock]} {
+    lassign [$driver getLocation] x y
+  } else {
+    lassign [$owner getLocation] x y
+  }
+  set index [incr added]
+  set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  dict incr count $name
+  return 1
+}
+
+# Rounds of buffers at the session's corner. Returns {added left} with left
+# the endpoints still under their margin.
+proc eco_buffers::rounds {corner prefix rounds} {
+  set total 0
+  set left {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pending {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::input_margin \
+                        -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $path_end slack] < [eco_buffers::margin $pin]} {
+        lappend pending [get_full_name $pin]
+      }
+    }
+    puts "eco_buffers: $corner round $round, [llength $pending] hold endpoints under their margin"
+    set left {}
+    set placed 0
+    foreach name $pending {
+      if {[eco_buffers::room $name] < 1} {
+        lappend left $name
+        continue
+      }
+      incr placed [eco_buffers::insert $name $prefix]
+    }
+    incr total $placed
+    if {$placed == 0} {
+      break
+    }
+  }
+  return [list $total $left]
+}
+
+# Fillers and decaps within reach of a new cell are removed, every other
+# cell is held, and the new cells are legalised.
+proc eco_buffers::legalise {prefix} {
+  set block [ord::get_db_block]
+  set reach_x [ord::microns_to_dbu 2.0]
+  set reach_y [ord::microns_to_dbu 0.6]
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master] && ![string match DECAP* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach cell $new_cells {
+      lassign [$cell getLocation] x y
+      if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x &&
+          [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  return [list [llength $new_cells] $cleared]
+}
+
+# -----------------------------------------------------------------------------
+# Slow corner
+# -----------------------------------------------------------------------------
+if {$step eq "slow"} {
+  top_load 5_2_4_eco slow $build/5_2_eco.spef
+  flow_figure eco_flat_offset_ps [format %.1f [eco_clock::flat_budget slow]]
+  top_timing_figures 5_2_5_eco_before
+  flow_write_figures 5_2_5_eco_before
+  set ::flow::figures [dict create]
+
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_listed \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set eco_buffers::setup_slack [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack]
+  }
+  set stream [open $build/reports/5_2_eco.setup w]
+  puts $stream "# endpoint setup slack at SS in ps, before the hold buffers, within $setup_listed ps"
+  dict for {name slack} $eco_buffers::setup_slack {
+    puts $stream [format "%s %.1f" $name $slack]
+  }
+  close $stream
+  flow_figure eco_setup_endpoints_listed [dict size $eco_buffers::setup_slack]
+
+  lassign [eco_buffers::rounds slow eco_hold_s 3] added left
+  flow_figure eco_hold_buffers_slow $added
+  flow_figure eco_hold_endpoints_left_slow [llength $left]
+  foreach name $left {
+    puts "eco_buffers: slow: $name left under its margin (no setup room)"
+  }
+  if {$added} {
+    lassign [eco_buffers::legalise eco_hold_s] cells cleared
+    if {$cells != $added} {
+      error "eco_buffers.tcl: $added buffers inserted, $cells found by name"
+    }
+    flow_figure eco_fillers_cleared_slow $cleared
+  }
+  # Counts carry to the fast session
+  set stream [open $build/reports/5_2_eco.buffered w]
+  dict for {name taken} $eco_buffers::count {
+    puts $stream "$name $taken"
+  }
+  close $stream
+  top_timing_figures 5_2_5_eco
+  flow_save 5_2_5_eco
+  flow_write_figures 5_2_5_eco
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Fast corner and routing
+# -----------------------------------------------------------------------------
+if {$step ne "fast"} {
+  error "eco_buffers.tcl: unknown FLOW_STEP $step"
+}
+top_load 5_2_5_eco fast $build/5_2_eco.spef
+top_timing_figures 5_2_6_eco_before
+flow_write_figures 5_2_6_eco_before
 set ::flow::figures [dict create]
 set block [ord::get_db_block]
 
-# Hold buffers
-# A path whose cells are all slow already, such as a lane input register
-# into its partition's pin, can't be mended by a swap. Each endpoint still
-# under the margin gets a BUFx2 in front of its pin, a second if one is not
-# enough, placed beside the net's driver. The parasitics stay those of the
-# extraction, since the new nets are a few um long. Fillers are cleared
-# only around the new cells: removing and placing all of them again took
-# over half an hour in the filler placer's name lookups.
-with_open_partitions flow_global_route 5_2_4_eco {*}$route_options
+set stream [open $build/reports/5_2_eco.setup]
+foreach line [split [read $stream] \n] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  dict set eco_buffers::setup_slack [lindex $line 0] [lindex $line 1]
+}
+close $stream
+set stream [open $build/reports/5_2_eco.buffered]
+foreach line [split [read $stream] \n] {
+  if {[string trim $line] ne ""} {
+    dict set eco_buffers::count [lindex $line 0] [lindex $line 1]
+  }
+}
+close $stream
+
+# Guides for every net, the slow session's buffers included, then the fast
+# session's edits inside an incremental window
+with_open_partitions flow_global_route 5_2_6_eco {*}$route_options
 plain_incremental_routing
 global_route -start_incremental
 
-# Endpoints on paths near the slow corner's setup margin are left alone
-eco_vt::read_critical $build/reports/5_2_eco.critical
-set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-set touched {}
-set added 0
-set skipped [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set pending {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
-                      -group_path_count 500 -endpoint_path_count 1] {
-    lappend pending [get_full_name [get_property $path_end endpoint]]
-  }
-  puts "eco.tcl: round $round, [llength $pending] hold endpoints under $hold_margin ps"
-  if {[llength $pending] == 0} {
-    break
-  }
-  foreach name $pending {
-    set pin [get_pins -quiet $name]
-    if {$pin eq {}} {
-      continue
-    }
-    if {[dict exists $eco_vt::protected [get_full_name [get_cells -of_objects $pin]]]} {
-      dict set skipped $name 1
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {}} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set index [incr added]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend touched [$net getName] eco_hold_net_$index
-  }
+lassign [eco_buffers::rounds fast eco_hold_f 3] added left
+flow_figure eco_hold_buffers_fast $added
+flow_figure eco_hold_endpoints_left_fast [llength $left]
+foreach name $left {
+  puts "eco_buffers: fast: $name left under its margin (no setup room)"
 }
-flow_figure eco_hold_buffers $added
-flow_figure eco_hold_endpoints_setup_critical [dict size $skipped]
+if {$added} {
+  lassign [eco_buffers::legalise eco_hold_f] cells cleared
+  if {$cells != $added} {
+    error "eco_buffers.tcl: $added buffers inserted, $cells found by name"
+  }
+  flow_figure eco_fillers_cleared_fast $cleared
+}
+global_route -end_incremental
 
-# Room for the new cells
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match DECAP* $master]} {
-    set box [$inst getBBox]
-    lappend fillers [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set reach_x [ord::microns_to_dbu 2.0]
-set reach_y [ord::microns_to_dbu 0.6]
-set doomed [dict create]
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {[string match eco_hold* [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
-puts "eco.tcl: [llength $new_cells] new cells: [lrange [lmap inst $new_cells {$inst getName}] 0 5]"
-if {[llength $new_cells] != $added} {
-  error "eco.tcl: $added buffers inserted, [llength $new_cells] found by name"
-}
-foreach cell $new_cells {
-  lassign [$cell getLocation] x y
-  foreach entry $fillers {
-    lassign $entry inst x0 y0 x1 y1
-    if {$x1 > $x - $reach_x && $x0 < $x + $reach_x && $y1 > $y - $reach_y && $y0 < $y + $reach_y} {
-      dict set doomed [$inst getName] 1
-    }
-  }
-}
-foreach name [dict keys $doomed] {
-  odb::dbInst_destroy [$block findInst $name]
-}
-
-set kept {}
-foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-
-# The nets of the cells beside a new one are routed again with it. A
-# neighbour whose pin access point the new cell covers otherwise stops
-# detailed routing with DRT-1231 after its first pass.
-foreach cell $new_cells {
-  lassign [$cell getLocation] x y
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match DECAP* $master] || [$inst isBlock]} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    if {[$bbox xMax] > $x - $reach_x && [$bbox xMin] < $x + $reach_x &&
-        [$bbox yMax] > $y - $reach_y && [$bbox yMin] < $y + $reach_y} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
-          lappend touched [$net getName]
-        }
-      }
-    }
-  }
-}
-flow_figure eco_fillers_cleared [dict size $doomed]
-flow_figure eco_rerouted_nets [llength [lsort -unique $touched]]
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || $net eq ""} {
+# Every signal wire is routed again on the guides
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-global_route -end_incremental
+flow_figure eco_nets_rerouted $destroyed
 
 set fill {}
 foreach vt $vt_list {
@@ -168,9 +318,13 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/5_2_4_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
-
-top_timing_figures 5_2_4_eco
-flow_save 5_2_4_eco
-flow_drc_figures 5_2_4_eco
-flow_write_figures 5_2_4_eco
+set route_args [list -output_drc $build/reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  with_open_partitions repair_antennas
+  detailed_route {*}$route_args
+}
+top_timing_figures 5_2_eco
+flow_save 5_2_eco
+flow_drc_figures 5_2_eco
+flow_write_figures 5_2_eco

@@ -471,3 +471,40 @@ proc eco_clock::balance_lanes {corner tolerance setup_margin hold_margin} {
   }
   return [expr {[llength $swaps] - $count}]
 }
+
+# How much later flat timing's port budgets count than the SDC's at the
+# session's corner, in ps. The SDC counts them from the mean clock arrival at
+# the top's registers, and flat timing from the mean over every register, the
+# partitions' own included, whose arrival is their clock pin's plus the
+# latency of their views (runs/analysis.rst, After release 1.0).
+proc eco_clock::flat_offset {corner} {
+  set top_mean [mean_clock_arrival core_clk]
+  set latency [lane_latency $corner]
+  set each [lane_registers]
+  set lanes [get_cells -filter "ref_name == fec_lane" *]
+  set top_count 0
+  foreach register [all_registers -clock core_clk] {
+    if {[get_property $register ref_name] ne "fec_lane"} {
+      incr top_count
+    }
+  }
+  set sum [expr {$top_count * $top_mean}]
+  foreach lane $lanes {
+    set sum [expr {$sum + $each * ([clock_arrival_ps [get_pins [get_full_name $lane]/core_clk] $corner] + $latency)}]
+  }
+  set mean [expr {$sum / ($top_count + $each * [llength $lanes])}]
+  puts [format "eco_clock: flat mean %.1f ps over %d top and %d partition registers, the SDC's %.1f ps" \
+          $mean $top_count [expr {$each * [llength $lanes]}] $top_mean]
+  return [expr {$mean - $top_mean}]
+}
+
+# The lane inputs' budget as flat timing counts it, where that is the later:
+# the SDC's own, read by the session, moved by the offset above. Returns the
+# offset in ps.
+proc eco_clock::flat_budget {corner} {
+  set offset [eco_clock::flat_offset $corner]
+  if {$offset > 0} {
+    set_input_delay {*}$::core -max [expr {$::lane_input_max + $offset}] $::lanes
+  }
+  return $offset
+}

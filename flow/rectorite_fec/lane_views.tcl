@@ -91,6 +91,9 @@ set latency [mean_clock_arrival core_clk]
 set stream [open $views/fec_lane_$corner.latency w]
 puts $stream "# fec_lane mean clock arrival at its registers from core_clk, $corner corner, ps"
 puts $stream [format "core_clk %.1f" $latency]
+# and the number of registers that the mean is over, by which flat timing
+# weighs the partition against the top (eco_clock::flat_offset)
+puts $stream [format "registers %d" [llength [all_registers -clock core_clk]]]
 close $stream
 
 write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $views/fec_lane_$corner.lib
