@@ -149,7 +149,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/hash/5_route
 # The ECO stage on the routed database: extraction; the partitions' branch
 # balance and threshold-voltage swaps for setup in sessions of the slow
 # corner, for hold in one of the fast corner, clock swaps for hold and their
-# setup check; then hold buffers for each corner and detailed routing again
+# setup check; then hold buffers for each corner and detailed routing again,
+# and a second round of the swaps on the new route's extraction
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_eco.log,FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_0_balance.log,FLOW_ECO_BALANCE=$(TOP_ECO_BALANCE) FLOW_STEP=balance $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
@@ -158,7 +159,12 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/5_2_3_eco.log,FLOW_STEP=clock $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_4_eco.log,FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/5_2_5_eco.log,FLOW_STEP=slow $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
-	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_STEP=fast $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_6_eco.log,FLOW_STEP=fast $(TOP_OPENROAD) flow/rectorite_fec/eco_buffers.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_6_extract.log,FLOW_ECO_ROUND=2 FLOW_STEP=extract $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_7_eco.log,FLOW_ECO_ROUND=2 FLOW_STEP=setup $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_8_eco.log,FLOW_ECO_ROUND=2 FLOW_STEP=hold $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_9_eco.log,FLOW_ECO_ROUND=2 FLOW_STEP=clock $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/5_2_eco.log,FLOW_ECO_ROUND=2 FLOW_STEP=check $(TOP_OPENROAD) flow/rectorite_fec/eco.tcl)
 
 # The final stage also writes the netlist, DEF, SDC and parasitics beside
 # the database, then the figures of each corner in a session of its own.

@@ -14,9 +14,10 @@
 #          its setup slack at SS allows; writes the setup slack of every
 #          endpoint near the margin for the next session; saves 5_2_5_eco
 #   fast   buffers for the fast corner's hold under the same setup bound,
-#          then global and detailed routing; saves 5_2_eco
+#          then global and detailed routing; saves 5_2_6_eco, on which
+#          eco.tcl runs its second round
 # Only the new cells move; fillers in their way are removed and placed again.
-# Detailed routing then runs on every signal net from new guides: on the
+# Detailed routing then runs again on every data net, on its guides: on the
 # fourth pass, two incremental routes after buffer insertion stopped with
 # DRT-1231 on pins of nets that the step had not touched
 # (runs/rectorite_fec-route.rst, section 10.3).
@@ -294,10 +295,12 @@ if {$added} {
 }
 global_route -end_incremental
 
-# Every signal wire is routed again on the guides
+# Every signal wire but the clock tree's is routed again on the guides. The
+# clock nets keep theirs: routed again, they moved the partitions' clocks by
+# up to 20 ps at SS (trial X5, runs/analysis.rst).
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
   }
   set wire [$net getWire]
@@ -318,13 +321,13 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-set route_args [list -output_drc $build/reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $build/reports/5_2_6_eco.drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   with_open_partitions repair_antennas
   detailed_route {*}$route_args
 }
-top_timing_figures 5_2_eco
-flow_save 5_2_eco
-flow_drc_figures 5_2_eco
-flow_write_figures 5_2_eco
+top_timing_figures 5_2_6_eco
+flow_save 5_2_6_eco
+flow_drc_figures 5_2_6_eco
+flow_write_figures 5_2_6_eco
