@@ -118,9 +118,9 @@ their own M1, M2, M5 and M6 grid, which the top's M7 straps reach through their 
 
 The block's static IR drop is signed off with the bumps as ideal sources, at 1.9% for the top's
 grid and 0.5% for a partition, of the TT supply of 0.7 V at peak power (Specification, section
-12.7). Any drop in the package comes on top. The sign-off runs of release 1.0 gave 0.411% on VDD and
-0.376% on VSS for the partition and 0.645% and 0.657% for the top, 1.06% and 1.03% summed per rail
-(runs/release-1.0.rst). All these figures rest on the assumed macro power of section 10 and are
+12.7). Any drop in the package comes on top. The sign-off runs of release 1.1 gave 0.408% on VDD and
+0.376% on VSS for the partition and 0.719% and 0.659% for the top, 1.13% and 1.04% summed per rail
+(runs/release-1.1.rst). All these figures rest on the assumed macro power of section 10 and are
 estimates.
 
 4 Partition views in the top
@@ -273,7 +273,7 @@ Ports                 Chains               Flops                        Length
 ``scan_out`` is split the same way. The partition's chains were traced on its first-pass final
 netlist (runs/fec_lane-route.rst, section 6), and the second pass has the same 9,011 registers
 (section 7 there). The top's own chains hold 1,718 and 1,717 flops on the final netlist of
-release 1.0, traced and shifted by ``make scan-shift`` (runs/release-1.0.rst).
+release 1.1, traced and shifted by ``make scan-shift`` (runs/release-1.1.rst).
 
 9 Hand-off views
 ================
@@ -316,15 +316,15 @@ flow's drop estimate of the top             50 mW a partition, 18 mW of macros a
 macro timing                                the kit's macro Liberty exists at 0.7 V and 25 C only and
                                             is used at every corner with a 10% derate (Specification,
                                             section 12.4)
-partition power, 89.3 mW at TT              workload activity, 73.8 mW of it in the macros' Liberty
-                                            (runs/release-1.0.rst)
-top power, 731.5 mW at TT                   the partitions' own power, 714.6 mW of the total
-                                            (runs/release-1.0.rst)
+partition power, 89.1 mW at TT              workload activity, 73.8 mW of it in the macros' Liberty
+                                            (runs/release-1.1.rst)
+top power, 729.0 mW at TT                   the partitions' own power, 712.9 mW of the total
+                                            (runs/release-1.1.rst)
 partition static drop (section 3.3)         the macro power above (runs/fec_lane-route.rst, section 7)
 ==========================================  ==========================================================
 
-Both levels are signed off in release 1.0 (runs/release-1.0.rst): timing at every corner in both
+Both levels are signed off in release 1.1 (runs/release-1.1.rst): timing at every corner in both
 modes, clock latency and skew at the ports, power, static drop, DRC and LVS. The top's own scan
-chains (two of 1,718 and 1,717 flops) and the gate-level BIST of all 112 macros on the final
-netlists pass. Two figures stay open: the idle-power ratio and the flat timing across the levels
+chains (two of 1,718 and 1,717 flops), the gate-level BIST of all 112 macros on the final netlists
+and the idle-power ratio (11.09%) pass. One figure stays open: the flat timing across the levels
 (``signoff/pending``).

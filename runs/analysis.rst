@@ -391,6 +391,76 @@ delay on the BIST fail bits and on lanes 3, 6 and 7's inputs, which Vt swaps can
 gains nothing. The next attempt needs both the branch balance and hold buffers on those paths in
 the routed ECO, with the hold margin on partition outputs raised by the model's gap.
 
+Trials X5 and X5b: hold buffers, a second round and the flat budget
+-------------------------------------------------------------------
+
+Both trials ran on the same copy of release 1.0's routed top as X3 and X4, with the top ECO stage
+of commits 44c523b and 5254b48, made after release 1.1's clone (X5 ran the first, but its slow
+sessions before the flat budget below was added; X5b ran the second's second round on X5's route;
+X5c the second's buffer step), then the final
+stage, ``signoff run signoff/rectorite_fec.toml --only timing,sdc,clocks,electrical`` and ``make
+flat-timing`` with release 1.0's partition. What the stage changes against release 1.0's and 1.1's:
+
+- The top's SDC gives each partition instance, where it is read as its timing model, an early cell
+  derate of 0.89 instead of 0.95: the model carries only its latest clock-to-output, and lib-check
+  on the third pass gives the earliest arrival at an output up to 6.2% below it (``bist_fail[11]``
+  at SS, 25.8 ps below 419.7 ps), so 0.95 x 0.938 = 0.891. Flat timing reads the partitions as
+  netlists and skips the line.
+- The branch balance (X3) runs by default.
+- After the swap sessions, a session of each corner puts a BUFx2_R in front of each hold endpoint
+  under its margin (4 ps, 14 ps at a partition input pin), more in later rounds, each endpoint only
+  as many as its setup slack at SS allows at 25 ps a buffer. The buffer sits beside the endpoint's
+  cell, or beside the driver where the endpoint is a partition pin. The data nets are then routed
+  again in full on their guides, since the incremental routes of the fourth pass stopped with
+  DRT-1231 on untouched pins (rectorite_fec-route.rst section 10.3).
+- A second round of extraction and swap sessions follows on the new route (X5b).
+- The slow sessions close the lane inputs against flat timing's budget where it counts later than
+  the SDC's: the offset is the mean over the top's and the partitions' registers (each partition's
+  pin arrival plus its views' latency, weighed by its register count) less the top's own mean.
+
+X5 ran the first round without the flat budget. The balance made 65 swaps and left the partitions
+at -0.6 to +54.5 ps from their neighbours at SS (+31.8 to +64.8 before; lane 5 the latest). The
+swap sessions closed at setup +2.4 ps and hold +5.0 ps at SS and +4.1 ps at FF. The slow buffer
+session found no endpoint under its margin, the fast one 240 and then 38, and placed 278 buffers
+(1,872 fillers cleared). The detailed route of all 23,413 nets, the clock nets included, took 70.6
+minutes on 6 threads (13.7 GB) and ended with 0 violations and 0 antenna nets. X5b ran the second
+round on X5's route: the setup session saw a flat offset of 19.9 ps, made 57 swaps and reached
++3.2 ps; the hold session 80 swaps, the clock session 14, of which the check kept 10 (setup +10.8
+ps at SS under a flat offset of 5.8 ps, read before the undone swaps).
+
+=========================  =============  ====================  ====================
+Figure                     Release 1.0    X5 (one round)        X5b (two rounds)
+=========================  =============  ====================  ====================
+sign-off setup, func SS    +1.7           -13.7 (1)             +10.8
+sign-off hold, func SS     +5.2           -3.4 (6)              pass
+sign-off hold, func FF     +4.1           -4.0 (16)             -1.6 (3)
+flat setup, top, SS        -20.4 (63)     -39.3 (63)            -2.6 (11)
+flat setup, crossing, SS   -1.1 (1)       +19.2                 -3.8 (2)
+flat hold, top, SS / FF    pass           -3.4 (6) / -4.0 (12)  +5.0 / +0.5
+flat hold, crossing, SS    +6.9           +16.4                 +16.4
+flat hold, crossing, FF    -5.2 (26)      -12.2 (290)           -11.9 (250)
+=========================  =============  ====================  ====================
+
+In both, sign-off's clocks, electrical and SDC checks passed. X5's sign-off misses come from the new
+route: the swaps had been judged on the first route's parasitics (lane_data[208] into lane 3's
+input register at -13.7 ps; scan paths from ``u_fabric.fab_data[129]`` into ``u_bist.fail[78]`` at
+-3.4 ps). The second round mends them but for three partition inputs of lane 7 at FF (-1.6 ps),
+which its check session reopened when it undid four clock swaps. ``make flat-clock-means`` on X5b
+gives the cause of the flat misses: the partitions' registers are clocked 25.2 ps after the top's at
+SS (975.0 against 949.8 ps) and 35.3 ps after at FF (606.4 against 571.1), later than on release
+1.0 (20.4 and 24.7), because the route of the clock nets moved each partition's pin by up to 20 ps.
+The in-stage offset of 19.9 ps also falls 4.2 ps short of flat timing's 24.1 ps: each partition's
+clock root in the flat netlist is about 5 ps after its pin (lane 0: pin 641.9 ps, root 646.9 ps at
+SS), which the views' latency, written with an ideal driver on the clock pin, leaves out. The
+partition inputs of lanes 5, 6 and 7 then miss hold at FF in flat timing by up to 11.9 ps, although
+the buffer session had left them 14 ps in sign-off.
+
+The next form keeps the clock nets' wires in the buffer step's route (commit 5254b48). Its trial,
+X5c, was stopped in its detailed route by the out-of-memory killer beside the release build; its
+outcome is open. Still to do before the stage can close flat timing: the flat offset must also count
+the partition's clock-root delay and be read again after the check session's undone swaps, and the
+balance should aim at the top's mean rather than the neighbours'.
+
 Idle power with the update-unit gate
 ------------------------------------
 
@@ -414,3 +484,59 @@ In the idle run 74,331 of the 75,535 register clock pins are stopped, against 69
 the clock network's idle share falls from 21.72 to 16.03 mW. The trunks of both levels still run
 in idle. The figure is not yet that of a full build, since the top was not rebuilt on the new
 partition's views.
+
+Release 1.1
+===========
+
+Release 1.1 (runs/release-1.1.rst) is the first build of both levels from one commit with the
+update unit's new clock gate: the partition of its third pass and a top built on that partition's
+views. ``make signoff`` ran both own checks on its final netlists and sign-off parasitics.
+
+Idle power
+----------
+
+``make idle-power`` passed at 11.09% against 15%. The power at TT in mW:
+
+==================  =========  =========
+Group               Idle       Workload
+==================  =========  =========
+sequential          1.639      59.875
+combinational       3.443      79.577
+clock               15.751     48.413
+standard cells      20.799     187.597
+==================  =========  =========
+
+74,331 of the 75,535 register clock pins are stopped in the idle run. ``idle-power-fails`` failed
+as it should, with the workload as its idle run (99.86%).
+
+Flat timing
+-----------
+
+``make flat-timing`` failed on 4 counts, every driver annotated (9 parasitics files read, 491,603
+leaf cells):
+
+==========================  ===========  ==========  ==============================================
+Check                       Worst (ps)   Endpoints   Worst path
+==========================  ===========  ==========  ==============================================
+setup, top, func SS         -22.3        45          ``lane_data[17]`` into
+                                                     ``g_lane[0].u_input.in_data[17]``
+setup, crossing, func SS    -50.1        1           ``scan_in[24]`` into
+                                                     ``u_lane6/u_syndrome_engine``
+                                                     ``.accumulator_odd[453]`` (SI)
+hold, crossing, func FF     -5.4         14          ``g_lane[6].u_input.in_valid`` into
+                                                     ``u_lane6/u_lane_control.in_valid_q``
+hold, crossing, shift FF    -5.4         14          the same
+==========================  ===========  ==========  ==============================================
+
+Inside the partitions, setup holds at +7.1 ps and hold at +2.1 ps, and the top's own hold at
++4.0 ps. ``make flat-clock-means`` on the same netlists and parasitics gives the cause of the setup
+miss at the top as on release 1.0: the partitions' 72,208 registers are clocked 24.0 ps after the
+top's 3,218 at SS (918.5 against 894.5 ps) and 20.3 ps after at FF (566.3 against 546.0), and the
+flat port budget counts from the mean over all of them. By partition, at SS: lanes 0, 1, 4 and 5
+at +36.1 to +46.2 ps, lanes 2, 3, 6 and 7 at +0.7 to +16.7 ps; the insertion from each partition's
+clock root to its registers is 318.3 to 318.8 ps. The setup miss on ``scan_in[24]`` in the func
+mode is new. The scan inputs keep a 100 ps outside share in the func mode, and sign-off on the
+partition model passes the path; why flat timing reads it 50 ps worse has not been read from its
+report yet. The hold misses across at FF are
+the top's input registers of lanes 2, 3, 6 and 7 into their partitions, as on release 1.0, where
+the model's hold requirement leaves out the derate of the partition's own tree.

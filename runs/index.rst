@@ -48,6 +48,12 @@ R6      fec_lane, D=3  routed      -13.5       -127.6     -7.5      0         0 
 E2      fec_lane, D=3  ECO, final  +3.3        0.0        +1.2      0         0     8,256         fec_lane-route.rst, 8
 X3      rectorite_fec  ECO, final  +2.4        0.0        +0.3      0         n/a   n/a           analysis.rst, After release 1.0 (trial)
 X4      rectorite_fec  ECO, final  +2.4        0.0        +4.1      0         n/a   n/a           analysis.rst, After release 1.0 (trial)
+T17     rectorite_fec  placement   +41.0       0.0        -37.8     0         n/a   2,532         release-1.1.rst
+T18     rectorite_fec  clock tree  -10.9       -42.2      +6.9      n/a       n/a   3,075         release-1.1.rst
+T19     rectorite_fec  global rte  -22.3       -91.4      +10.0     0         n/a   3,209         release-1.1.rst
+T20     rectorite_fec  ECO, final  +3.3        0.0        +4.0      0         0     3,214         release-1.1.rst
+X5      rectorite_fec  ECO, final  -13.7       -13.7      -4.0      n/a       0     n/a           analysis.rst, Trials X5 and X5b (trial)
+X5b     rectorite_fec  ECO, final  +10.8       0.0        -1.6      n/a       0     n/a           analysis.rst, Trials X5 and X5b (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -65,6 +71,11 @@ its release run), whose layout differs from T15's from the clock-tree stage on.
 C3 to E2 are the partition's third pass, from the RTL with the update unit's new clock gate, with
 the ECO stage of commit c59561a; E2's timing is sign-off's and passes. X3 and X4 are ECO trials on
 T15's routing (on a copy of its database), with sign-off's slack and hold, judged by flat timing.
+T17 to T20 are the top of release 1.1 (commit e415a2b, runs/release-1.1.rst) on E2's views, from
+one ``make signoff`` in a fresh clone; the partition of that build equals E2. T17's hold is at FF
+before the clock tree, T18's at FF after it, T19's at FF after the global route's hold session, and
+T20's figures are sign-off's. X5 and X5b are trials of the ECO stage of commits 44c523b and 5254b48
+on T15's routing, with sign-off's slack and hold at FF.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at

@@ -324,3 +324,37 @@ that queue holds two or more, yet the formation run's burst did not show it; 92 
 cut-off inverted) lets late decodes touch only rows that are flagged anyway; 110 (a lane clear's view
 refresh) lasts only until the next accepted word. None is judged equivalent.
 
+
+8 Draws of release 1.1
+======================
+
+The mutants check ran inside both sign-off runs of release 1.1 (runs/release-1.1.rst), on the
+partition's RTL with the update unit's clock-gate change. The following table gives the draws.
+
+=============  ===========  ===========  ==========================================================
+Level          All          Control      Survivors
+=============  ===========  ===========  ==========================================================
+fec_lane       26 of 30     16 of 20     all: 7, 19, 22, 29; control: 99, 102, 104, 109
+rectorite_fec  27 of 30     17 of 20     all: 4, 9, 12; control: 91, 92, 110 (as in section 7)
+=============  ===========  ===========  ==========================================================
+
+Both pass, and the partition's survivors equal those of its third pass (the same RTL and bench).
+What each new or renumbered survivor of the partition's draw does:
+
+- 22 (``flip_queue.sv:31``, a queue's clock-gate enable stuck at 1) and 109
+  (``syndrome_update.sv:136``, the update unit's gate enable held by ``|grant_valid`` stuck at 1)
+  keep a clock gate open longer. Function is unchanged; the idle-power check would see the extra
+  clock power, the bench does not. Neither is judged equivalent by ``signoff``.
+- 19 (``syndrome_update.sv:131``, ``rst_n & forming_reset`` stuck at 1 in the logic of
+  ``forming_reset_applied``) sets the flag in every cycle, so the gate no longer opens for a
+  forming reset's first cycle. The forming reset then reaches the update unit's registers only
+  while the gate is open for other work. The assertion that later forming-reset cycles find STALE
+  all ones (runs/index.rst, After release 1.0) was shown to fail on a copy whose forming reset no
+  longer sets STALE; this mutant keeps the setting but gates it off, and the bench passed on it. A
+  run that shows it needs a forming reset while the update unit is otherwise idle, followed by a
+  block whose syndromes read a stale entry; no such directed run exists yet, so the survivor stays
+  open.
+- 7 (``data_memory.sv:135``), 29 (``output_stage.sv:194``), 99 (``output_stage.sv:112``), 102
+  (``scheduler.sv:88``) and 104 (``syndrome_banks.sv:34``) are the survivors of section 7 and
+  earlier, under the numbers of this draw: 29 and 99 need the store of late flips, which no run
+  reaches (signoff/pending: output_flip_store_unreached).

@@ -10,49 +10,44 @@ staircase blocks. The kit is ASAP7 and the target is sign-off at 1.0 GHz.
 
 ![rectorite_fec after routing](runs/pictures/rectorite_fec_final.png)
 
-The picture shows the top of release 1.0 after routing: the eight `fec_lane` partitions in two rows
+The picture shows the top of release 1.1 after routing: the eight `fec_lane` partitions in two rows
 of four, the spine between them with the lane input registers, row assembly, column merges and
 control port, the lane pins on the south edge and the fabric pins on the north edge, and the top's
 power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
 
 ## Status
 
-This is **release 1.0, commit 54c98f6** (runs/release-1.0.rst). Both levels were built to GDS by
-`make signoff` in a clean clone on 2026-12-25/26. The clone was fast-forwarded to 54c98f6 while the
-target was stopped and started again four times, as the record gives, and make rebuilt a stage only
-where its inputs had changed; no input of any stage differs between the commits that built them and
-54c98f6. Both sign-off runs pass:
+This is **release 1.1, commit e415a2b** (runs/release-1.1.rst). Both levels were built to GDS by
+one `make signoff SIGNOFF_OPTIONS=--record` in a fresh clone of that commit on 2026-12-26, from 09:16
+to 13:59, without a restart, and `signoff run --release` ran at both levels on the same build:
 
-- `SIGNOFF PASS fec_lane: 28 passed`, and `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
-  passed` (the partition's database equals that of its second pass, commit af24fa5).
+- `SIGNOFF PASS fec_lane: 28 passed`; `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
+  passed`. The partition is that of its third pass, with the update unit's clock-gate change and
+  the ECO stage's hold buffers (runs/fec_lane-route.rst, section 8); its netlist, parasitics and
+  timing models equal that pass's.
 - `SIGNOFF PASS rectorite_fec: 30 passed`; `signoff run --release` gives `SIGNOFF PASS
   rectorite_fec: 31 passed`.
 - The own checks on the final netlists: Vt share, floorplan targets, the partition model check,
-  scan shift (4 and 34 chains), reset state and the BIST of all 112 macros pass. Flat timing
-  (setup -20.4 ps at SS on the lane inputs, hold -5.2 ps at FF across) and the idle-power ratio
-  (17.16% against 15%) fail and stay open, so the design is signed off by `signoff` at both
-  levels but does not meet every target of the specification (runs/analysis.rst, section Release 1.0).
+  scan shift (4 and 34 chains), reset state, the BIST of all 112 macros and the idle-power ratio
+  (11.09% against 15%) pass. Flat timing fails (setup -22.3 ps at SS on the lane inputs and
+  -50.1 ps on one scan input across, hold -5.4 ps at FF across), so the design is signed off by
+  `signoff` at both levels but does not meet every target of the specification (runs/analysis.rst,
+  section Release 1.1).
 
-A second build of the same design files from a fresh clone (commit 9f4f3d5), by one `make signoff`
-without a restart, reproduced the partition exactly (`SIGNOFF PASS fec_lane: 28 passed`, equal
-netlist, parasitics and models) and the top up to its placement. The top's clock-tree stage does not
-repeat: two cells came out with the other orientation, and its routing and ECO differ from there
-on. That run's top sign-off step was killed when the machine ran out of memory beside release runs
-started outside the make target. Its sign-off run, run again alone on the same build, gives `SIGNOFF PASS rectorite_fec: 30 passed`; its own
-checks, flat timing and idle ratio gave release 1.0's verdicts (runs/release-1.0.rst, section 5).
+Release 1.0 was commit 54c98f6 (runs/release-1.0.rst): the same sign-off verdicts, on the
+partition's second pass, with the idle ratio at 17.16% and flat timing failing as now.
 
 Every open item is listed with its figure in `signoff/pending`.
 
-Since release 1.0, main carries a change of the RTL and of the partition's ECO stage. The update
-unit's clock gate opens for the forming reset only in its first cycle, which every register of the
-update units in every cycle of the bench's runs shows to be equivalent (`make gate-equivalence`,
-runs/index.rst, After release 1.0). The partition's ECO stage times one corner a session with the
-SDC read after the parasitics, as sign-off does, and adds hold buffers where no Vt swap remains
-(runs/fec_lane-route.rst, section 8). The partition's third pass, built from both, gives `SIGNOFF
-PASS fec_lane: 29 passed` (setup +3.3 ps at SS, hold +1.2 ps at FF), and with release 1.0's top
-the idle ratio is 11.22% against 15% (runs/analysis.rst, After release 1.0). The top has not been
-rebuilt on the third pass's views, so no `make signoff` of main has run, and the table below gives
-release 1.0's figures.
+Since release 1.1, main carries a new form of the top's ECO stage (commits 44c523b and 5254b48):
+the partitions' clock branches are balanced against their neighbours, the lane inputs are closed
+against flat timing's port budget, hold buffers are placed for each corner with a new detailed route
+of the data nets, and a second round of Vt swaps follows on that route; the top's SDC gives the
+partition models an early derate of 0.89 for their missing earliest clock-to-output. Its trials on
+release 1.0's top (X5 and X5b, runs/analysis.rst) took flat timing's setup miss at the top from
+-20.4 to -2.6 ps but left hold misses across at FF (-11.9 ps) and, in sign-off, three at -1.6 ps;
+the form on main, which keeps the clock nets' wires, has not been built to the end (X5c). No
+`make signoff` of main has run since release 1.1, and the table below gives release 1.1's figures.
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
@@ -72,19 +67,22 @@ Known weaknesses of the verification so far:
   search found no input that does (runs/coverage.rst section 3); it may be unreachable, which is
   not proved.
 - The partition's timing model has no earliest clock-to-output: each output's arc is its latest
-  one, which exceeds the earliest arrival by up to 27.9 ps at SS, 17.9 ps at TT and 12.4 ps at FF
-  (`bist_fail[9]` and `bist_fail[8]`, lib-check on release 1.0). The top's early derate of 0.95
-  applies to both alike, so the top's hold on the partition's outputs is optimistic by up to
-  26.5 ps at SS. An earlier figure of 4.2 ps compared the derated arc with the underated arrival
-  and was wrong. Flat timing, which reads the partition's own netlist, shows it once a
-  partition's clock moves earlier (runs/analysis.rst, After release 1.0).
+  one, which exceeds the earliest arrival by up to 30.4 ps at SS, 20.3 ps at TT and 14.9 ps at FF
+  (`scan_out[0]`, lib-check on release 1.1). Release 1.1's top SDC derates both alike by 0.95,
+  so its sign-off of hold on the partition's outputs is optimistic by up to about 26 ps at SS;
+  flat timing, which reads the partition's own netlist, shows it once a partition's clock moves
+  earlier (runs/analysis.rst, After release 1.0). Main's top SDC gives the partition models an
+  early derate of 0.89 for it, which no full build has used yet.
 - The top's clock-tree stage does not repeat exactly at its 12 threads: from a byte-equal
   placement, two cells came out with the other orientation (runs/release-1.0.rst, section 5), so a
-  clean rebuild of the top gives an equivalent layout, not the same one. The partition's stages
-  repeat exactly.
-- In release 1.0 the update unit's clock gate stays open in every idle lane, since its forming
-  reset is held while no block has landed. The gate change since the release closes it
-  (runs/index.rst, After release 1.0).
+  clean rebuild of the top gives an equivalent layout, not the same one. `optimize_mirroring`,
+  the stage's last step, gave the same orientations in four runs on the same database (1 and 12
+  threads), so the difference arises earlier in the stage; its source is open. The partition's
+  stages repeat exactly (release 1.1 reproduced its third pass).
+- Three survivors of the partition's mutant draw are clock-gate enables stuck at 1 (22, 109 and,
+  in release 1.0's draw, 29), which change power, not function; survivor 19 (the update unit's
+  forming-reset flag set in every cycle, so that its gate no longer opens for a forming reset) has
+  no test that shows it at the outputs yet (runs/mutants.rst, section 8).
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - The control-port reset during BIST (`+test=reset`, design review case 27) was not run on a broken
@@ -95,37 +93,37 @@ The following table compares the targets with the measured results.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
-| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, 54c98f6 |
-| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.0 (54c98f6) |
-| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, 54c98f6 |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass) | top sign-off run, 54c98f6 |
-| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, 54c98f6 |
-| Partition setup WNS, func SS / TT / FF | 0 | +3.4 / +181.3 / +227.4 ps | partition sign-off run, 54c98f6 |
-| Partition hold WNS, func SS / TT / FF | 0 | +9.3 / +8.6 / +2.8 ps (shift mode the same) | partition sign-off run, 54c98f6 |
-| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, 54c98f6 |
-| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, 54c98f6 |
-| Partition power at TT, workload | | 89.33 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, 54c98f6 |
-| Partition clock | slew at most 60 ps at TT | latency 363 ps at SS, skew 99 ps, slew 48.9 ps, port skew 38.8 ps | partition sign-off run, 54c98f6 |
-| Partition size | about 25,000 cells, corrected after the first synthesis | 49,195 at synthesis, 59,252 placed cells after routing (45,353 logic cells) | partition sign-off run, 54c98f6 |
-| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2), 60.4% of the core in cells | partition sign-off run, 54c98f6 |
-| Top setup WNS, func SS / TT / FF | 0 | +1.7 / +109.4 / +172.3 ps | top sign-off run, 54c98f6 |
-| Top hold WNS, func SS / TT / FF | 0 | +5.2 / +2.7 / +4.1 ps (shift mode the same) | top sign-off run, 54c98f6 |
-| Top slew | at most 320 ps | 0 pins over, worst 315.2 ps at SS | top sign-off run, 54c98f6 |
-| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 37.4 ps at TT, port skew 22.8 ps at SS, mean arrival 950 ps (core_clk) at SS (pass) | top sign-off run, 54c98f6 |
-| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, 54c98f6 |
-| Top static drop at the workload's power | at most 1.9% | 0.65% VDD, 0.66% VSS | top sign-off run, 54c98f6 |
-| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.06% and 1.32%, VSS 1.03% and 1.29% (estimates, see below) | both sign-off runs, 54c98f6 |
-| Top power at TT, workload | | 731.5 mW (714.6 mW in the partitions) | top sign-off run, 54c98f6 |
-| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, 54c98f6 |
-| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 22,584 placed cells after routing (3,354 um2) | top sign-off run, 54c98f6 |
-| Whole design | about 212,000 instances | 496,600 placed cells (8 x 59,252 and 22,584), 375,501 logic cells; 112 SRAMs | both sign-off runs, 54c98f6 |
-| SLVT share | at most 32% of instances | 4.1% (partition, `make check-vt`), 3.2% (top, flow figure) | release 1.0, 54c98f6 |
-| Idle standard-cell power | at most 15% of the workload's | 17.16% (32.60 of 189.96 mW at TT; open); 11.22% with the partition's third pass and release 1.0's top (pass) | `make idle-power`, release 1.0, 54c98f6; third pass, c59561a; runs/analysis.rst |
-| Flat timing across the levels | met | setup -20.4 ps at SS (top, lane inputs) and -1.1 ps (across), hold -5.2 ps at FF (across, lanes 2, 3, 6) (open) | `make flat-timing`, release 1.0, 54c98f6; runs/analysis.rst |
-| Scan chains | at most 2,500 flops | partition 4 of 2,252 to 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.0, 54c98f6 |
-| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.0, 54c98f6 |
-| Partition timing model against its own port timing | within 5 ps an arc | largest 3.58 ps at SS, 2.65 ps at TT, 2.19 ps at FF (pass) | `make lib-check`, release 1.0, 54c98f6 |
-| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +1.7 / +86.1 ps | top sign-off run, 54c98f6 |
+| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, release 1.1, e415a2b |
+| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.1, e415a2b |
+| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, release 1.1, e415a2b |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 17 of 20 (pass) | top sign-off run, release 1.1, e415a2b |
+| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.1, e415a2b |
+| Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.1, e415a2b |
+| Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.1, e415a2b |
+| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, release 1.1, e415a2b |
+| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, release 1.1, e415a2b |
+| Partition power at TT, workload | | 89.11 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, release 1.1, e415a2b |
+| Partition clock | slew at most 60 ps at TT | latency 349 ps at SS, skew 72 ps, slew 56.8 ps, port skew 40.3 ps | partition sign-off run, release 1.1, e415a2b |
+| Partition size | about 25,000 cells, corrected after the first synthesis | 49,499 at synthesis, 58,741 placed cells after routing (45,631 logic cells) | partition sign-off run, release 1.1, e415a2b |
+| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2) | partition sign-off run, release 1.1, e415a2b |
+| Top setup WNS, func SS / TT / FF | 0 | +3.3 / +117.4 / +182.3 ps | top sign-off run, release 1.1, e415a2b |
+| Top hold WNS, func SS / TT / FF | 0 | +8.0 / +12.0 / +4.0 ps (shift mode the same) | top sign-off run, release 1.1, e415a2b |
+| Top slew | at most 320 ps | 0 pins over, worst 315.2 ps at SS | top sign-off run, release 1.1, e415a2b |
+| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 30.3 ps at TT, port skew 26.5 ps (core_clk) and 33.4 ps (axi_clk) at SS, mean arrival 894.5 ps (core_clk) at SS (pass) | top sign-off run, release 1.1, e415a2b |
+| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, release 1.1, e415a2b |
+| Top static drop at the workload's power | at most 1.9% | 0.72% VDD, 0.66% VSS | top sign-off run, release 1.1, e415a2b |
+| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.13% and 1.41%, VSS 1.04% and 1.29% (estimates, see below) | both sign-off runs, release 1.1, e415a2b |
+| Top power at TT, workload | | 729.0 mW (712.9 mW in the partitions) | top sign-off run, release 1.1, e415a2b |
+| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, release 1.1, e415a2b |
+| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 21,563 placed cells after routing (3,214 um2) | top sign-off run, release 1.1, e415a2b |
+| Whole design | about 212,000 instances | 491,491 placed cells (8 x 58,741 and 21,563), 377,725 logic cells; 112 SRAMs | both sign-off runs, release 1.1, e415a2b |
+| SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.3% (top, flow figure) | release 1.1, e415a2b |
+| Idle standard-cell power | at most 15% of the workload's | 11.09% (20.80 of 187.60 mW at TT; pass) | `make idle-power`, release 1.1, e415a2b; runs/analysis.rst |
+| Flat timing across the levels | met | setup -22.3 ps at SS (top, lane inputs, 45 endpoints) and -50.1 ps (across, one scan input in func mode), hold -5.4 ps at FF (across, lanes 2, 3, 6, 7, 14 endpoints) (open) | `make flat-timing`, release 1.1, e415a2b; runs/analysis.rst |
+| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.1, e415a2b |
+| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.1, e415a2b |
+| Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.67 ps at TT, 1.38 ps at FF (pass) | `make lib-check`, release 1.1, e415a2b |
+| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +3.3 / +96.5 ps | flow figures of the top's final stage at SS, release 1.1, e415a2b |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
 rails hang from the top's grid. Static drop scales with the current, so 1.25 times the workload's
