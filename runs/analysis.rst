@@ -456,8 +456,10 @@ partition inputs of lanes 5, 6 and 7 then miss hold at FF in flat timing by up t
 the buffer session had left them 14 ps in sign-off.
 
 The next form keeps the clock nets' wires in the buffer step's route (commit 5254b48). Its trial,
-X5c, was stopped in its detailed route by the out-of-memory killer beside the release build; its
-outcome is open. Still to do before the stage can close flat timing: the flat offset must also count
+X5c, ran its buffer step twice, at the lowest priority and with the out-of-memory killer's first
+claim, beside release 1.1's build; the killer stopped its detailed route both times (12:50 and
+13:58, at 12.7 and 13.3 GB), before the first optimization pass ended, and no process of the
+release was touched. Its outcome is open. Still to do before the stage can close flat timing: the flat offset must also count
 the partition's clock-root delay and be read again after the check session's undone swaps, and the
 balance should aim at the top's mean rather than the neighbours'.
 
@@ -535,8 +537,13 @@ top's 3,218 at SS (918.5 against 894.5 ps) and 20.3 ps after at FF (566.3 agains
 flat port budget counts from the mean over all of them. By partition, at SS: lanes 0, 1, 4 and 5
 at +36.1 to +46.2 ps, lanes 2, 3, 6 and 7 at +0.7 to +16.7 ps; the insertion from each partition's
 clock root to its registers is 318.3 to 318.8 ps. The setup miss on ``scan_in[24]`` in the func
-mode is new. The scan inputs keep a 100 ps outside share in the func mode, and sign-off on the
-partition model passes the path; why flat timing reads it 50 ps worse has not been read from its
-report yet. The hold misses across at FF are
+mode is new. A flat session of the func mode at SS with a report of that path
+(``flow/flat_timing.py --extra-sdc`` with two ``report_checks`` lines, in the release clone) shows
+why: flat timing's port budgets count from the register nearest the mean over every register,
+which is inside a partition (``u_lane1/u_syndrome_engine.held[1232]``, clocked at 980.1 ps with
+the late derate), so the input's 100 ps outside share starts at 1,080.1 ps. The path then runs
+729 ps from the west edge across the die to lane 6, 301 ps of it in lane 6's input buffer
+(``u_lane6/input6443``, BUFx2) behind a 40 fF wire driven by a BUFx3 of the top, against lane 6's
+register clocked at 1,811.4 ps. Sign-off counts the same budget from a top register and passes it. The hold misses across at FF are
 the top's input registers of lanes 2, 3, 6 and 7 into their partitions, as on release 1.0, where
 the model's hold requirement leaves out the derate of the partition's own tree.

@@ -20,7 +20,7 @@ the partition's sign-off run and beside the top's detailed route, and ``signoff 
 signoff/rectorite_fec.toml --release`` from 12:43 to 14:09, beside the top's sign-off run and own
 checks. A development trial in another working tree (runs/analysis.rst, Trials X5 and X5b) ran beside
 the clone at a lower priority and with the out-of-memory killer's first claim on its processes; the
-killer stopped one of its routes at 12:50, and no process of the release was touched.
+killer stopped its route at 12:50 and again at 13:58, and no process of the release was touched.
 
 =====================================  ============================================================
 Step                                   Time and verdict
