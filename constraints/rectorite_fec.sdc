@@ -71,9 +71,18 @@ set_timing_derate -late  1.05 -net_delay
 # share, 0.95 x 0.938 = 0.891, so that hold on the paths that it launches is
 # not judged on its latest arrival. Read as a netlist, as in flat timing,
 # its own cells keep the derate above.
+#
+# The model's setup and hold times at its inputs hold the partition's own
+# tree, 321 ps at SS and 196 ps at FF from its clock pin (the views' mean),
+# with no derate, since a derate scales delays and not checks. Flat timing
+# derates that tree, so the checks at the model's clock pin get the missing
+# 5% as uncertainty: 16 ps for setup and 10 ps for hold, plus 2 ps and 1 ps
+# for the derate of a short data path from the pin.
 foreach lane [get_cells -quiet u_lane*] {
   if {![get_property $lane is_hierarchical]} {
     set_timing_derate -early 0.89 -cell_delay $lane
+    set_clock_uncertainty -setup [expr {30 + 18}] [get_pins [get_full_name $lane]/core_clk]
+    set_clock_uncertainty -hold  [expr {8 + 11}]  [get_pins [get_full_name $lane]/core_clk]
   }
 }
 

@@ -74,7 +74,7 @@ $(TOP_BUILD)/hash/4_cts: $(TOP_BUILD)/3_place.odb $(TOP_VIEWS)/fec_lane_slow.lat
 	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/cts.tcl flow/rectorite_fec/hold.tcl)
 
 $(TOP_BUILD)/hash/5_1_grt: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/grt.tcl flow/rectorite_fec/hold.tcl)
+	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/eco_clock.tcl flow/rectorite_fec/grt.tcl flow/rectorite_fec/hold.tcl)
 
 $(TOP_BUILD)/hash/5_route: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/route.tcl)

@@ -495,16 +495,23 @@ proc eco_clock::flat_offset {corner} {
   set mean [expr {$sum / ($top_count + $each * [llength $lanes])}]
   puts [format "eco_clock: flat mean %.1f ps over %d top and %d partition registers, the SDC's %.1f ps" \
           $mean $top_count [expr {$each * [llength $lanes]}] $top_mean]
-  return [expr {$mean - $top_mean}]
+
+  # Both budgets count from a register's late arrival, which the SDC's late
+  # derate of 1.05 puts above the midway mean.
+  return [expr {1.05 * ($mean - $top_mean)}]
 }
 
-# The lane inputs' budget as flat timing counts it, where that is the later:
-# the SDC's own, read by the session, moved by the offset above. Returns the
-# offset in ps.
+# The budgets of the lane and scan inputs as flat timing counts them, where
+# that is the later: the SDC's own, read by the session, moved by the offset
+# above. The scan inputs count in every mode that times them at 1 ns, since
+# their chains run to the far partitions. Returns the offset in ps.
 proc eco_clock::flat_budget {corner} {
   set offset [eco_clock::flat_offset $corner]
   if {$offset > 0} {
     set_input_delay {*}$::core -max [expr {$::lane_input_max + $offset}] $::lanes
+    if {$::mode ne "shift"} {
+      set_input_delay {*}$::core -max [expr {$::test_share + $offset}] $::scan_inputs
+    }
   }
   return $offset
 }

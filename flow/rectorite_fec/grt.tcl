@@ -10,6 +10,7 @@
 # M7; M8 and M9 carry the supply only.
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
+source flow/rectorite_fec/eco_clock.tcl
 set ::clock_tree_built 1
 
 set step $::env(FLOW_STEP)
@@ -109,6 +110,10 @@ plain_incremental_routing
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+# The lane and scan inputs are repaired against flat timing's budget, which
+# counts from the partitions' later registers too (eco_clock::flat_budget).
+flow_figure grt_flat_offset_ps [format %.1f [eco_clock::flat_budget slow]]
 
 # Slews are repaired to 20% under the limit, before and after the hold
 # buffers, because detailed routing raises them: the third pass had 80 pins

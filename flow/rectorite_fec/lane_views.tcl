@@ -85,18 +85,37 @@ if {[info exists ::env(FLOW_LANE_SPEF)] && $::env(FLOW_LANE_SPEF) ne ""} {
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
+write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $views/fec_lane_$corner.lib
+
 # The mean clock arrival at the partition's registers, which its port budgets
-# count from, is written beside the model for the top's clock tree.
-set latency [mean_clock_arrival core_clk]
+# count from, is written beside the model for the top's clock tree. It is
+# taken behind the top's own driver of the clock pin (lane_buffer in
+# flow/rectorite_fec/cts.tcl), less that driver's delay, which the top
+# counts itself: with an ideal port the first clock stage missed the
+# driver's slew.
+proc root_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [lindex [dict values [dict get $times core_clk]] 0]}]
+    incr count
+  }
+  return [sta::time_sta_ui [expr {$sum / $count}]]
+}
+set ideal_latency [mean_clock_arrival core_clk]
+set ideal_root [root_arrival]
+set_driving_cell -lib_cell [platform_cell BUFx4 LVT] -pin Y [get_ports core_clk]
+set driven_latency [mean_clock_arrival core_clk]
+set latency [expr {$driven_latency - [root_arrival] + $ideal_root}]
 set stream [open $views/fec_lane_$corner.latency w]
 puts $stream "# fec_lane mean clock arrival at its registers from core_clk, $corner corner, ps"
 puts $stream [format "core_clk %.1f" $latency]
+puts $stream [format "# %.1f from an ideal port" $ideal_latency]
 # and the number of registers that the mean is over, by which flat timing
 # weighs the partition against the top (eco_clock::flat_offset)
 puts $stream [format "registers %d" [llength [all_registers -clock core_clk]]]
 close $stream
-
-write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $views/fec_lane_$corner.lib
 
 # The partition routes M1 to M6, so every layer that it occupies is blocked
 # over its whole extent; M7 stays open for the top's wires across it.
