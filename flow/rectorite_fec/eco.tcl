@@ -37,6 +37,13 @@ set port_margin  10
 # How late a partition may be clocked against its neighbours at SS
 set balance_tolerance 0
 
+# The balance may take the hold out of a partition down to -20 ps at SS.
+# Its tightest paths are the BIST results into axi_clk registers, with a
+# whole axi_clk cycle of setup, which the sessions and hold buffers below
+# mend; at the hold margin the balance stopped with lanes 0, 1 and 5 at +30
+# to +39 ps on release 1.1's route.
+set balance_hold_floor -20
+
 # The routed database, parasitics, stage names and reports of the round
 set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 if {$round == 1} {
@@ -74,7 +81,7 @@ if {$step eq "balance"} {
   flow_write_figures 5_2_0_balance_before
   set ::flow::figures [dict create]
 
-  flow_figure eco_balance_swaps [eco_clock::balance_lanes slow $balance_tolerance $setup_margin $hold_margin]
+  flow_figure eco_balance_swaps [eco_clock::balance_lanes slow $balance_tolerance $setup_margin $balance_hold_floor]
   eco_clock::write_swaps $build/reports/5_2_eco.balance
   top_timing_figures 5_2_0_balance
   flow_save 5_2_0_balance

@@ -417,8 +417,8 @@ proc eco_clock::check_setup {file corner setup_margin hold_margin} {
 # own branch, the delay cells above its pin with no other sink, takes faster
 # variants until its registers are no later than its neighbours' mean. A swap
 # is kept only where the partition moves earlier, the setup into it keeps
-# min(margin, its slack before) and the hold out of it likewise. Returns the
-# number of swaps.
+# min(margin, its slack before) and the hold out of it stays above
+# hold_floor. Returns the number of swaps.
 proc eco_clock::lane_branch {lane} {
   set block [ord::get_db_block]
   set cells {}
@@ -431,7 +431,7 @@ proc eco_clock::lane_branch {lane} {
   return $cells
 }
 
-proc eco_clock::balance_lanes {corner tolerance setup_margin hold_margin} {
+proc eco_clock::balance_lanes {corner tolerance setup_margin hold_floor} {
   variable swaps
   set count [llength $swaps]
   set latency [lane_latency $corner]
@@ -459,7 +459,7 @@ proc eco_clock::balance_lanes {corner tolerance setup_margin hold_margin} {
       set setup_after [eco_clock::side_slack $inst to max $corner]
       set hold_after [eco_clock::side_slack $inst from min $corner]
       if {$after >= $error || $setup_after < min($setup_margin, $setup_before)
-          || $hold_after < min($hold_margin, $hold_before)} {
+          || $hold_after < min($hold_floor, $hold_before)} {
         eco_clock::set_cell $name $old
         set swaps [lrange $swaps 0 end-1]
         continue
