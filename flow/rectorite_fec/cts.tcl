@@ -486,7 +486,13 @@ puts "FLOW: [hold_trunk 1] trunk nets held"
 flow_read_sdc
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+
+# The placement's repeaters on long nets stay. Once the partition pins had
+# their tree's derate as uncertainty, buffer removal here took the three
+# repeaters off scan_in[12]'s 760 um net to lane 3 and left its far end at
+# 3.4 ns of slew (-663 ps); a partition pin has no slew limit of its own,
+# so no later repair put them back.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 top_repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 
 detailed_placement

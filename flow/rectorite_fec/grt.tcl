@@ -121,7 +121,7 @@ flow_figure grt_flat_offset_ps [format %.1f [eco_clock::flat_budget slow]]
 # behind BUFx2 hold buffers that drive a crossing. The sessions of hold.tcl
 # repair hold again on the result.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 top_repair_hold -hold_margin 10 -max_buffer_percent 20
 repair_design -slew_margin 20
 
