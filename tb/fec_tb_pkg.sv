@@ -688,6 +688,15 @@ package fec_tb_pkg;
       end
     endfunction
 
+    // CORRECT set once word 240 of the landing block has landed: (W1, W2)
+    // and (W2, W3) wait for the rotation
+    function void resume_after_cutoff();
+      correct = 1;
+      if (synced) begin
+        peel(landing - 1, 1);
+      end
+    endfunction
+
     function void clear_counters();
       flips          = 0;
       flips_spread   = 0;
@@ -860,7 +869,7 @@ package fec_tb_pkg;
     endfunction
 
     // decode every decodable boundary of the window until nothing changes
-    function void peel(input int newest);
+    function void peel(input int newest, input bit cut = 0);
       bit      changed;
       tx_block row_block;
       tx_block column_block;
@@ -871,7 +880,7 @@ package fec_tb_pkg;
       end
       do begin
         changed = 0;
-        for (int b = newest - 4; b <= newest; b++) begin
+        for (int b = newest - (cut ? 2 : 4); b <= newest; b++) begin
           if (!boundary_decodable(b)) begin
             continue;
           end

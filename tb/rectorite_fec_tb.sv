@@ -615,16 +615,84 @@ module rectorite_fec_tb;
   // ---------------------------------------------------------------------------
   // Idle: no valid input, control port quiet
   // ---------------------------------------------------------------------------
+  // After the power window every lane decodes one block with a single error
+  // in row 9 + k, column 40 + k, and its input stops at the block's end, so
+  // the flip's crossing update reaches codeword 40 + k of the forming
+  // boundary. Clearing LANE_ENABLE then starts a forming reset in the idle
+  // lane, which must mark that codeword STALE again, so the new stream's
+  // first block leaves with row 40 + k unflagged.
+  //
+  // The new stream runs with CORRECT at 0. Block 2 holds two errors in each
+  // of columns 4, 11, ..., 109, in rows 32 to 63, one error a row. CORRECT
+  // is set again at word 244 of block 7, after the word-240 cut-off, so the
+  // row codewords of (1, 2), then (W1, W2), must stay pending and flag all
+  // 32 rows. After the rotation the 16 column codewords each flip two bits
+  // of block 2 at once, so its flip queue fills.
+  localparam int IDLE_WINDOW   = 4000;
+  localparam int IDLE_SETTLE   = 64;
+  localparam int CUTOFF_WORD   = 240;
+  localparam int CUTOFF_BLOCK  = 2;
+  localparam int CUTOFF_PAIRS  = 16;
+  localparam int CORRECT_WORD  = 244;
+
   task automatic test_idle();
+    block_plan plan;
+    longint    stream_start;
+
     power_up();
     expect_register(ADDR_ID, ID_VALUE);
     expect_register(ADDR_CTRL, CTRL_RESET);
     wait_cycles(16);
     u_monitor.quiet_from  = cycle;
-    u_monitor.quiet_until = cycle + 4000;
+    u_monitor.quiet_until = cycle + IDLE_WINDOW;
     $display("FIGURE power_from_ns %.1f", $realtime);
-    wait_cycles(4000);
+    wait_cycles(IDLE_WINDOW);
     $display("FIGURE power_to_ns %.1f", $realtime);
+
+    // one block a lane
+    for (int k = 0; k < LANES; k++) begin
+      plan = plan_at(k, 0);
+      plan.add_error(9 + k, 40 + k);
+    end
+    start_all_streams(0);
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].hold = 1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, 0, WORDS - 1);
+    end
+    wait_cycles(IDLE_SETTLE);
+    check_counters("idle after a block");
+
+    // forming reset in idle
+    set_lane_enable(8'h00);
+    clear_counters();
+
+    // new stream, CORRECT set after the cut-off
+    write_ctrl(32'h0000_0200);
+    set_lane_enable(8'hFF);
+    @(posedge ctl_clk);
+    stream_start = cycle + 8;
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, CUTOFF_BLOCK + 1 + LEAVE_DISTANCE, 0);
+      plan = tx[k].plans[CUTOFF_BLOCK];
+      for (int j = 0; j < CUTOFF_PAIRS; j++) begin
+        plan.add_error(32 + 2 * j, 4 + 7 * j);
+        plan.add_error(33 + 2 * j, 4 + 7 * j);
+      end
+      start_stream(k, stream_start);
+    end
+    write_ctrl_at(stream_start + (CUTOFF_BLOCK + 5) * WORDS + CORRECT_WORD, CTRL_RESET);
+    for (int k = 0; k < LANES; k++) begin
+      if (model[k].word <= CUTOFF_WORD) begin
+        fail($sformatf("bench setup: CORRECT reached lane %0d at word %0d", k, model[k].word));
+      end
+      model[k].resume_after_cutoff();
+    end
+    apply_ctrl(CTRL_RESET);
+    drain();
+    check_counters("idle");
   endtask
 
   // ---------------------------------------------------------------------------
