@@ -628,6 +628,10 @@ module rectorite_fec_tb;
   // row codewords of (1, 2), then (W1, W2), must stay pending and flag all
   // 32 rows. After the rotation the 16 column codewords each flip two bits
   // of block 2 at once, so its flip queue fills.
+  //
+  // Word 244 is three words past the cut-off, yet early enough that a decode
+  // selected at once would clear its codeword before the rotation, so a
+  // missing cut-off shows as an unflagged row.
   localparam int IDLE_WINDOW   = 4000;
   localparam int IDLE_SETTLE   = 64;
   localparam int CUTOFF_WORD   = 240;
