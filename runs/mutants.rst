@@ -358,3 +358,234 @@ What each new or renumbered survivor of the partition's draw does:
   (``scheduler.sv:88``) and 104 (``syndrome_banks.sv:34``) are the survivors of section 7 and
   earlier, under the numbers of this draw: 29 and 99 need the store of late flips, which no run
   reaches (signoff/pending: output_flip_store_unreached).
+
+
+9 Tests for the survivors of release 1.1
+========================================
+
+Each survivor of the two draws of release 1.1 (section 8) was studied for a test written from the
+specification. Two of them are now caught, and the reasons for the rest are given below. The RTL is
+that of release 1.1 and was not changed.
+
+9.1 Listing
+-----------
+
+The lines and changes of the partition's survivors were read from the check's own listing for the
+current RTL, a run on the bench of release 1.1 at commit 7bd49a7, where RTL and bench are those of
+e415a2b:
+
+.. code-block:: text
+
+   signoff run signoff/fec_lane.toml --only lock,design,bench,mutants -j 3 --out build/lane_baseline
+
+It drew the same mutants and left the same eight survivors, 26 of 30 and 16 of 20 caught. The top's
+survivors were read from the listing of the release 1.1 sign-off run, which has the same RTL, and
+the new top draw of section 9.4 lists them again under the same numbers. The following table gives
+each survivor as the tool describes it, shortened, and the behaviour of the specification that it
+breaks.
+
+=====  =======  ==============================================  ===========================================
+No.    Draw     Change                                          Behaviour broken
+=====  =======  ==============================================  ===========================================
+7      all      ``data_memory.sv:135``, ``land_select[4]``      SRAM 4 is written at every leaving read
+                stuck at 1 in the write of SRAM 4               and flip read (Specification 4.1)
+19     all      ``syndrome_update.sv:131``, ``rst_n &           the update unit's gate stays shut in the
+                forming_reset`` stuck at 1                      first cycle of a forming reset (section 6)
+22     all      ``flip_queue.sv:31``, ``flush & head_valid``    queue 5's gate is open in every cycle
+                stuck at 1 in queue 5's gate enable             (section 6)
+29     all      ``output_stage.sv:194``, ``entry_match[1]``     a stored late flip is applied to every
+                stuck at 1 in the flip mask                     word (section 4.8)
+99     control  ``output_stage.sv:112``, ``pull_real`` stuck    a full store of late flips takes one more
+                at 0 in ``pull_real && store_full``             (section 4.8)
+102    control  ``scheduler.sv:88``, ``bank_age[bank] ==        the late hold frees the newest boundary
+                3'd1`` inverted                                 and holds the others (section 4.7)
+104    control  ``syndrome_banks.sv:34``, bank 4's read         bank 4 is read in every cycle (section 6)
+                enable stuck at 1
+109    control  ``syndrome_update.sv:136``, ``|grant_valid``    the update unit's gate is open in every
+                stuck at 1 in the gate enable                   cycle (section 6)
+4      all      ``syndrome_update.sv:230``, bit 1 of the        lane 1's slot 3 stops counting rotations
+                constant in ``age != 3'd7``                     at age 5 instead of 7
+9      all      ``output_stage.sv:121``, bit 3 of lane 0's      a late flip of lane 0's SRAM 7 is stored
+                queue 7 head stuck at 1 in ``pull_bit``         with a wrong bit (section 4.8)
+12     all      ``saturating_counter.sv:27``, ``sum[31]`` of    CORRECTED[2] wraps instead of saturating
+                lane 2's CORRECTED stuck at 0                   (Interface specification, section 4.2)
+91     control  ``flip_queue.sv:59``, ``write_pointer ==        entry 2 of lane 0's queue 3 is written by
+                3'(index)`` stuck at 1 in entry 2's gate        every push, so a waiting flip is lost
+                enable                                          (section 4.8)
+92     control  ``scheduler.sv:86``, ``bank_urgent[3]``         lane 3's bank 3 has no cut-off while it
+                inverted in ``bank_urgent[bank] & cut_off``     holds (W1, W2) or (W2, W3) (section 4.8)
+110    control  ``lane_control.sv:183``, ``clear_lane``         lane 2's decode side keeps its view of the
+                stuck at 0 in ``state_change``                  lane after a clear (section 4.3)
+=====  =======  ==============================================  ===========================================
+
+The first eight are in the partition's draw, where the mutant is in all eight lanes, and the last
+six in the top's, where it is in the lane named.
+
+9.2 New tests
+-------------
+
+The idle run, after its 4,000-cycle power window, now sends each lane one block with an error in
+row 9 + k and column 40 + k. Its input stops at the block's end, so the decode's crossing update
+reaches codeword 40 + k of the forming boundary while the lane is otherwise idle. LANE_ENABLE is
+then cleared, which starts a forming reset in the idle lane, and set again. The new stream's first
+block must form codeword 40 + k from its own row alone (Specification section 4.5), so row 40 + k
+leaves unflagged.
+
+The new stream runs with CORRECT at 0. Its block 2 holds two errors in each of columns 4, 11, ...,
+109, in rows 32 to 63, so every one of these rows holds one error and every column two. CORRECT is
+written at the edge of word 244 of block 7, which the lanes take after word 240 has landed. The
+row codewords of boundary (1, 2), then (W1, W2), must therefore stay pending, because CORRECT set
+during traffic decodes only within the cut-offs (Interface specification, section 5.4), and all 32
+rows of block 2 must leave flagged. After the rotation the 16 column codewords of (2, 3), then
+(W1, W2), each flip two bits of block 2, which fills that block's flip queue, and block 2 must leave
+with every error corrected. The lane reference now skips (W1, W2) and (W2, W3) when CORRECT returns
+after the cut-off. The idle run grows from 4,059 to 7,321 cycles.
+
+Both checks read only the fabric bus and the counters. Block 2 lands in data SRAM 3 and forms its
+boundary in bank 3 in every lane, because the idle run's first stream moved each lane's pointers
+by one block. Each new test was first seen to fail on a scratch copy of the RTL, outside the
+repository, with exactly the mutation of the listing in the one instance named, and with the RTL's
+own assertions compiled out as in the check's mutant netlist. The runs printed:
+
+.. code-block:: text
+
+   SCRATCH MUTANT ACTIVE rectorite_fec_tb.dut.u_lane0.u_decode_core.g_queue[3].u_queue
+   BENCH FAIL cycle 6967: lane 0 block 2 row 34: payload differs in bits 0000000000000000000000000800
+
+   SCRATCH MUTANT ACTIVE rectorite_fec_tb.dut.u_lane3.u_decode_core.u_scheduler
+   BENCH FAIL cycle 6963: lane 3 block 2 row 32: row flag 0, expected 1
+
+A first version of the test wrote CORRECT at word 246 and did not catch 92. A scratch probe showed
+the one decode that the mutant lets through clearing its codeword one cycle after the release. With
+the RTL's assertions compiled in, that version stopped at the RTL's own check ``bank 3 of boundary
+age 5 selected after the cut-off word``. Word 244 leaves the RTL three words past the cut-off and the
+mutant's decode about one cycle ahead of the release, so the test rests on the decode loop's length
+(Specification section 4.7). All twelve runs pass on the RTL.
+
+9.3 Probes inside the partition
+-------------------------------
+
+No effect of survivors 7, 19, 22, 104 and 109 at the ports was found. As far as the RTL shows,
+their extra gated clock edges, macro reads and writes load values that nothing reads before they
+are replaced. Mutant 19 keeps the update unit's gate shut in
+the forming reset's first cycle, but the first formation of the next block reaches the update unit
+while the forming reset still holds, opens the gate and sets the STALE vector again. A scratch probe
+in lane 0 showed that formation at decode-side landing word 1 and the forming reset falling two
+cycles later, so the new test of section 9.2 passes on it. Row 17 of the design review says that
+row 0's formation arrives after the forming reset ends. In this probe it reached the update unit
+before, which does no harm but should be corrected there.
+
+A test of these five must see inside the partition. The bench was given probes, bound to every
+``ICGx1_ASAP7_75t_R``, ``fakeram_256x64`` and ``fakeregfile_64x64`` instance, that counted each
+lane's gated clock edges and macro accesses. They checked that no gate of a lane toggles and no
+macro is accessed in the idle window, which Specification section 6 requires, that the update
+unit's gate gives exactly one edge when a forming reset starts in an idle lane, and that a data SRAM
+is written only with a landing word, with one bit changed by a flip, or with a BIST word. All twelve
+runs passed on the RTL, and on the check's mutant netlist of section 9.1 they printed:
+
+.. code-block:: text
+
+   mutant 7:   BENCH FAIL cycle 1339: rectorite_fec_tb.dut.u_lane6.u_data_memory.g_sram[4].u_sram.u_macro.u_activity_probe: word 9 written with 0x0000000000001000, neither one flip nor a lane word
+   mutant 19:  BENCH FAIL cycle 4711: idle: the update unit's clock gate of lane 0 gave 0 edges for a forming reset, expected 1
+   mutant 22:  BENCH FAIL cycle 4059: idle: lane 0 made 4000 gated clock edges or macro accesses in 4000 idle cycles, the last at rectorite_fec_tb.dut.u_lane0.u_decode_core.g_queue[5].u_queue.u_gate.u_icg.u_activity_probe
+   mutant 104: BENCH FAIL cycle 4059: idle: lane 0 made 4000 gated clock edges or macro accesses in 4000 idle cycles, the last at rectorite_fec_tb.dut.u_lane0.u_decode_core.u_banks.g_bank[4].u_regfile.u_macro.u_activity_probe
+   mutant 109: BENCH FAIL cycle 4059: idle: lane 0 made 4000 gated clock edges or macro accesses in 4000 idle cycles, the last at rectorite_fec_tb.dut.u_lane0.u_decode_core.u_update.u_gate.u_icg.u_activity_probe
+
+The same check of the forming reset's edge also failed on a scratch copy with top mutant 110 in lane
+2, whose decode side starts no forming reset while the lane is disabled. The sign-off's design check
+refuses such a bench:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/inside: 3 places where the bench reaches inside the design: tb/rectorite_fec_tb.sv:182 bind ICGx1_ASAP7_75t_R, tb/rectorite_fec_tb.sv:190 bind fakeram_256x64, tb/rectorite_fec_tb.sv:198 bind fakeregfile_64x64
+
+The probes were therefore taken out before the commit, and these six survivors stay. Their only
+effect is power or macro traffic in cycles whose results are not used, which the idle-power check
+(``make idle-power``) measures but the bench cannot see at the ports.
+
+9.4 Draws
+---------
+
+Both draws were rerun on the bench of commit 895ad90, each into its own folder, at the same time and
+beside a flow run on the rest of the machine:
+
+.. code-block:: text
+
+   signoff run signoff/rectorite_fec.toml --only lock,design,bench,mutants -j 3 --out build/top_mutants
+   signoff run signoff/fec_lane.toml --only lock,design,bench,mutants -j 1 --out build/lane_mutants
+
+They printed:
+
+.. code-block:: text
+
+   fec_lane       PASS  mutants      2 of 2 items passed, 1564 s
+                  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+                  control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   rectorite_fec  PASS  mutants      2 of 2 items passed, 1688 s
+                  all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+                  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The mutants of both draws are those of release 1.1, under the same numbers. The top's listing gives
+91 and 92 as caught by ``test=idle``. The following table compares the draws with release 1.1.
+
+=============  ============  ============  ===========  ===========  ===============================
+Level          All, 1.1      Control, 1.1  All, now     Control,     Survivors now
+                                                        now
+=============  ============  ============  ===========  ===========  ===============================
+fec_lane       26 of 30      16 of 20      26 of 30     16 of 20     all: 7, 19, 22, 29; control:
+                                                                     99, 102, 104, 109
+rectorite_fec  27 of 30      17 of 20      27 of 30     19 of 20     all: 4, 9, 12; control: 110
+=============  ============  ============  ===========  ===========  ===============================
+
+9.5 Survivors that remain
+-------------------------
+
+The following table gives the reason for each survivor that remains.
+
+=====================  =======================================================================
+No.                    Reason
+=====================  =======================================================================
+7, 19, 22, 104, 109    no effect at the ports found. The probes of section 9.3 catch them, and the
+(partition), 110       sign-off's design check refuses a bench with probes.
+(top)
+29, 99 (partition),    need the output stage's store of late flips, which no run reaches
+9 (top)                (signoff/pending: output_flip_store_unreached).
+102                    the late hold lasts two or three cycles after a rotation, and a codeword
+                       found in it is read after its formation has been written (section 5.2).
+4                      needs a decode slot held busy through more than five rotations.
+12                     needs about 2^31 corrected bits counted in lane 2.
+=====================  =======================================================================
+
+Another look at the store of late flips found no route within the hour. A misplaced ``lane_sob``
+rotates early and passes the queue of W1 to the output stage, but it also clears every valid bit,
+so the store drops those flips as not real. At full rate the cut-offs still empty the queue of W1
+by word 253, as the pending row states. This is not proved.
+
+9.6 Simulation time
+-------------------
+
+Only the idle run changed. Run side by side on the same machine under the same load, the bench of
+release 1.1 and the new bench took the times that the following table gives, with each run's
+``FIGURE cycles``.
+
+==============  ==========  ==========  ==========  ==========
+Run             Cycles,     Time,       Cycles,     Time,
+                before      before      after       after
+==============  ==========  ==========  ==========  ==========
+idle            4,059       0.22 s      7,321       0.88 s
+all twelve                  27.1 s                  26.1 s
+==============  ==========  ==========  ==========  ==========
+
+The machine was loaded by a flow run, so the totals differ by more than the idle run's change. The
+check's own figure ``rtl_simulation_s`` was 28.1 s in the listing run of section 9.1 and 30.9 s
+(partition) and 28.8 s (top) in the draws of section 9.4, all under that load, against 11.4 s in
+section 5.1.
+
+9.7 Not run
+-----------
+
+Gate-level simulation, coverage and ``make idle-power`` were not run on the new bench. The idle run
+is the idle-power script's run, and its power window is unchanged (``power_from_ns`` 59.5,
+``power_to_ns`` 4059.5), but the script also requires the whole run to pass on the final netlists.
+The scratch copies of the RTL for mutants 91, 92 and 110 were made outside the repository.
