@@ -230,8 +230,9 @@ holds has the severity none.
        is open in 216 lane-cycles against 32,472. ``make gate-equivalence-fails`` fails on a copy
        without the ``form_valid`` term (runs/index.rst, After release 1.0).
    * - 17
-     - The first block after reset. The forming reset ends when word 2 of the block lands, and row
-       0's formation arrives later.
+     - The first block after reset. The forming reset ends when word 2 of the block lands. Row 0's
+       formation reaches the update unit two cycles before that, at landing word 1 (a probe in
+       lane 0, runs/mutants.rst section 9.3).
      - none
      - The STALE vector is set during reset and again in the first cycle after it, and no write
        clears it while the forming reset lasts, so the first formations read zero as before.
