@@ -547,3 +547,69 @@ the late derate), so the input's 100 ps outside share starts at 1,080.1 ps. The 
 register clocked at 1,811.4 ps. Sign-off counts the same budget from a top register and passes it. The hold misses across at FF are
 the top's input registers of lanes 2, 3, 6 and 7 into their partitions, as on release 1.0, where
 the model's hold requirement leaves out the derate of the partition's own tree.
+
+Trials X6 and X7: the partition tree's derate in the top's constraints
+----------------------------------------------------------------------
+
+Both trials rebuilt the top from its floorplan on release 1.1's partition (its final database,
+parasitics and sign-off outputs, copied from the release clone, whose partition inputs main has not
+changed), each by ``make top-gds`` in a clone of its own: X6 at commit 770218e, X7 at fec59a0. Besides
+the ECO stage of section Trials X5 and X5b, they differ from release 1.1 as follows.
+
+- The top's SDC gives the clock pin of each partition read as its model more uncertainty: 48 ps for
+  setup and 19 ps for hold instead of 30 and 8. The model's setup and hold times contain the
+  partition's own tree (321 ps at SS, 196 ps at FF from its pin) without the 5% derate that flat
+  timing applies to it. 5% of each, with 2 and 1 ps for a short data path inside the partition, is
+  the difference. A session on release 1.1's final top showed that the pin's uncertainty replaces
+  the clock's in the checks at the model's pins (``u_lane7/in_data[30]`` at FF: hold +4.36 ps with
+  8 ps, -5.64 ps with 18 ps).
+- The views' latency is measured behind the top's own driver of the partition's clock pin (a BUFx4
+  of LVT, as cts.tcl places it), less that driver's delay: 326.4 ps at SS and 198.3 ps at FF on
+  release 1.1's partition, against 321.1 and 196.4 ps with an ideal port. This is the clock-root
+  delay that X5b found missing from the flat offset. The timing models are unchanged.
+- The flat offset is scaled by the SDC's late derate of 1.05, because both budgets count from a
+  register's late arrival. It is applied to the scan inputs as well, in the modes that time them at
+  1 ns, and in the global route's repair as well as in the ECO stage.
+- The branch balance may take the hold out of a partition down to -20 ps at SS. On release 1.1's
+  routed top with the hold margin of 4 ps, the balance stopped with lanes 0, 1 and 5 at +30.5 to
+  +39.3 ps from their neighbours at SS, held by the BIST result paths (``bist_fail`` into
+  ``u_bist.fail``, axi_clk registers with a whole axi_clk cycle of setup). With the floor, the
+  latest was left at +13.7 ps (lane 1, +57.3 before). The hold buffers of the ECO stage mend the
+  hold that the balance takes.
+- X7 only: the setup repair after the clock tree and at global route keeps the placement's buffers
+  (``repair_timing -skip_buffer_removal``).
+
+X6 showed why the last item is needed. The setup repair after its clock tree removed 13 buffers,
+among them the placement's repeaters on the 760 um net of ``scan_in[12]`` from the west edge to lane
+3. The tool's own table:
+
+.. code-block:: text
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   | ...  | Worst
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -151.898 | ...  | u_lane7/bist_start
+        109* |      13 |      47 |        3 |      0 |     1 |    +0.0% | -663.372 | ...  | u_lane3/scan_in[0]
+
+The net's far end then had 3.4 ns of slew on placement parasitics. A partition's input pin has no
+slew limit of its own, so no later repair put repeaters back, and the path stayed the worst through
+the ECO stage's first round (-11.7 ps at SS, 1.56 ns of slew at ``u_lane3/scan_in[0]`` on the
+extracted route; release 1.1 kept three repeaters on the same net). The balance held lane 3 at
++22.9 ps, since any earlier clock on lane 3 worsened that path, and brought the other seven lanes
+to -3.3 to -0.1 ps from their neighbours (+10.4 to +27.3 ps before). X6 was stopped at 17:24 in its
+buffer step's detailed route, which ran slowly beside X7's route, to give the machine to X7. Its
+figures at SS, from the stages' own reports:
+
+==========================  ===============  ============
+Stage                       Setup (ps)       Hold (ps)
+==========================  ===============  ============
+clock tree, before repair   -151.9 (31)      -140.6 (979)
+clock tree, after repair    -660.4 (9)       +8.3
+global route                -14.7 (35)       +10.8
+routed, before the ECO      -34.9 (21)       -5.6 (1)
+after the balance           -34.9 (21)       -15.5 (1)
+after the first round       -11.7 (1)        +6.0
+==========================  ===============  ============
+
+The hold after the balance is a BIST result path of lane 0 (``bist_fail[3]``), which the slow buffer
+session mended with one buffer. The flat offset read by the global route's repair was -6.6 ps and
+by the ECO stage's sessions -2.7 ps: with the partitions balanced to their neighbours, flat timing's
+budgets no longer count later than the SDC's, so the lane inputs kept their own budget.
