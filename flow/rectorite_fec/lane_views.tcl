@@ -98,16 +98,26 @@ proc root_arrival {} {
   set count 0
   foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set sum [expr {$sum + [lindex [dict values [dict get $times core_clk]] 0]}]
-    incr count
+    if {[dict exists $times core_clk]} {
+      set sum [expr {$sum + [lindex [dict values [dict get $times core_clk]] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "lane_views: no core_clk arrival at the clock root"
   }
   return [sta::time_sta_ui [expr {$sum / $count}]]
 }
 set ideal_latency [mean_clock_arrival core_clk]
-set ideal_root [root_arrival]
-set_driving_cell -lib_cell [platform_cell BUFx4 LVT] -pin Y [get_ports core_clk]
-set driven_latency [mean_clock_arrival core_clk]
-set latency [expr {$driven_latency - [root_arrival] + $ideal_root}]
+set latency $ideal_latency
+
+# A placed partition has ideal clocks and no root stage to slow
+if {$tree_built} {
+  set ideal_root [root_arrival]
+  set_driving_cell -lib_cell [platform_cell BUFx4 LVT] -pin Y [get_ports core_clk]
+  set driven_latency [mean_clock_arrival core_clk]
+  set latency [expr {$driven_latency - [root_arrival] + $ideal_root}]
+}
 set stream [open $views/fec_lane_$corner.latency w]
 puts $stream "# fec_lane mean clock arrival at its registers from core_clk, $corner corner, ps"
 puts $stream [format "core_clk %.1f" $latency]
