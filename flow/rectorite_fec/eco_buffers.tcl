@@ -29,12 +29,13 @@ set ::clock_tree_built 1
 
 set step $::env(FLOW_STEP)
 
-# Margins in ps: every hold endpoint; an input pin of a partition, whose
-# model sets aside the derate of the partition's own clock tree (4 to 9 ps
-# at FF in flat timing on release 1.0, runs/analysis.rst); setup that the
-# buffers must leave
+# Margins in ps: every hold endpoint; an input pin of a partition; setup
+# that the buffers must leave. The partition pins' own margin once held the
+# derate of the partition's tree, which the SDC now gives them as clock
+# uncertainty: with 14 ps on top of it, the fast session of trial X7 found
+# 960 endpoints, placed 1,984 buffers and left 167 without setup room.
 set hold_margin  4
-set input_margin 14
+set input_margin 4
 set setup_margin 3
 # Delay of one BUFx2_R at SS on a short net, for the setup bound, and the
 # most buffers that one endpoint takes in one session
