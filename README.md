@@ -79,10 +79,15 @@ Known weaknesses of the verification so far:
   the stage's last step, gave the same orientations in four runs on the same database (1 and 12
   threads), so the difference arises earlier in the stage; its source is open. The partition's
   stages repeat exactly (release 1.1 reproduced its third pass).
-- Three survivors of the partition's mutant draw are clock-gate enables stuck at 1 (22, 109 and,
-  in release 1.0's draw, 29), which change power, not function; survivor 19 (the update unit's
-  forming-reset flag set in every cycle, so that its gate no longer opens for a forming reset) has
-  no test that shows it at the outputs yet (runs/mutants.rst, section 8).
+- Mutant survivors (runs/mutants.rst, section 9): the idle run now follows each lane through a
+  decoded block, a forming reset in idle and a stream whose CORRECT returns after the word-240
+  cut-off, which catches the top's survivors 91 and 92 (draws on that bench: partition 26 of 30
+  and 16 of 20, top 27 of 30 and 19 of 20). The partition's survivors 7, 19, 22, 104 and 109 and
+  the top's 110 change clock edges, macro accesses or a view that nothing reads before it is
+  replaced; probes inside the partition showed all six, but `signoff`'s design check refuses a
+  bench that reaches inside the design, so they stay. 29, 99 and 9 need the output stage's store
+  of late flips (below), and no test was found for 102, 4 (a decode slot busy through more than
+  five rotations) and 12 (about 2^31 corrected bits in one lane).
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - The control-port reset during BIST (`+test=reset`, design review case 27) was not run on a broken
