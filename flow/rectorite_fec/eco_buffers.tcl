@@ -275,12 +275,11 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-# Guides for every net, the slow session's buffers included, then the fast
-# session's edits inside an incremental window
-with_open_partitions flow_global_route 5_2_6_eco {*}$route_options
-plain_incremental_routing
-global_route -start_incremental
-
+# The endpoints are judged on the extracted parasitics, as in the slow
+# session. Inside an incremental window of the global route, the session
+# timed on the router's estimates instead: trial X7 then found 890
+# endpoints under the margin where the extraction had none under 3.1 ps,
+# and placed 1,795 buffers.
 lassign [eco_buffers::rounds fast eco_hold_f 3] added left
 flow_figure eco_hold_buffers_fast $added
 flow_figure eco_hold_endpoints_left_fast [llength $left]
@@ -294,7 +293,8 @@ if {$added} {
   }
   flow_figure eco_fillers_cleared_fast $cleared
 }
-global_route -end_incremental
+# Guides for every net, both sessions' buffers included
+with_open_partitions flow_global_route 5_2_6_eco {*}$route_options
 
 # Every signal wire but the clock tree's is routed again on the guides. The
 # clock nets keep theirs: routed again, they moved the partitions' clocks by
