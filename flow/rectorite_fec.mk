@@ -55,7 +55,8 @@ $(TOP_BUILD)/hash/lane_views: FORCE
 $(TOP_BUILD)/hash/1_synth: $(TOP_VIEWS)/fec_lane_slow.lib FORCE
 	$(call content_hash,$< $(TOP_RTL) flow/synth.tcl flow/lib/platform.tcl $(TOP_SETUP))
 
-$(TOP_BUILD)/hash/2_1_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/fec_lane.lef FORCE
+$(TOP_BUILD)/hash/2_1_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/fec_lane.lef \
+                                $(TOP_VIEWS)/fec_lane_slow.lib $(TOP_VIEWS)/fec_lane_fast.lib FORCE
 	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY_PLACE) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/floorplan.tcl)
 
 $(TOP_BUILD)/hash/bumps: $(TOP_BUILD)/2_1_floorplan.odb FORCE

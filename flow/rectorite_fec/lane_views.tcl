@@ -87,6 +87,24 @@ if {[info exists ::env(FLOW_LANE_SPEF)] && $::env(FLOW_LANE_SPEF) ne ""} {
 # -----------------------------------------------------------------------------
 write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $views/fec_lane_$corner.lib
 
+# The model's setup and hold times are scalars, taken at the partition's own
+# input slew, so every data input gets a slew limit that the top's repair
+# keeps and sign-off checks. Without it, long spine nets reached far
+# partitions at up to 916 ps (trial X7), and flat timing found
+# cfg_correct into lanes 3 and 7 37 ps later than the model did.
+set input_slew 100
+set stream [open $views/fec_lane_$corner.lib]
+set model [read $stream]
+close $stream
+set limited [regsub -all {(pin\("(?!core_clk"|VDD"|VSS")[^"]+"\) \{\n\s*direction : input;\n)} $model \
+  "\\1      max_transition : $input_slew;\n" model]
+if {$limited == 0} {
+  error "lane_views: no input pin found in the model"
+}
+set stream [open $views/fec_lane_$corner.lib w]
+puts -nonewline $stream $model
+close $stream
+
 # The mean clock arrival at the partition's registers, which its port budgets
 # count from, is written beside the model for the top's clock tree. It is
 # taken behind the top's own driver of the clock pin (lane_buffer in
