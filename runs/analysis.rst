@@ -613,3 +613,73 @@ The hold after the balance is a BIST result path of lane 0 (``bist_fail[3]``), w
 session mended with one buffer. The flat offset read by the global route's repair was -6.6 ps and
 by the ECO stage's sessions -2.7 ps: with the partitions balanced to their neighbours, flat timing's
 budgets no longer count later than the SDC's, so the lane inputs kept their own budget.
+
+X7 ran from the clock tree on X6's placement, which the change of 770218e's scripts did not
+reach. The clock tree stage's repair now removed no buffer, and the stages up to the first ECO
+round closed as follows. Its buffer step was first run with the partition pins' old hold margin of
+14 ps on top of the new uncertainty, found 960 endpoints and placed 1,984 buffers, and was stopped
+at 18:08 (commit fa9e671 sets that margin to 4 ps). The rerun from the extraction then found 890
+endpoints under 4 ps and placed 1,795 buffers, 167 endpoints left without setup room, although
+the hold session before it had left no endpoint under 3.1 ps at FF. The cause is the order of the
+fast session: it opened the incremental window of the global route before it judged the endpoints,
+so they were timed on the router's estimates instead of the extraction. Run in the other order on
+the same database (5_2_5_eco), the session found one endpoint and placed one buffer; commit 6db5886
+keeps that order. The detailed route of the 21,690 data nets ended with 0 violations, and the
+second round of swap sessions closed setup at SS from -38.7 ps (46) to +3.4 ps.
+
+==========================  ===============  ============
+Stage                       Setup (ps)       Hold (ps)
+==========================  ===============  ============
+clock tree, before repair   -151.9 (31)      -140.6 (979)
+clock tree, after repair    -48.3 (8)        +8.3
+global route                -20.4 (45)       +11.1
+routed, after the balance   -63.7 (12)       +1.9
+after the first round       +6.2             +8.5 / +3.1 FF
+after the second round      +3.4             +6.4 / +4.0 FF
+==========================  ===============  ============
+
+The balance brought all eight partitions to -3.5 to -0.4 ps from their neighbours at SS (+6.4 to
++40.8 ps before), and the ECO sessions read a flat offset of -8.4 ps, so the lane inputs kept the
+SDC's budget. ``signoff run signoff/rectorite_fec.toml --only timing,sdc,clocks,electrical`` on the
+final layout (19:09, X7's clone) printed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 78 s
+   FAIL  electrical   7 of 13 items passed, 78 s
+           fail slew/func/SS: 27 pins over; worst hold8081/A 0.3381 ns (at most 0.32), eco_hold_f_165214438/Y 0.3349 ns (at most 0.32)
+           fail slew/func/FF: 26 pins over; worst _12411_/B 0.3386 ns (at most 0.32), _12688_/B 0.3385 ns (at most 0.32)
+
+Setup is +3.4 / +108.5 / +167.3 ps and hold +6.4 / +5.6 / +4.0 ps at SS / TT / FF in both modes,
+with the partition pins' larger uncertainty. The clocks pass (port skew 30.9 ps core_clk and 18.6
+ps axi_clk at SS, clock-pin slew 33.0 ps at TT). The slew misses are new: most are the 102 loads of
+one BUFx6f of SLVT (``place4212``, a row select of the row assembly) after the second detailed
+route, which the threshold-voltage swaps cannot mend, and two of the hold buffers. The 1,795 buffers
+of the fast session made that route longer than release 1.1's, whose worst pin was 315.2 ps.
+
+``make flat-timing`` on these netlists and sign-off parasitics:
+
+==========================  ====================  ====================
+Check                       Release 1.1           X7
+==========================  ====================  ====================
+setup, top, func SS         -22.3 (45)            +16.1
+setup, crossing, func SS    -50.1 (1)             -37.0 (2)
+hold, top, func FF          +4.0                  +4.4
+hold, crossing, func FF     -5.4 (14)             +7.1
+hold, crossing, func SS     pass                  +8.1
+setup and hold inside       +7.1 / +2.1           +7.2 / +2.0
+==========================  ====================  ====================
+
+``make flat-clock-means`` gives the partitions' registers 11.1 ps before the top's at SS (916.7
+against 927.8 ps) and 3.8 ps after at FF (565.4 against 561.6), against +24.0 and +20.3 ps on
+release 1.1. The setup miss at the top and the hold misses across are closed. The two setup misses
+across are ``u_registers.cfg_correct`` into ``correct_enable`` of lanes 3 and 7, the far end of the
+die from the spine's control registers. A flat report of the path (``flow/flat_timing.py
+--extra-sdc`` with a ``report_checks`` line) shows 335 ps in lane 3's first cell behind the pin
+(``u_lane3/hold8193``, BUFx2_R), driven by a BUFx5 of the top through a 61.7 fF net. A session on
+the final top gives the slew at the partitions' data inputs: 371 of 616 pins over 40 ps, 75 over
+100 ps, and up to 916 ps (``test_mode``), 840 ps (``scan_in[1]`` of lane 5) and 663 ps
+(``cfg_correct`` of lane 7). Sign-off checks none of them, since the model's input pins carry no
+slew limit, and the model's setup and hold times are scalars taken at the partition's own input
+slew, so the model does not see the slow first stage that flat timing sees. Commit aca1aeb gives
+every data input of the model a limit of 100 ps, which the top's repair keeps and sign-off checks.
