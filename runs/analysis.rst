@@ -652,10 +652,12 @@ final layout (19:09, X7's clone) printed:
 
 Setup is +3.4 / +108.5 / +167.3 ps and hold +6.4 / +5.6 / +4.0 ps at SS / TT / FF in both modes,
 with the partition pins' larger uncertainty. The clocks pass (port skew 30.9 ps core_clk and 18.6
-ps axi_clk at SS, clock-pin slew 33.0 ps at TT). The slew misses are new: most are the 102 loads of
-one BUFx6f of SLVT (``place4212``, a row select of the row assembly) after the second detailed
-route, which the threshold-voltage swaps cannot mend, and two of the hold buffers. The 1,795 buffers
-of the fast session made that route longer than release 1.1's, whose worst pin was 315.2 ps.
+ps axi_clk at SS, clock-pin slew 33.0 ps at TT). The slew misses are new. At SS, 24 of the 27 are
+loads of one net of 102 loads, driven by a BUFx6f of SLVT (``place4212``, a select of the row
+assembly), which no threshold-voltage swap can speed up; the others are the input of ``hold8081``,
+the output of one fast-session hold buffer and ``place5070/A``. They appeared with the second
+detailed route (2 pins over after the first round, 27 after the second); release 1.1's worst pin
+was 315.2 ps. Which change of the route pushed that net over was not traced.
 
 ``make flat-timing`` on these netlists and sign-off parasitics:
 
