@@ -54,6 +54,8 @@ T19     rectorite_fec  global rte  -22.3       -91.4      +10.0     0         n/
 T20     rectorite_fec  ECO, final  +3.3        0.0        +4.0      0         0     3,214         release-1.1.rst
 X5      rectorite_fec  ECO, final  -13.7       -13.7      -4.0      n/a       0     n/a           analysis.rst, Trials X5 and X5b (trial)
 X5b     rectorite_fec  ECO, final  +10.8       0.0        -1.6      n/a       0     n/a           analysis.rst, Trials X5 and X5b (trial)
+X6      rectorite_fec  ECO, rnd 1  -11.7       -11.7      +3.1      n/a       n/a   n/a           analysis.rst, Trials X6 and X7 (trial, stopped)
+X7      rectorite_fec  ECO, final  +3.4        0.0        +4.0      0         0     n/a           analysis.rst, Trials X6 and X7 (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -75,7 +77,10 @@ T17 to T20 are the top of release 1.1 (commit e415a2b, runs/release-1.1.rst) on 
 one ``make signoff`` in a fresh clone; the partition of that build equals E2. T17's hold is at FF
 before the clock tree, T18's at FF after it, T19's at FF after the global route's hold session, and
 T20's figures are sign-off's. X5 and X5b are trials of the ECO stage of commits 44c523b and 5254b48
-on T15's routing, with sign-off's slack and hold at FF.
+on T15's routing, with sign-off's slack and hold at FF. X6 (commit 770218e) and X7 (fa9e671)
+rebuild the top from its floorplan and from its clock tree on E2's views with the partition pins'
+new uncertainty; X6's figures are the flow's after its first ECO round, X7's are sign-off's, whose
+electrical check fails on 27 slew pins.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
