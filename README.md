@@ -39,15 +39,23 @@ partition's second pass, with the idle ratio at 17.16% and flat timing failing a
 
 Every open item is listed with its figure in `signoff/pending`.
 
-Since release 1.1, main carries a new form of the top's ECO stage (commits 44c523b and 5254b48):
-the partitions' clock branches are balanced against their neighbours, the lane inputs are closed
-against flat timing's port budget, hold buffers are placed for each corner with a new detailed route
-of the data nets, and a second round of Vt swaps follows on that route; the top's SDC gives the
-partition models an early derate of 0.89 for their missing earliest clock-to-output. Its trials on
-release 1.0's top (X5 and X5b, runs/analysis.rst) took flat timing's setup miss at the top from
--20.4 to -2.6 ps but left hold misses across at FF (-11.9 ps) and, in sign-off, three at -1.6 ps;
-the form on main, which keeps the clock nets' wires, has not been built to the end (X5c). No
-`make signoff` of main has run since release 1.1, and the table below gives release 1.1's figures.
+Since release 1.1, main carries a new form of the top's flow, tried on release 1.1's partition in
+trials X6 and X7 (runs/analysis.rst, sections Trials X5 and X5b, Trials X6 and X7), and no `make
+signoff` of main has run since, so the table below gives release 1.1's figures. The changes: the
+partitions' clock branches are balanced against their neighbours on the routed top; the lane and
+scan inputs are closed against flat timing's budget; hold buffers are placed for each corner,
+judged on the extraction, with a new detailed route of the data nets and a second round of Vt
+swaps; the top's SDC gives each partition model an early derate of 0.89 for its missing earliest
+clock-to-output and, at its clock pin, 18 ps more setup and 11 ps more hold uncertainty for the
+derate of the partition's own tree that the model's checks leave out; the views' latency counts the
+partition's first clock stage behind the top's driver; the setup repair keeps the placement's
+repeaters; and every data input of the partition model has a 100 ps slew limit. X7, built on the
+flow before the last two of these (commit fa9e671), passed sign-off's slack at every corner with
+the new uncertainty (setup +3.4 ps at SS, hold +4.0 ps at FF) and its clocks, but failed its
+electrical check on 27 pins over the slew limit (worst 338.1 ps). Flat timing on X7 passed at the
+top (setup +16.1 ps) and for hold across (+7.1 ps at FF) and failed on two setup paths across
+(-37.0 ps, a control register into lanes 3 and 7, whose partition pins saw 663 ps of slew), which
+the slew limit addresses. Trial X8 of the last form was not finished in this pass.
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
@@ -72,7 +80,7 @@ Known weaknesses of the verification so far:
   so its sign-off of hold on the partition's outputs is optimistic by up to about 26 ps at SS;
   flat timing, which reads the partition's own netlist, shows it once a partition's clock moves
   earlier (runs/analysis.rst, After release 1.0). Main's top SDC gives the partition models an
-  early derate of 0.89 for it, which no full build has used yet.
+  early derate of 0.89 for it, used so far only in trials X6 and X7.
 - The top's clock-tree stage does not repeat exactly at its 12 threads: from a byte-equal
   placement, two cells came out with the other orientation (runs/release-1.0.rst, section 5), so a
   clean rebuild of the top gives an equivalent layout, not the same one. `optimize_mirroring`,
