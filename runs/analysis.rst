@@ -659,6 +659,14 @@ the output of one fast-session hold buffer and ``place5070/A``. They appeared wi
 detailed route (2 pins over after the first round, 27 after the second); release 1.1's worst pin
 was 315.2 ps. Which change of the route pushed that net over was not traced.
 
+The full ``signoff run signoff/rectorite_fec.toml -j 8`` on the same layout, beside the first, printed
+``SIGNOFF FAIL rectorite_fec (not signed off): 29 passed; failed: electrical, record``. The record
+check compares with release 1.1's recorded figures, which a trial does not replace (cell area 3,533
+against 3,214.2 um2, wire length 430,305 against 393,000 um). Everything else passed, DRC, LVS,
+routing, IR drop (0.68% VDD, 0.74% VSS), gatesim (24 of 24, on the bench with the idle run's new
+part) and mutants (27 of 30, 19 of 20) among them. The top has 24,765 placed cells (21,563 in
+release 1.1) and draws 730.5 mW at TT.
+
 ``make flat-timing`` on these netlists and sign-off parasitics:
 
 ==========================  ====================  ====================
