@@ -693,3 +693,43 @@ the final top gives the slew at the partitions' data inputs: 371 of 616 pins ove
 slew limit, and the model's setup and hold times are scalars taken at the partition's own input
 slew, so the model does not see the slow first stage that flat timing sees. Commit aca1aeb gives
 every data input of the model a limit of 100 ps, which the top's repair keeps and sign-off checks.
+
+Trial X8: the slew limit at the partition pins
+----------------------------------------------
+
+X8 rebuilt the top from its floorplan on release 1.1's partition at commit aca1aeb, by ``make
+top-gds`` in a clone of its own from 19:34 to 21:53: the views with the 100 ps input slew limit,
+the setup repair that keeps the placement's repeaters, the hold-buffer margin of 4 ps and the fast
+buffer session judged on the extraction. The placement's repair found 682 slew violations (506 in
+X6) and placed 969 buffers in them, most on the nets into the partitions. The stages' own figures
+at SS (hold at FF where marked):
+
+==========================  ===============  ==============
+Stage                       Setup (ps)       Hold (ps)
+==========================  ===============  ==============
+placement                   +9.1             -57.0 FF (485)
+clock tree, before repair   -208.4 (162)     -154.5 (1,036)
+clock tree, after repair    -54.7 (26)       -6.2 (6)
+global route                -13.1 (8)        +10.3
+routed, after the balance   -36.0 (15)       -2.2 (2)
+after the first round       +3.4             +10.5 / +4.0 FF
+after the second round      +3.1             +10.8 / +2.7 FF
+==========================  ===============  ==============
+
+The balance brought the partitions to -2.9 to +2.8 ps from their neighbours at SS (+26.2 to +45.6
+before). The buffer sessions placed 4 buffers at SS and 18 at FF (15, then 3 endpoints), against
+1,795 in X7, and the detailed route of the data nets ended with 0 violations. ``signoff run
+signoff/rectorite_fec.toml --only timing,sdc,clocks,electrical -j 6`` on the final layout printed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 46 s
+           fail slew/func/SS: 1 pins over; worst place7171/A 0.3273 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 46 s
+   PASS  clocks       16 of 16 items passed, 169 s
+   PASS  sdc          20 of 20 items passed, 170 s
+
+Setup is +3.1 / +114.3 / +171.6 ps and hold +10.8 / +11.2 / +2.7 ps at SS / TT / FF in both
+modes; port skew 26.5 ps (core_clk) and 42.9 ps (axi_clk) at SS; clock-pin slew 32.2 ps at TT. The
+partition pins' new limit holds at every corner, and one pin of the top misses the library's slew
+limit by 7.3 ps at SS. The full sign-off run, with DRC, was not run on X8 in this pass.
