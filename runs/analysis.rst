@@ -733,3 +733,21 @@ Setup is +3.1 / +114.3 / +171.6 ps and hold +10.8 / +11.2 / +2.7 ps at SS / TT /
 modes; port skew 26.5 ps (core_clk) and 42.9 ps (axi_clk) at SS; clock-pin slew 32.2 ps at TT. The
 partition pins' new limit holds at every corner, and one pin of the top misses the library's slew
 limit by 7.3 ps at SS. The full sign-off run, with DRC, was not run on X8 in this pass.
+
+``make flat-timing`` on X8's netlists and sign-off parasitics, with release 1.1's partition, printed
+``FLAT-TIMING PASS`` in both modes at both corners:
+
+==========================  ====================  ====================  ====================
+Check                       Release 1.1           X7                    X8
+==========================  ====================  ====================  ====================
+setup, top, func SS         -22.3 (45)            +16.1                 +10.5
+setup, crossing, func SS    -50.1 (1)             -37.0 (2)             +27.7
+setup, inside, func SS      +7.1                  +7.2                  +7.3
+hold, top, func FF          +4.0                  +4.4                  +4.1
+hold, crossing, func FF     -5.4 (14)             +7.1                  +3.7
+hold, inside, func FF       +2.1                  +2.0                  +2.1
+==========================  ====================  ====================  ====================
+
+The shift mode gives the same hold figures. This is the first build of the top whose flat timing
+passes, but it is a trial on a copied partition with one slew pin over the limit, and its
+full sign-off run was not made. The next step is a release build of main with a fix for that pin.
