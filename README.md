@@ -55,7 +55,12 @@ the new uncertainty (setup +3.4 ps at SS, hold +4.0 ps at FF) and its clocks, bu
 electrical check on 27 pins over the slew limit (worst 338.1 ps). Flat timing on X7 passed at the
 top (setup +16.1 ps) and for hold across (+7.1 ps at FF) and failed on two setup paths across
 (-37.0 ps, a control register into lanes 3 and 7, whose partition pins saw 663 ps of slew), which
-the slew limit addresses. Trial X8 of the last form was not finished in this pass.
+the slew limit addresses. Trial X8 of main's form (commit aca1aeb, the top rebuilt from its
+floorplan on release 1.1's partition) passed sign-off's slack, clocks and SDC checks (setup +3.1 ps
+at SS, hold +2.7 ps at FF) and missed its electrical check on one pin (327.3 ps against 320 ps), and
+flat timing passed on it for the first time (setup +10.5 ps at the top and +27.7 ps across at SS,
+hold +3.7 ps across at FF). X8's full sign-off run was not made, and no release has been built
+from this form yet.
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
