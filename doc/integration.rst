@@ -150,6 +150,15 @@ with cells of its own. The partition's clock is propagated, so every arc of the 
 partition's insertion delay. The partition's own constraints give the spine 60% of the cycle
 outside each of its ports (``signoff/fec_lane.toml``).
 
+On main since release 1.1, three more rules apply to the model. The latency file gives the mean
+arrival behind the top's own driver of the clock pin (a BUFx4), which slows the partition's first
+clock stage by about 5 ps at SS. Every data input of the model carries a ``max_transition`` of 100
+ps, because the model's setup and hold times are scalars taken at the partition's own input slew,
+so the top must deliver its data inputs within that slew. The top's SDC gives each model an early
+cell derate of 0.89 and, at its ``core_clk`` pin, a clock uncertainty of 48 ps for setup and 19 ps
+for hold, which add the 5% derate of the partition's own tree that the model's checks leave out.
+Release 1.1 was built before these rules (runs/analysis.rst, Trials X6 and X7, Trial X8).
+
 The top's synthesis keeps ``fec_lane`` as a black box defined by the slow model, and the floorplan
 places the abstract. The clock tree of the top reads the mean arrival of each corner, so that the
 partitions' registers are clocked together with the top's registers on their paths. The global
