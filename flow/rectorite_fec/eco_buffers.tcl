@@ -10,13 +10,16 @@
 # or beside the net's driver where the endpoint is a partition pin, so that
 # the driver keeps the long wire. The top's timing runs in sessions of one
 # corner (clocks.tcl), so FLOW_STEP names the session:
-#   slow   buffers for the slow corner's hold, each endpoint only as many as
-#          its setup slack at SS allows; writes the setup slack of every
-#          endpoint near the margin for the next session; saves 5_2_5_eco
+#   slow   larger sizes for the drivers of pins near the slew limit at SS
+#          (slew_target below); buffers for the slow corner's hold, each
+#          endpoint only as many as its setup slack at SS allows; writes the
+#          setup slack of every endpoint near the margin for the next
+#          session; saves 5_2_5_eco
 #   fast   buffers for the fast corner's hold under the same setup bound,
 #          then global and detailed routing; saves 5_2_6_eco, on which
 #          eco.tcl runs its second round
-# Only the new cells move; fillers in their way are removed and placed again.
+# Only the new and resized cells move; fillers in their way are removed and
+# placed again.
 # Detailed routing then runs again on every data net, on its guides: on the
 # fourth pass, two incremental routes after buffer insertion stopped with
 # DRT-1231 on pins of nets that the step had not touched
@@ -48,6 +51,20 @@ set block_master fec_lane
 # written for the fast session; an endpoint not listed has more
 set setup_listed 100
 
+# Slew at SS under which the slow session brings every pin of the first
+# route, in ps, by larger sizes of the nets' drivers: 85% of the library's
+# 320 ps. The new detailed route below moves each slew again, and the second
+# round's Vt swaps cannot mend a driver that is already SLVT. On trial X8
+# the largest rise from the first route to the new one was 46.9 ps
+# (wire5459/A, 297.9 to 344.7 ps), 14.7% of the limit, and place7171/A
+# stayed at 327.3 ps behind a BUFx3 SLVT driver (runs/analysis.rst, section
+# Trial X8).
+set slew_target 272
+# The library's limit on every cell input, which the session puts back as
+# the design's limit after the search; the partition model's own 100 ps on
+# its data inputs stays the tighter one
+set slew_limit 320
+
 # -----------------------------------------------------------------------------
 # Procedures
 # -----------------------------------------------------------------------------
@@ -56,6 +73,111 @@ namespace eval eco_buffers {
   variable count [dict create]
   variable added 0
   variable new_cells {}
+  variable resized {}
+}
+
+# Drive of a cell name, as a number: INVx2 2, BUFx12f 12.5, NAND2x1p5 1.5,
+# BUFx4f 4.5; {} if the name is not of that form
+proc eco_buffers::drive {cell} {
+  if {![regexp {^(.*)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_([A-Z]+)$} $cell -> base whole part fast vt]} {
+    return {}
+  }
+  set value [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : "0.[string range $part 1 end]")}]
+  return [list $base $vt [expr {$value + ($fast eq "f" ? 0.5 : 0)}]]
+}
+
+# Larger sizes of a cell in its Vt, in order, none of them in the flow's
+# dont_use list
+proc eco_buffers::larger {cell} {
+  set parts [eco_buffers::drive $cell]
+  if {$parts eq {}} {
+    return {}
+  }
+  lassign $parts base vt value
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_property $lib_cell name]
+    set other [eco_buffers::drive $name]
+    if {$other eq {} || [lindex $other 0] ne $base || [lindex $other 2] <= $value} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend sizes [list $name [lindex $other 2]]
+    }
+  }
+  set names {}
+  foreach size [lsort -unique -real -index 1 $sizes] {
+    lappend names [lindex $size 0]
+  }
+  return $names
+}
+
+# Worst slew at the corner over the load pins of a driver's output nets
+proc eco_buffers::load_slew {inst} {
+  set worst 0.0
+  foreach out [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {$net eq {}} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# The driver of each net with a pin over the target slew takes the smallest
+# larger size that brings its loads under the target, or its largest if none
+# does. The pins are found under a design limit of the target, which is put
+# back to the library's 320 ps after. Returns {pins drivers resized left}.
+proc eco_buffers::upsize_slew {corner target} {
+  variable resized
+  set_max_transition $target [current_design]
+  set pins [eco_vt::slew_violators $corner]
+  set drivers [dict create]
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq {}} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell ref_name] ne $::block_master} {
+        dict set drivers [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach inst [dict keys $drivers] {
+    set old [get_property [get_cells $inst] ref_name]
+    set best $old
+    set best_slew [eco_buffers::load_slew $inst]
+    foreach name [eco_buffers::larger $old] {
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$name] 0]
+      set slew [eco_buffers::load_slew $inst]
+      if {$slew < $best_slew} {
+        set best $name
+        set best_slew $slew
+      }
+      if {$slew < $target} {
+        break
+      }
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$best] 0]
+    if {$best ne $old} {
+      lappend resized $inst
+      puts "eco_buffers: $inst $old -> $best, [format %.1f $best_slew] ps at its loads"
+    }
+  }
+  set left [llength [eco_vt::slew_violators $corner]]
+  set_max_transition $::slew_limit [current_design]
+  return [list [llength $pins] [dict size $drivers] [llength $resized] $left]
 }
 
 # Is the pin one of a partition's?
@@ -158,15 +280,26 @@ proc eco_buffers::rounds {corner prefix rounds} {
 
 # Fillers and decaps within reach of a new cell are removed, every other
 # cell is held, and the new cells are legalised.
-proc eco_buffers::legalise {prefix} {
+proc eco_buffers::legalise {prefix {moved {}}} {
   set block [ord::get_db_block]
   set reach_x [ord::microns_to_dbu 2.0]
   set reach_y [ord::microns_to_dbu 0.6]
   set new_cells {}
+  set free [dict create]
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_* [$inst getName]]} {
       lappend new_cells $inst
+      dict set free [$inst getName] 1
     }
+  }
+  set buffers [llength $new_cells]
+  foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "eco_buffers::legalise: no instance $name"
+    }
+    lappend new_cells $inst
+    dict set free $name 1
   }
   set cleared 0
   foreach inst [$block getInsts] {
@@ -187,7 +320,7 @@ proc eco_buffers::legalise {prefix} {
   }
   set kept {}
   foreach inst [$block getInsts] {
-    if {![string match ${prefix}_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
@@ -196,7 +329,7 @@ proc eco_buffers::legalise {prefix} {
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
-  return [list [llength $new_cells] $cleared]
+  return [list $buffers $cleared]
 }
 
 # -----------------------------------------------------------------------------
@@ -208,6 +341,12 @@ if {$step eq "slow"} {
   top_timing_figures 5_2_5_eco_before
   flow_write_figures 5_2_5_eco_before
   set ::flow::figures [dict create]
+
+  lassign [eco_buffers::upsize_slew slow $slew_target] pins drivers resized left
+  flow_figure eco_slew_target_ps $slew_target
+  flow_figure eco_slew_pins_over_target $pins
+  flow_figure eco_slew_drivers_upsized $resized
+  flow_figure eco_slew_pins_over_target_left $left
 
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_listed \
                       -group_path_count 100000 -endpoint_path_count 1] {
@@ -228,8 +367,8 @@ if {$step eq "slow"} {
   foreach name $left {
     puts "eco_buffers: slow: $name left under its margin (no setup room)"
   }
-  if {$added} {
-    lassign [eco_buffers::legalise eco_hold_s] cells cleared
+  if {$added || [llength $eco_buffers::resized]} {
+    lassign [eco_buffers::legalise eco_hold_s $eco_buffers::resized] cells cleared
     if {$cells != $added} {
       error "eco_buffers.tcl: $added buffers inserted, $cells found by name"
     }
