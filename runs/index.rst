@@ -57,6 +57,7 @@ X5b     rectorite_fec  ECO, final  +10.8       0.0        -1.6      n/a       0 
 X6      rectorite_fec  ECO, rnd 1  -11.7       -11.7      +3.1      n/a       n/a   n/a           analysis.rst, Trials X6 and X7 (trial, stopped)
 X7      rectorite_fec  ECO, final  +3.4        0.0        +4.0      0         0     n/a           analysis.rst, Trials X6 and X7 (trial)
 X8      rectorite_fec  ECO, final  +3.1        0.0        +2.7      0         0     n/a           analysis.rst, Trial X8 (trial)
+X9      rectorite_fec  ECO, final  +3.1        0.0        +3.8      0         0     n/a           analysis.rst, Trial X9 (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -82,7 +83,8 @@ on T15's routing, with sign-off's slack and hold at FF. X6 (commit 770218e) and 
 rebuild the top from its floorplan and from its clock tree on E2's views with the partition pins'
 new uncertainty; X6's figures are the flow's after its first ECO round, X7's are sign-off's, whose
 electrical check fails on 27 slew pins. X8 (aca1aeb) rebuilds the top from its floorplan with the
-partition model's input slew limit; its figures are sign-off's, one slew pin over.
+partition model's input slew limit; its figures are sign-off's, one slew pin over. X9 (a0da2b5)
+runs the ECO stage with larger drivers for the slew on X8's route; its figures are sign-off's.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at

@@ -59,8 +59,12 @@ the slew limit addresses. Trial X8 of main's form (commit aca1aeb, the top rebui
 floorplan on release 1.1's partition) passed sign-off's slack, clocks and SDC checks (setup +3.1 ps
 at SS, hold +2.7 ps at FF) and missed its electrical check on one pin (327.3 ps against 320 ps), and
 flat timing passed on it for the first time (setup +10.5 ps at the top and +27.7 ps across at SS,
-hold +3.7 ps across at FF). X8's full sign-off run was not made, and no release has been built
-from this form yet.
+hold +3.7 ps across at FF). X8's full sign-off run was not made. Trial X9 (commit a0da2b5, the
+ECO stage again on X8's route) gives the drivers of pins near the slew limit larger sizes before the
+ECO's new detailed route: its sign-off slack, clocks, SDC and electrical checks pass (setup +3.1 ps
+at SS, hold +3.8 ps at FF, no pin over the slew limit) and flat timing passes (setup +9.0 ps at the
+top and +27.0 ps across at SS, hold +4.0 ps at the top and +4.9 ps across at FF; runs/analysis.rst,
+section Trial X9). No release has been built from this form yet.
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
