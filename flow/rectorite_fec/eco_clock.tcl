@@ -502,8 +502,8 @@ proc eco_clock::flat_offset {corner} {
 }
 
 # The budgets of the lane and scan inputs as flat timing counts them, where
-# that is the later: the SDC's own, read by the session, moved by the offset
-# above. The scan inputs count in every mode that times them at 1 ns, since
+# that is the later, for setup, or the earlier, for hold: the SDC's own, read
+# by the session, moved by the offset above. The scan inputs count in every mode that times them at 1 ns, since
 # their chains run to the far partitions. Returns the offset in ps.
 proc eco_clock::flat_budget {corner} {
   set offset [eco_clock::flat_offset $corner]
@@ -512,6 +512,14 @@ proc eco_clock::flat_budget {corner} {
     if {$::mode ne "shift"} {
       set_input_delay {*}$::core -max [expr {$::test_share + $offset}] $::scan_inputs
     }
+  } elseif {$offset < 0} {
+    # Flat timing's budgets count earlier, so the inputs' data may change
+    # earlier too: hold takes the offset from the SDC's minimum delay of 0.
+    # Release 1.2's partitions were clocked 17.9 ps before their neighbours
+    # at SS, and flat timing found three lane inputs 3.4 ps short of hold
+    # at SS, where sign-off gave the top +5.1 ps (runs/release-1.2.rst).
+    set_input_delay {*}$::core -min $offset $::lanes
+    set_input_delay {*}$::core -min $offset $::scan_inputs
   }
   return $offset
 }
