@@ -118,9 +118,9 @@ their own M1, M2, M5 and M6 grid, which the top's M7 straps reach through their 
 
 The block's static IR drop is signed off with the bumps as ideal sources, at 1.9% for the top's
 grid and 0.5% for a partition, of the TT supply of 0.7 V at peak power (Specification, section
-12.7). Any drop in the package comes on top. The sign-off runs of release 1.1 gave 0.408% on VDD and
-0.376% on VSS for the partition and 0.719% and 0.659% for the top, 1.13% and 1.04% summed per rail
-(runs/release-1.1.rst). All these figures rest on the assumed macro power of section 10 and are
+12.7). Any drop in the package comes on top. The sign-off runs of release 1.2 gave 0.408% on VDD and
+0.376% on VSS for the partition and 0.758% and 0.682% for the top, 1.17% and 1.06% summed per rail
+(runs/release-1.2.rst). All these figures rest on the assumed macro power of section 10 and are
 estimates.
 
 4 Partition views in the top
@@ -150,14 +150,15 @@ with cells of its own. The partition's clock is propagated, so every arc of the 
 partition's insertion delay. The partition's own constraints give the spine 60% of the cycle
 outside each of its ports (``signoff/fec_lane.toml``).
 
-On main since release 1.1, three more rules apply to the model. The latency file gives the mean
+Since release 1.2, three more rules apply to the model. The latency file gives the mean
 arrival behind the top's own driver of the clock pin (a BUFx4), which slows the partition's first
 clock stage by about 5 ps at SS. Every data input of the model carries a ``max_transition`` of 100
 ps, because the model's setup and hold times are scalars taken at the partition's own input slew,
 so the top must deliver its data inputs within that slew. The top's SDC gives each model an early
 cell derate of 0.89 and, at its ``core_clk`` pin, a clock uncertainty of 48 ps for setup and 19 ps
 for hold, which add the 5% derate of the partition's own tree that the model's checks leave out.
-Release 1.1 was built before these rules (runs/analysis.rst, Trials X6 and X7, Trial X8).
+Release 1.1 was built before these rules, release 1.2 with them (runs/analysis.rst, Trials X6 and
+X7, Trial X8; runs/release-1.2.rst).
 
 The top's synthesis keeps ``fec_lane`` as a black box defined by the slow model, and the floorplan
 places the abstract. The clock tree of the top reads the mean arrival of each corner, so that the
@@ -282,7 +283,7 @@ Ports                 Chains               Flops                        Length
 ``scan_out`` is split the same way. The partition's chains were traced on its first-pass final
 netlist (runs/fec_lane-route.rst, section 6), and the second pass has the same 9,011 registers
 (section 7 there). The top's own chains hold 1,718 and 1,717 flops on the final netlist of
-release 1.1, traced and shifted by ``make scan-shift`` (runs/release-1.1.rst).
+release 1.2, traced and shifted by ``make scan-shift`` (runs/release-1.2.rst).
 
 9 Hand-off views
 ================
@@ -326,14 +327,14 @@ macro timing                                the kit's macro Liberty exists at 0.
                                             is used at every corner with a 10% derate (Specification,
                                             section 12.4)
 partition power, 89.1 mW at TT              workload activity, 73.8 mW of it in the macros' Liberty
-                                            (runs/release-1.1.rst)
-top power, 729.0 mW at TT                   the partitions' own power, 712.9 mW of the total
-                                            (runs/release-1.1.rst)
+                                            (runs/release-1.2.rst)
+top power, 731.5 mW at TT                   the partitions' own power, 712.9 mW of the total
+                                            (runs/release-1.2.rst)
 partition static drop (section 3.3)         the macro power above (runs/fec_lane-route.rst, section 7)
 ==========================================  ==========================================================
 
-Both levels are signed off in release 1.1 (runs/release-1.1.rst): timing at every corner in both
+Both levels are signed off in release 1.2 (runs/release-1.2.rst): timing at every corner in both
 modes, clock latency and skew at the ports, power, static drop, DRC and LVS. The top's own scan
 chains (two of 1,718 and 1,717 flops), the gate-level BIST of all 112 macros on the final netlists
-and the idle-power ratio (11.09%) pass. One figure stays open: the flat timing across the levels
-(``signoff/pending``).
+and the idle-power ratio (11.20%) pass. One figure stays open: the flat timing across the levels,
+which misses hold at SS on three lane inputs by up to 3.4 ps (``signoff/pending``).

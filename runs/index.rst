@@ -58,6 +58,10 @@ X6      rectorite_fec  ECO, rnd 1  -11.7       -11.7      +3.1      n/a       n/
 X7      rectorite_fec  ECO, final  +3.4        0.0        +4.0      0         0     n/a           analysis.rst, Trials X6 and X7 (trial)
 X8      rectorite_fec  ECO, final  +3.1        0.0        +2.7      0         0     n/a           analysis.rst, Trial X8 (trial)
 X9      rectorite_fec  ECO, final  +3.1        0.0        +3.8      0         0     n/a           analysis.rst, Trial X9 (trial)
+T21     rectorite_fec  placement   +9.1        0.0        -57.0     0         n/a   2,688         release-1.2.rst
+T22     rectorite_fec  clock tree  -54.7       -532.3     +6.6      n/a       n/a   3,406         release-1.2.rst
+T23     rectorite_fec  global rte  -11.1       -36.1      +10.1     0         n/a   3,562         release-1.2.rst
+T24     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     3,571         release-1.2.rst
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -85,6 +89,10 @@ new uncertainty; X6's figures are the flow's after its first ECO round, X7's are
 electrical check fails on 27 slew pins. X8 (aca1aeb) rebuilds the top from its floorplan with the
 partition model's input slew limit; its figures are sign-off's, one slew pin over. X9 (a0da2b5)
 runs the ECO stage with larger drivers for the slew on X8's route; its figures are sign-off's.
+T21 to T24 are the top of release 1.2 (commit a0da2b5, runs/release-1.2.rst) on E2's views, from
+one build in a fresh clone; the partition of that build equals E2 again. T21's hold is at FF before
+the clock tree, T22's setup is after the clock tree's repair and its hold at FF after the hold
+session, T23's hold at FF after the global route's hold session, and T24's figures are sign-off's.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at

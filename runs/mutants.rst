@@ -589,3 +589,19 @@ Gate-level simulation, coverage and ``make idle-power`` were not run on the new 
 is the idle-power script's run, and its power window is unchanged (``power_from_ns`` 59.5,
 ``power_to_ns`` 4059.5), but the script also requires the whole run to pass on the final netlists.
 The scratch copies of the RTL for mutants 91, 92 and 110 were made outside the repository.
+
+9.8 Release 1.2
+---------------
+
+The sign-off runs of release 1.2 (runs/release-1.2.rst) ran this bench: they drew the same mutants
+and left the same survivors, 26 of 30 and 16 of 20 in the partition (7, 19, 22, 29; 99, 102, 104,
+109) and 27 of 30 and 19 of 20 in the top (4, 9, 12; 110). Gate-level simulation (24 of 24 runs at
+each level), coverage (99.8% of lines and 99.7% of branches in the top, 100% and 100% in the
+partition) and ``make idle-power`` (11.20%) passed on it there, so section 9.7 no longer holds for
+release 1.2's netlists.
+
+Survivor 4 changes the age at which a decode slot stops counting rotations from 7 to 5. The RTL's
+own assertion in ``syndrome_update.sv`` (``slot %0d of boundary age %0d busy at rotation``) holds
+that no slot is busy at a rotation with an age of 4 or more, and it held in every bench run, so a
+busy slot's age stays at 4 or below there, and the mutant differs only once an age passes 5. Whether an idle slot's age is read
+anywhere was not traced, and the mutant was not proved equivalent.

@@ -19,16 +19,16 @@ rectorite_fec,bench_cycles,6101
 rectorite_fec,bench_payload_gbps,444
 rectorite_fec,bench_power_from_ns,1831.5
 rectorite_fec,bench_power_to_ns,4135.5
-rectorite_fec,cell_area_um2,3214.23
+rectorite_fec,cell_area_um2,3570.64
 rectorite_fec,core_area_um2,261147
 rectorite_fec,die_area_um2,263455
 rectorite_fec,excepted_endpoints,16
 rectorite_fec,exceptions,6
-rectorite_fec,hold_slack_ns,0.004024
+rectorite_fec,hold_slack_ns,0.004048
 rectorite_fec,max_delays_ns,1
 rectorite_fec,period_ns,1
-rectorite_fec,power_mw,728.965
-rectorite_fec,setup_slack_ns,0.003256
+rectorite_fec,power_mw,731.519
+rectorite_fec,setup_slack_ns,0.004208
 rectorite_fec,synth_cells,13994
 rectorite_fec,timed_endpoints,16193
-rectorite_fec,wire_length_um,392995
+rectorite_fec,wire_length_um,463413
