@@ -62,6 +62,7 @@ T21     rectorite_fec  placement   +9.1        0.0        -57.0     0         n/
 T22     rectorite_fec  clock tree  -54.7       -532.3     +6.6      n/a       n/a   3,406         release-1.2.rst
 T23     rectorite_fec  global rte  -11.1       -36.1      +10.1     0         n/a   3,562         release-1.2.rst
 T24     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     3,571         release-1.2.rst
+X10     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     n/a           analysis.rst, Trial X10 (trial)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -93,6 +94,8 @@ T21 to T24 are the top of release 1.2 (commit a0da2b5, runs/release-1.2.rst) on 
 one build in a fresh clone; the partition of that build equals E2 again. T21's hold is at FF before
 the clock tree, T22's setup is after the clock tree's repair and its hold at FF after the hold
 session, T23's hold at FF after the global route's hold session, and T24's figures are sign-off's.
+X10 (87ae7bd) runs the ECO stage with the inputs' hold budget moved by flat timing's offset on a
+copy of T24's detailed route; its figures are sign-off's.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at
