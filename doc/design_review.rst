@@ -334,8 +334,11 @@ holds has the severity none.
        then applies a control-port reset 600 cycles into another run and checks CTRL, an ignored
        START, STATUS at edges 2,560 and 2,566, and that a ``lane_sob`` at edge 2,564 is ignored and
        one at 2,565 is taken. The core-reset part fails on a copy of the RTL whose partitions keep
-       their BIST running through a core reset. The control-port part was not run on a broken
-       copy.
+       their BIST running through a core reset. The control-port part fails on a copy whose
+       control-port reset loads the running flag into ``waiting`` instead of 0
+       (``STATUS 0x000001f0 at edge 2566``), and passes on one whose column start copies have lost
+       that reset, which no master that is reset with the port can reach (runs/mutants.rst,
+       section 9.9).
    * - 28
      - The four column start copies are equal registers with the same input as
        ``start_request``, which is not kept. ``opt_merge`` merges copy 3 into it, so the

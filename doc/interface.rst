@@ -400,8 +400,10 @@ The following table gives the cases in which a reset meets BIST or a control-por
        handshake.
    * - Control read or write during ``axi_rst_n``
      - A handshake at the first or second ``ctl_clk`` edge after ``axi_rst_n`` falls may still be
-       performed, but its response can be lost. From the third edge every ready and valid output
-       is 0 and nothing is accepted, so the master must be reset with the port.
+       performed, but its response can be lost. One at the third edge still completes at the pins,
+       since the ready outputs are 1 in the cycle before it, but its write is not performed. After
+       the third edge every ready and valid output is 0 and nothing is accepted, so the master must
+       be reset with the port.
    * - COUNT_CLEAR or START written just before a core reset
      - The request acts in the core cycle after the write or not at all, and is never replayed
        after the release.

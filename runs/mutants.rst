@@ -605,3 +605,68 @@ own assertion in ``syndrome_update.sv`` (``slot %0d of boundary age %0d busy at 
 that no slot is busy at a rotation with an age of 4 or more, and it held in every bench run, so a
 busy slot's age stays at 4 or below there, and the mutant differs only once an age passes 5. Whether an idle slot's age is read
 anywhere was not traced, and the mutant was not proved equivalent.
+
+9.9 Control-port reset during BIST on a broken copy
+---------------------------------------------------
+
+The reset run checks a control-port reset applied 600 cycles into a BIST run (design review case
+27). This part was run on scratch copies of the RTL outside the repository, each with one change in
+``bist_control.sv`` and with the RTL's own assertions compiled out as in the check's mutant
+netlist. The bench was built with the bench check's own Verilator command
+(``build/signoff/rectorite_fec/bench/build.log.cmd``), with every RTL file taken from the copy, and
+each copy was run as the check runs it:
+
+.. code-block:: text
+
+   obj/bench +verilator+seed+1 +test=reset +seed=3 +verilator+rand+reset+2 +period_ns=1
+
+The following table gives the copies and their results.
+
+================  ================================================================  ===========
+Copy              Change                                                            Result
+================  ================================================================  ===========
+unchanged         none                                                              BENCH PASS
+running kept      ``waiting`` loads ``running`` at a control-port reset instead     BENCH FAIL
+                  of 0
+START taken       ``start_accept`` is ``start_write & !waiting``, so a START is     BENCH FAIL
+                  taken while only the core's running flag is set
+column copies     the four ``start_copy`` registers lose their control-port reset   BENCH PASS
+================  ================================================================  ===========
+
+The runs printed:
+
+.. code-block:: text
+
+   unchanged, column copies
+   FIGURE cycles 33730
+   BENCH PASS
+
+   running kept, START taken
+   BENCH FAIL cycle 22638: STATUS 0x000001f0 at edge 2566 of a BIST run cut by a control-port reset, expected lanes 4 to 7 locked alone
+   BENCH FAIL cycle 25534: register 0x008 reads 0x000006ff, expected 0x000000ff (mask 0xffffffff)
+   FIGURE cycles 33730
+   BENCH FAIL (2 errors)
+
+In the first failing copy the control domain keeps the run after the reset and takes its result. In
+the second the START written after the reset is accepted, the lanes ignore it because their own run
+goes on, and the result of that run is taken in the same way. BIST_BUSY then still reads 1 at edge
+2,566, and BIST_DONE and BIST_PASS are set after the run.
+
+The column copies load ``start_accept``, which is 0 while BIST_BUSY is 1, so they are already 0 at
+any control-port reset that meets a run. Without their reset they differ from the RTL only when the
+handshake of a START falls at the third ``ctl_clk`` edge after ``axi_rst_n`` falls. The control
+domain is reset at that edge and the write is not performed, but the copies take it and start the
+lanes alone. A master that is reset with the port (Interface specification, section 5.3) drives no
+valid at that edge, and the bench's master drops its valids at once. A scratch test that held
+AWVALID and WVALID of a START up to that edge showed AWREADY and WREADY still at 1 there. The
+unchanged RTL passed it, and on the copy every lane stopped, as in:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3459: lane 0: 768 rows never left, first row 0 of block 0
+
+That test lies outside the port's rules and was not added to the bench, which was not changed.
+Interface specification section 5.3 said that nothing is accepted from the third edge, while the
+handshake at that edge completes at the pins and its write is dropped. The section now says so. No
+run of the bench within those rules can see the lost reset of the column copies. The other eleven
+runs, gate-level simulation and the mutants check were not run on these copies.

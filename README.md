@@ -104,8 +104,10 @@ Known weaknesses of the verification so far:
   five rotations) and 12 (about 2^31 corrected bits in one lane).
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
-- The control-port reset during BIST (`+test=reset`, design review case 27) was not run on a broken
-  copy of the RTL; its core-reset part was, and failed as it should.
+- Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
+  copies of the RTL as they should. A copy whose BIST column start copies lose their control-port
+  reset still passes, because no START can reach them while the master is reset with the port
+  (runs/mutants.rst, section 9.9).
 
 The following table compares the targets with the measured results.
 
