@@ -632,12 +632,24 @@ module rectorite_fec_tb;
   // Word 244 is three words past the cut-off, yet early enough that a decode
   // selected at once would clear its codeword before the rotation, so a
   // missing cut-off shows as an unflagged row.
+  //
+  // Block 1 holds an error in row 127, column 100, so codeword 127 of (0, 1)
+  // is still PENDING when that boundary is released, and its bank then forms
+  // (6, 7). Block 7 holds an error in row 127, column 50 + k, whose formation
+  // is written after the rotation, when no other selectable codeword is
+  // pending. A selection of the newest boundary before that write takes the
+  // old state, and the formation's state write makes the codeword PENDING
+  // again while its first decode is in the loop, so the bit is flipped twice
+  // and CORRECTED is off.
   localparam int IDLE_WINDOW   = 4000;
   localparam int IDLE_SETTLE   = 64;
   localparam int CUTOFF_WORD   = 240;
   localparam int CUTOFF_BLOCK  = 2;
   localparam int CUTOFF_PAIRS  = 16;
   localparam int CORRECT_WORD  = 244;
+  localparam int STALE_BLOCK   = 1;
+  localparam int STALE_COLUMN  = 100;
+  localparam int LATE_COLUMN   = 50;
 
   task automatic test_idle();
     block_plan plan;
@@ -685,6 +697,10 @@ module rectorite_fec_tb;
         plan.add_error(32 + 2 * j, 4 + 7 * j);
         plan.add_error(33 + 2 * j, 4 + 7 * j);
       end
+      plan = tx[k].plans[STALE_BLOCK];
+      plan.add_error(ROWS - 1, STALE_COLUMN);
+      plan = tx[k].plans[CUTOFF_BLOCK + 5];
+      plan.add_error(ROWS - 1, LATE_COLUMN + k);
       start_stream(k, stream_start);
     end
     write_ctrl_at(stream_start + (CUTOFF_BLOCK + 5) * WORDS + CORRECT_WORD, CTRL_RESET);
