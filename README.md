@@ -100,8 +100,12 @@ Known weaknesses of the verification so far:
   the top's 110 change clock edges, macro accesses or a view that nothing reads before it is
   replaced; probes inside the partition showed all six, but `signoff`'s design check refuses a
   bench that reaches inside the design, so they stay. 29, 99 and 9 need the output stage's store
-  of late flips (below), and no test was found for 102, 4 (a decode slot busy through more than
-  five rotations) and 12 (about 2^31 corrected bits in one lane).
+  of late flips (below). For 102 the idle run now catches the late hold's age test inverted in
+  bank 2, where a codeword of the newest boundary is selected during the hold and decoded twice,
+  but the draw inverts it in bank 3 alone, whose rotation in that run comes with the decode loop in
+  the other phase, so 102 survives. Survivor 4 changes only slot ages that no slot holding a flip
+  reached in any run (a probe, not a proof), and 12 needs about 2^31 corrected bits in one lane
+  (runs/mutants.rst, section 9.10).
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
