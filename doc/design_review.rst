@@ -71,8 +71,8 @@ says where a check still fails or nothing covers the case.
      - The gate-level check of ``signoff`` runs every bench run on the synthesized and the final
        netlist from three random starts and from all ones, which fill the memories as well as the
        registers. Every run passed in the partition's sign-off run (runs/fec_lane-route.rst, section
-       7), and 24 of 24 passed in the top's sign-off run of release 1.2, which runs the partitions'
-       RTL inside the top's netlist (runs/release-1.2.rst).
+       7), and 24 of 24 passed in the top's sign-off run of release 1.3, which runs the partitions'
+       RTL inside the top's netlist (runs/release-1.3.rst).
        ``+test=bist`` runs BIST before traffic and then clean streams, and ``+test=sync`` starts
        clean streams from reset and puts ``lane_sob`` at word 100 of lane 1. Both compare the counts
        and flags with the bench's model.
@@ -85,8 +85,8 @@ says where a check still fails or nothing covers the case.
        The divider is reset by the core reset alone and holds ``axi_clk`` low meanwhile.
      - ``+test=reset`` clocks the bench master by ``ctl_clk`` and releases ``core_rst_n`` in each of
        two adjacent cycles. It passes on the RTL and in the gate-level runs of both sign-off runs.
-       In the top's sign-off run of release 1.2 the control port, timed against ``ctl_clk`` at its
-       pin, meets setup and hold at SS, TT and FF with the rest of the top (runs/release-1.2.rst).
+       In the top's sign-off run of release 1.3 the control port, timed against ``ctl_clk`` at its
+       pin, meets setup and hold at SS, TT and FF with the rest of the top (runs/release-1.3.rst).
    * - 7
      - Decodes selected at word 239 queue five flips for W1, and the last read-modify-write falls
        after the rotation, so word 0 leaves uncorrected. A (W2, W3) decode at word 250 clears the
@@ -118,9 +118,9 @@ says where a check still fails or nothing covers the case.
      - serious
      - Every register that holds still in idle is behind a clock gate (Specification, section 6).
      - Passes. ``make idle-power`` reads the activity of ``+test=idle`` and ``+test=workload`` into
-       the final netlists and sign-off parasitics of release 1.2 and gives 11.20% against 15%,
+       the final netlists and sign-off parasitics of release 1.3 and gives 11.20% against 15%,
        21.36 of 190.66 mW of standard-cell power at TT with 15.96 mW of the idle figure in the clock
-       network (runs/release-1.2.rst); release 1.1 gave 11.09%. On release 1.0 it gave 17.16%, while the update units' clock
+       network (runs/release-1.3.rst), as release 1.2 did; release 1.1 gave 11.09%. On release 1.0 it gave 17.16%, while the update units' clock
        gate stayed open for the forming reset until a block landed; the gate now opens for it only
        in its first cycle (case 16 to 20). The clock trunks of both levels still run in idle.
    * - 10
@@ -143,9 +143,9 @@ says where a check still fails or nothing covers the case.
      - minor
      - A checkerboard of bumps, with an M9 landing strap under each bump joined to the M8 straps of
        its rail.
-     - The top's sign-off run of release 1.2 gives a static drop at the workload's power of
+     - The top's sign-off run of release 1.3 gives a static drop at the workload's power of
        0.758% on VDD and 0.682% on VSS, the worst over the whole die, against 1.9%
-       (runs/release-1.2.rst). Each rail is fed at 2,744 points on the M9
+       (runs/release-1.3.rst). Each rail is fed at 2,744 points on the M9
        fingers under its 56 bumps (signoff/rectorite_fec.sources.toml, written by
        flow/bump_map.tcl), so the drop within 80 um of each edge is no larger. That strip was not
        read on its own.
@@ -268,7 +268,7 @@ holds has the severity none.
        carries the changed gate, on all 4 chains of 2,253 flops (``make
        scan-shift-lane``, runs/fec_lane-route.rst, section 8), and on releases 1.1 and 1.2, built on
        it, all 34 chains of the top shift with the partitions' netlists inside
-       (runs/release-1.2.rst).
+       (runs/release-1.3.rst).
    * - 21
      - Fabric slot reset against ``core_reset_n`` at assertion and release.
      - none

@@ -118,9 +118,9 @@ their own M1, M2, M5 and M6 grid, which the top's M7 straps reach through their 
 
 The block's static IR drop is signed off with the bumps as ideal sources, at 1.9% for the top's
 grid and 0.5% for a partition, of the TT supply of 0.7 V at peak power (Specification, section
-12.7). Any drop in the package comes on top. The sign-off runs of release 1.2 gave 0.408% on VDD and
+12.7). Any drop in the package comes on top. The sign-off runs of release 1.3 gave 0.408% on VDD and
 0.376% on VSS for the partition and 0.758% and 0.682% for the top, 1.17% and 1.06% summed per rail
-(runs/release-1.2.rst). All these figures rest on the assumed macro power of section 10 and are
+(runs/release-1.3.rst). All these figures rest on the assumed macro power of section 10 and are
 estimates.
 
 4 Partition views in the top
@@ -283,7 +283,7 @@ Ports                 Chains               Flops                        Length
 ``scan_out`` is split the same way. The partition's chains were traced on its first-pass final
 netlist (runs/fec_lane-route.rst, section 6), and the second pass has the same 9,011 registers
 (section 7 there). The top's own chains hold 1,718 and 1,717 flops on the final netlist of
-release 1.2, traced and shifted by ``make scan-shift`` (runs/release-1.2.rst).
+release 1.3, traced and shifted by ``make scan-shift`` (runs/release-1.3.rst).
 
 9 Hand-off views
 ================
@@ -327,14 +327,14 @@ macro timing                                the kit's macro Liberty exists at 0.
                                             is used at every corner with a 10% derate (Specification,
                                             section 12.4)
 partition power, 89.1 mW at TT              workload activity, 73.8 mW of it in the macros' Liberty
-                                            (runs/release-1.2.rst)
+                                            (runs/release-1.3.rst)
 top power, 731.5 mW at TT                   the partitions' own power, 712.9 mW of the total
-                                            (runs/release-1.2.rst)
+                                            (runs/release-1.3.rst)
 partition static drop (section 3.3)         the macro power above (runs/fec_lane-route.rst, section 7)
 ==========================================  ==========================================================
 
-Both levels are signed off in release 1.2 (runs/release-1.2.rst): timing at every corner in both
+Both levels are signed off in release 1.3 (runs/release-1.3.rst): timing at every corner in both
 modes, clock latency and skew at the ports, power, static drop, DRC and LVS. The top's own scan
-chains (two of 1,718 and 1,717 flops), the gate-level BIST of all 112 macros on the final netlists
-and the idle-power ratio (11.20%) pass. One figure stays open: the flat timing across the levels,
-which misses hold at SS on three lane inputs by up to 3.4 ps (``signoff/pending``).
+chains (two of 1,718 and 1,717 flops), the gate-level BIST of all 112 macros on the final netlists,
+the idle-power ratio (11.20%) and the flat timing across the levels (hold at SS +3.0 ps at the
+top, setup at SS +7.3 ps inside the partitions) pass.

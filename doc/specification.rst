@@ -722,13 +722,13 @@ A lane input crosses about 150 um of M7 to its port register. The placed top
 the lane inputs and 120.2 ps on the fabric outputs at SS. Both are estimates, with ideal clocks and
 placement parasitics.
 
-The routed top of release 1.2 (runs/release-1.2.rst) holds 24,240 placed cells of its own, 12,677
+The routed top of release 1.3 (runs/release-1.3.rst) holds 24,240 placed cells of its own, 12,677
 of them logic cells, with 3,571 um2 of cell area. With the eight partitions (58,741 placed cells
 each) the design has 494,168 placed cells and 112 SRAMs, against the plan's estimate of about
 212,000 instances, which followed from the partition estimate above. The lane and fabric wires
 cross the partitions on M7 once the global router takes the partitions as open on M7; on release
 1.0's route 314 of the 528 lane chains and 426 of the 518 fabric chains ran mostly on M7
-(runs/rectorite_fec-route.rst section 12). Release 1.2's final stage gives +4.2 ps of setup slack at
+(runs/rectorite_fec-route.rst section 12). Release 1.3's final stage gives +4.2 ps of setup slack at
 SS on the lane inputs and +124.0 ps on the fabric outputs, and its sign-off run finds no pin over the
 slew limit (worst 305.0 ps at SS).
 
@@ -786,12 +786,12 @@ fine pitch, so its own current travels only a few tens of micrometres. The top c
 of all eight partitions from the bumps through M9, M8 and M7. At the TT supply of 0.7 V the shares
 are 13.3 mV and 3.5 mV.
 
-The following table gives each level's worst static drop from its sign-off run of release 1.2, at
+The following table gives each level's worst static drop from its sign-off run of release 1.3, at
 the power of the workload run (1.0e-3 on seed 14), and their sum per rail at 1 and 1.25 times that
 power.
 
 ============  ===================  ===================  ======  ============
-Rail          Partition (a0da2b5)  Top (a0da2b5)        Sum     Sum at 1.25x
+Rail          Partition (2102d40)  Top (2102d40)        Sum     Sum at 1.25x
 ============  ===================  ===================  ======  ============
 VDD           0.41%                0.76%                1.17%   1.46%
 VSS           0.38%                0.68%                1.06%   1.32%
@@ -811,10 +811,10 @@ output control, the decode side's lane view and phase), and about 78 in the top 
 lock flags, FIFO pointers, BIST flags, divider, resets and the control port's handshake flags),
 about 1,360 flops in all. By the same estimate they cost about 1.5% to 2.2% of peak, which leaves
 most of the 15% to the clock tree above the gates and to leakage. Measured on the final netlists of
-release 1.2 with the sign-off parasitics and the testbench's idle and workload runs (``make
+release 1.3 with the sign-off parasitics and the testbench's idle and workload runs (``make
 idle-power``), the ratio is 11.20%, 21.36 of 190.66 mW at TT, and meets the target. Of the idle
 figure, 15.96 mW is the clock network, whose trunks at both levels still run; 74,331 of the 75,535
-register clock pins are stopped (runs/release-1.2.rst). Release 1.1, on the top's earlier
+register clock pins are stopped (runs/release-1.3.rst), as in release 1.2. Release 1.1, on the top's earlier
 flow, gave 11.09%; on release 1.0, before the update unit's gate opened for the forming reset only
 in its first cycle, the ratio was 17.16%.
 

@@ -63,6 +63,10 @@ T22     rectorite_fec  clock tree  -54.7       -532.3     +6.6      n/a       n/
 T23     rectorite_fec  global rte  -11.1       -36.1      +10.1     0         n/a   3,562         release-1.2.rst
 T24     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     3,571         release-1.2.rst
 X10     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     n/a           analysis.rst, Trial X10 (trial)
+T25     rectorite_fec  placement   +9.1        0.0        -57.0     0         n/a   2,688         release-1.3.rst
+T26     rectorite_fec  clock tree  -54.7       -532.3     +6.6      n/a       n/a   3,406         release-1.3.rst
+T27     rectorite_fec  global rte  -11.1       -36.1      +10.1     0         n/a   3,562         release-1.3.rst
+T28     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     3,571         release-1.3.rst
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the
@@ -95,7 +99,9 @@ one build in a fresh clone; the partition of that build equals E2 again. T21's h
 the clock tree, T22's setup is after the clock tree's repair and its hold at FF after the hold
 session, T23's hold at FF after the global route's hold session, and T24's figures are sign-off's.
 X10 (87ae7bd) runs the ECO stage with the inputs' hold budget moved by flat timing's offset on a
-copy of T24's detailed route; its figures are sign-off's.
+copy of T24's detailed route; its figures are sign-off's. T25 to T28 are the top of release 1.3
+(commit 2102d40, runs/release-1.3.rst), built in a fresh clone with the flow of X10. Its partition
+equals E2, and its top equals T21 to T23 through the detailed route and X10 after it.
 
 P1 to P3 ran on uncommitted RTL of the same day and are kept for the cause they showed: P1's paths
 were 37 to 50 cells deep in the decode side, which the RTL rework removed. P4 is the partition at

@@ -10,40 +10,39 @@ staircase blocks. The kit is ASAP7 and the target is sign-off at 1.0 GHz.
 
 ![rectorite_fec after routing](runs/pictures/rectorite_fec_final.png)
 
-The picture shows the top of release 1.2 after routing: the eight `fec_lane` partitions in two rows
+The picture shows the top of release 1.3 after routing: the eight `fec_lane` partitions in two rows
 of four, the spine between them with the lane input registers, row assembly, column merges and
 control port, the lane pins on the south edge and the fabric pins on the north edge, and the top's
 power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
 
 ## Status
 
-This is **release 1.2, commit a0da2b5** (runs/release-1.2.rst). Both levels were built to GDS in
-a fresh clone on 2026-12-26 and 27: the partition by `make lane-handoff`, the first step of `make
-signoff`, from 22:28 to 00:32 (the clone moved from b6ef52c to a0da2b5 during it, a change of the
-top's ECO script alone), then `make signoff SIGNOFF_OPTIONS=--record` at a0da2b5 from 00:32,
-without a restart. `signoff run --release` ran at both levels on the same build:
+This is **release 1.3, commit 2102d40** (runs/release-1.3.rst). Both levels were built to GDS in
+a fresh clone on 2026-12-27 by one `make signoff SIGNOFF_OPTIONS=--record THREADS=8`, from 05:45,
+without a restart, and `signoff run --release` ran at both levels on the same build:
 
 - `SIGNOFF PASS fec_lane: 28 passed`; `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
-  passed`. The partition equals that of release 1.1 and of its third pass (runs/fec_lane-route.rst,
-  section 8): its stages repeat exactly.
-- `SIGNOFF PASS rectorite_fec: 30 passed`; `signoff run --release` gives `SIGNOFF PASS
-  rectorite_fec: 31 passed` (its first run was stopped by the out-of-memory killer and ran again).
-- The own checks on the final netlists: Vt share, floorplan targets, the partition model check,
-  scan shift (4 and 34 chains), reset state, the BIST of all 112 macros and the idle-power ratio
-  (11.20% against 15%) pass. Flat timing fails on hold at SS alone: three lane inputs into the
-  top's input registers miss by up to 3.4 ps (7.35 ps in all), while setup passes at the top
-  (+18.1 ps) and across (+20.9 ps) and hold passes at FF (runs/release-1.2.rst, section 3). So the
-  design is signed off by `signoff` at both levels but does not meet every target of the
-  specification.
+  passed`. The partition equals that of releases 1.1 and 1.2 and of its third pass
+  (runs/fec_lane-route.rst, section 8): its stages repeat exactly.
+- `SIGNOFF PASS rectorite_fec: 30 passed`. Its `signoff run --release` had not ended when this
+  was written.
+- The own checks on the final netlists pass: Vt share, floorplan targets, the partition model
+  check, scan shift (4 and 34 chains), reset state, the BIST of all 112 macros, flat timing across
+  both levels (hold at SS +3.0 ps at the top, setup at SS +7.3 ps inside, +18.1 ps at the top and
+  +20.9 ps across) and the idle-power ratio (11.20% against 15%).
 
-Release 1.1 was commit e415a2b (runs/release-1.1.rst), on the same partition and the top's earlier
-flow: the same sign-off verdicts, the idle ratio at 11.09%, and flat timing failing by -22.3 ps
-(setup at the top), -50.1 ps (setup across) and -5.4 ps (hold across at FF). Release 1.0 was commit
-54c98f6 (runs/release-1.0.rst).
+So the design is signed off by `signoff` at both levels and meets every target of the
+specification that the project measures. The items still open, with their figures, are listed in
+`signoff/pending` and below.
 
-Every open item is listed with its figure in `signoff/pending`.
+Release 1.2 was commit a0da2b5 (runs/release-1.2.rst), with the same sign-off verdicts and figures,
+and flat timing failing on hold at SS by -3.4 ps on three lane inputs. Release 1.3's top flow adds
+one change to it: where flat timing's budgets count earlier than the SDC's, the ECO stage gives the
+lane and scan inputs that offset as their minimum input delay, so the slow sessions repair their
+hold as flat timing judges it (commit 87ae7bd, trial X10 in runs/analysis.rst). Release 1.1 was
+commit e415a2b (runs/release-1.1.rst) and release 1.0 commit 54c98f6 (runs/release-1.0.rst).
 
-Release 1.2's top flow differs from release 1.1's in these ways, each tried first on release 1.1's
+Release 1.2's top flow differed from release 1.1's in these ways, each tried first on release 1.1's
 partition in trials X6 to X9 (runs/analysis.rst): the partitions' clock branches are balanced
 against their neighbours on the routed top; the lane and scan inputs are closed against flat
 timing's setup budget; hold buffers are placed for each corner, judged on the extraction, with a new
@@ -55,10 +54,10 @@ leave out; the views' latency counts the partition's first clock stage behind th
 setup repair keeps the placement's repeaters; and every data input of the partition model has a
 100 ps slew limit.
 
-Since release 1.2, main (commit 87ae7bd) also closes the lane and scan inputs' hold against flat
-timing's budget where that counts earlier than the SDC's, the cause of release 1.2's flat-timing
-miss. It was tried in one session on release 1.2's final database (runs/release-1.2.rst, section 3)
-and has not yet been run through the flow.
+Since release 1.3, main has changed the bench, the records and the documents, and no design,
+constraint or flow file. The idle run's second stream also checks the late hold of the newest
+boundary (runs/mutants.rst, section 9.10), and both draws, the bench and coverage passed on it.
+Gate-level simulation was not rerun on that bench.
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
@@ -90,13 +89,14 @@ Known weaknesses of the verification so far:
   clean rebuild of the top gives an equivalent layout, not the same one. `optimize_mirroring`,
   the stage's last step, gave the same orientations in four runs on the same database (1 and 12
   threads), so the difference arises earlier in the stage; its source is open. The partition's
-  stages repeat exactly (releases 1.1 and 1.2 reproduced its third pass). Release 1.2's top and
+  stages repeat exactly (releases 1.1, 1.2 and 1.3 reproduced its third pass). Release 1.2's top and
   trial X9's, built from the same inputs, have equal figures through the clock-tree stage and
-  differ from the global route on.
+  differ from the global route on. Release 1.3's top repeated release 1.2's byte for byte through
+  the detailed route, so the stage does not always differ.
 - Mutant survivors (runs/mutants.rst, section 9): the idle run now follows each lane through a
   decoded block, a forming reset in idle and a stream whose CORRECT returns after the word-240
   cut-off, which catches the top's survivors 91 and 92 (draws on that bench: partition 26 of 30
-  and 16 of 20, top 27 of 30 and 19 of 20, also in release 1.2's sign-off runs). The partition's survivors 7, 19, 22, 104 and 109 and
+  and 16 of 20, top 27 of 30 and 19 of 20, also in the sign-off runs of releases 1.2 and 1.3). The partition's survivors 7, 19, 22, 104 and 109 and
   the top's 110 change clock edges, macro accesses or a view that nothing reads before it is
   replaced; probes inside the partition showed all six, but `signoff`'s design check refuses a
   bench that reaches inside the design, so they stay. 29, 99 and 9 need the output stage's store
@@ -118,37 +118,37 @@ The following table compares the targets with the measured results.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
-| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, release 1.2, a0da2b5 |
-| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.2, a0da2b5 |
-| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, release 1.2, a0da2b5 |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 (pass) | top sign-off run, release 1.2, a0da2b5 |
-| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.2, a0da2b5 |
-| Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.2, a0da2b5 |
-| Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.2, a0da2b5 |
-| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, release 1.2, a0da2b5 |
-| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, release 1.2, a0da2b5 |
-| Partition power at TT, workload | | 89.11 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, release 1.2, a0da2b5 |
-| Partition clock | slew at most 60 ps at TT | latency 349 ps at SS, skew 72 ps, slew 56.8 ps, port skew 40.3 ps | partition sign-off run, release 1.2, a0da2b5 |
-| Partition size | about 25,000 cells, corrected after the first synthesis | 49,499 at synthesis, 58,741 placed cells after routing (45,631 logic cells) | partition sign-off run, release 1.2, a0da2b5 |
-| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2) | partition sign-off run, release 1.2, a0da2b5 |
-| Top setup WNS, func SS / TT / FF | 0 | +4.2 / +114.3 / +171.8 ps | top sign-off run, release 1.2, a0da2b5 |
-| Top hold WNS, func SS / TT / FF | 0 | +5.1 / +9.7 / +4.0 ps (shift mode the same) | top sign-off run, release 1.2, a0da2b5 |
-| Top slew | at most 320 ps | 0 pins over, worst 305.0 ps at SS | top sign-off run, release 1.2, a0da2b5 |
-| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 32.2 ps at TT, port skew 23.8 ps (core_clk) and 40.5 ps (axi_clk) at SS, mean arrival 951.6 ps (core_clk) at SS (pass) | top sign-off run, release 1.2, a0da2b5 |
-| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, release 1.2, a0da2b5 |
-| Top static drop at the workload's power | at most 1.9% | 0.76% VDD, 0.68% VSS | top sign-off run, release 1.2, a0da2b5 |
-| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.17% and 1.46%, VSS 1.06% and 1.32% (estimates, see below) | both sign-off runs, release 1.2, a0da2b5 |
-| Top power at TT, workload | | 731.5 mW (712.9 mW in the partitions) | top sign-off run, release 1.2, a0da2b5 |
-| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, release 1.2, a0da2b5 |
-| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 24,240 placed cells after routing (3,571 um2) | top sign-off run, release 1.2, a0da2b5 |
-| Whole design | about 212,000 instances | 494,168 placed cells (8 x 58,741 and 24,240), 377,725 logic cells; 112 SRAMs | both sign-off runs, release 1.2, a0da2b5 |
-| SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | release 1.2, a0da2b5 |
-| Idle standard-cell power | at most 15% of the workload's | 11.20% (21.36 of 190.66 mW at TT; pass) | `make idle-power`, release 1.2, a0da2b5; runs/release-1.2.rst |
-| Flat timing across the levels | met | setup passes (+18.1 ps top, +20.9 ps across, +7.3 ps inside at SS); hold -3.4 ps at SS (top, three lane inputs, 7.35 ps in all), passes at FF (+4.1 ps top, +6.3 ps across) (open) | `make flat-timing`, release 1.2, a0da2b5; runs/release-1.2.rst |
-| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.2, a0da2b5 |
-| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.2, a0da2b5 |
-| Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.67 ps at TT, 1.38 ps at FF (pass) | `make lib-check`, release 1.2, a0da2b5 |
-| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +4.2 / +124.0 ps | flow figures of the top's final stage at SS, release 1.2, a0da2b5 |
+| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, release 1.3, 2102d40 |
+| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.3, 2102d40 |
+| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, release 1.3, 2102d40 |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 (pass) | top sign-off run, release 1.3, 2102d40 |
+| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.3, 2102d40 |
+| Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.3, 2102d40 |
+| Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.3, 2102d40 |
+| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, release 1.3, 2102d40 |
+| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, release 1.3, 2102d40 |
+| Partition power at TT, workload | | 89.11 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, release 1.3, 2102d40 |
+| Partition clock | slew at most 60 ps at TT | latency 349 ps at SS, skew 72 ps, slew 56.8 ps, port skew 40.3 ps | partition sign-off run, release 1.3, 2102d40 |
+| Partition size | about 25,000 cells, corrected after the first synthesis | 49,499 at synthesis, 58,741 placed cells after routing (45,631 logic cells) | partition sign-off run, release 1.3, 2102d40 |
+| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2) | partition sign-off run, release 1.3, 2102d40 |
+| Top setup WNS, func SS / TT / FF | 0 | +4.2 / +114.3 / +171.8 ps | top sign-off run, release 1.3, 2102d40 |
+| Top hold WNS, func SS / TT / FF | 0 | +5.1 / +9.7 / +4.0 ps (shift mode the same) | top sign-off run, release 1.3, 2102d40 |
+| Top slew | at most 320 ps | 0 pins over, worst 305.0 ps at SS | top sign-off run, release 1.3, 2102d40 |
+| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 32.2 ps at TT, port skew 23.8 ps (core_clk) and 40.5 ps (axi_clk) at SS, mean arrival 951.6 ps (core_clk) at SS (pass) | top sign-off run, release 1.3, 2102d40 |
+| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, release 1.3, 2102d40 |
+| Top static drop at the workload's power | at most 1.9% | 0.76% VDD, 0.68% VSS | top sign-off run, release 1.3, 2102d40 |
+| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.17% and 1.46%, VSS 1.06% and 1.32% (estimates, see below) | both sign-off runs, release 1.3, 2102d40 |
+| Top power at TT, workload | | 731.5 mW (712.9 mW in the partitions) | top sign-off run, release 1.3, 2102d40 |
+| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, release 1.3, 2102d40 |
+| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 24,240 placed cells after routing (3,571 um2) | top sign-off run, release 1.3, 2102d40 |
+| Whole design | about 212,000 instances | 494,168 placed cells (8 x 58,741 and 24,240), 377,725 logic cells; 112 SRAMs | both sign-off runs, release 1.3, 2102d40 |
+| SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | release 1.3, 2102d40 |
+| Idle standard-cell power | at most 15% of the workload's | 11.20% (21.36 of 190.66 mW at TT; pass) | `make idle-power`, release 1.3, 2102d40; runs/release-1.3.rst |
+| Flat timing across the levels | met | setup +7.3 ps inside, +18.1 ps top, +20.9 ps across at SS; hold +17.5 / +3.0 / +11.0 ps at SS and +2.1 / +4.1 / +6.3 ps at FF (inside / top / across), both modes (pass) | `make flat-timing`, release 1.3, 2102d40; runs/release-1.3.rst |
+| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.3, 2102d40 |
+| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.3, 2102d40 |
+| Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.67 ps at TT, 1.38 ps at FF (pass) | `make lib-check`, release 1.3, 2102d40 |
+| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +4.2 / +124.0 ps | flow figures of the top's final stage at SS, release 1.3, 2102d40 |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
 rails hang from the top's grid. Static drop scales with the current, so 1.25 times the workload's
