@@ -5,9 +5,8 @@ Release 1.3
 Release 1.3 is commit 2102d40. Its flow equals that of commit 87ae7bd, whose ECO stage closes the
 lane and scan inputs' hold against flat timing's budget where that counts earlier than the SDC's,
 the cause of release 1.2's flat-timing miss (runs/release-1.2.rst, section 3; runs/analysis.rst,
-Trial X10). Both sign-off runs pass, ``signoff run --release`` passes on the partition, and every own
-check passes, flat timing included. The top's release run had not ended when this record was
-written. This record gives the procedure, each verdict and the figures.
+Trial X10). Both sign-off runs pass, ``signoff run --release`` passes at both levels, and every own
+check passes, flat timing included. This record gives the procedure, each verdict and the figures.
 
 1 Procedure
 ===========
@@ -35,7 +34,7 @@ Partition sign-off run                 SIGNOFF PASS fec_lane: 28 passed (08:03 t
 Top, synthesis to GDS                  08:03 to 10:55
 Partition release run                  SIGNOFF PASS fec_lane: 29 passed (08:48 to 09:38)
 Top sign-off run                       SIGNOFF PASS rectorite_fec: 30 passed (10:55 to 11:48)
-Top release run                        running from 11:25, no verdict yet
+Top release run                        SIGNOFF PASS rectorite_fec: 31 passed (11:25 to 13:04)
 Partition Vt share, floorplan targets  pass (``check-vt``, 4.6% SLVT; ``check-floorplan``)
 Partition model check                  pass (``lib-check``, ``lib-check-fails``), largest 2.25 ps
 Scan shift, both levels                pass (``scan-shift``, ``scan-shift-fails``), 4 and 34 chains
@@ -170,7 +169,7 @@ SDC of both modes and grid, and the top's GDS, netlist, SPEF, SDC of both modes,
 with their checksums under the commit's name (SHA256SUMS).
 
 Both ``signoff run --release`` runs ran beside the make target, the partition's on 3 jobs from
-08:48 to 09:38 beside the top's flow, and the top's on 4 jobs from 11:25, which had not ended when this record was written. No process
+08:48 to 09:38 beside the top's flow, and the top's on 4 jobs from 11:25 to 13:04. No process
 was stopped or restarted.
 Trial X10 (runs/analysis.rst) ran the same ECO stage on a copy of release 1.2's route in another
 clone, and the partition's and top's mutant draws of section 9.10 of runs/mutants.rst ran on

@@ -24,8 +24,8 @@ without a restart, and `signoff run --release` ran at both levels on the same bu
 - `SIGNOFF PASS fec_lane: 28 passed`; `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
   passed`. The partition equals that of releases 1.1 and 1.2 and of its third pass
   (runs/fec_lane-route.rst, section 8): its stages repeat exactly.
-- `SIGNOFF PASS rectorite_fec: 30 passed`. Its `signoff run --release` had not ended when this
-  was written.
+- `SIGNOFF PASS rectorite_fec: 30 passed`; `signoff run --release` gives `SIGNOFF PASS
+  rectorite_fec: 31 passed`.
 - The own checks on the final netlists pass: Vt share, floorplan targets, the partition model
   check, scan shift (4 and 34 chains), reset state, the BIST of all 112 macros, flat timing across
   both levels (hold at SS +3.0 ps at the top, setup at SS +7.3 ps inside, +18.1 ps at the top and
