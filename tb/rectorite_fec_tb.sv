@@ -641,19 +641,38 @@ module rectorite_fec_tb;
   // old state, and the formation's state write makes the codeword PENDING
   // again while its first decode is in the loop, so the bit is flipped twice
   // and CORRECTED is off.
-  localparam int IDLE_WINDOW   = 4000;
-  localparam int IDLE_SETTLE   = 64;
-  localparam int CUTOFF_WORD   = 240;
-  localparam int CUTOFF_BLOCK  = 2;
-  localparam int CUTOFF_PAIRS  = 16;
-  localparam int CORRECT_WORD  = 244;
-  localparam int STALE_BLOCK   = 1;
-  localparam int STALE_COLUMN  = 100;
-  localparam int LATE_COLUMN   = 50;
+  //
+  // Such a selection is granted only in the loop's current phase. Bank 3
+  // only ever holds boundaries with an odd sequence number, and in this
+  // stream the loop is in the even phase at both rotations that make one of
+  // them newest. CORRECT is therefore cleared again at word 244 of block 8,
+  // whose row 127 holds an error, so codeword 127 of (7, 8) in bank 3 is
+  // still PENDING when the lanes are disabled. A third stream then runs with
+  // CORRECT set. Its block 0 has an odd sequence number, and the decode of
+  // its one error crosses only into the forming boundary, which leaves the
+  // loop in the odd phase with no work. Block 4 forms its boundary in bank 3
+  // and holds an error in row 127, which must be corrected once.
+  localparam int IDLE_WINDOW    = 4000;
+  localparam int IDLE_SETTLE    = 64;
+  localparam int CUTOFF_WORD    = 240;
+  localparam int CUTOFF_BLOCK   = 2;
+  localparam int CUTOFF_PAIRS   = 16;
+  localparam int CORRECT_WORD   = 244;
+  localparam int STALE_BLOCK    = 1;
+  localparam int STALE_COLUMN   = 100;
+  localparam int LATE_COLUMN    = 50;
+  localparam int PENDING_BLOCK  = 8;
+  localparam int PENDING_COLUMN = 70;
+  localparam int THIRD_BLOCKS   = 5;
+  localparam int PHASE_ROW      = 16;
+  localparam int PHASE_COLUMN   = 80;
+  localparam int NEWEST_COLUMN  = 20;
+  localparam int FLIGHT_START   = 86;
 
   task automatic test_idle();
     block_plan plan;
     longint    stream_start;
+    longint    flight_end;
 
     power_up();
     expect_register(ADDR_ID, ID_VALUE);
@@ -701,6 +720,8 @@ module rectorite_fec_tb;
       plan.add_error(ROWS - 1, STALE_COLUMN);
       plan = tx[k].plans[CUTOFF_BLOCK + 5];
       plan.add_error(ROWS - 1, LATE_COLUMN + k);
+      plan = tx[k].plans[PENDING_BLOCK];
+      plan.add_error(ROWS - 1, PENDING_COLUMN + k);
       start_stream(k, stream_start);
     end
     write_ctrl_at(stream_start + (CUTOFF_BLOCK + 5) * WORDS + CORRECT_WORD, CTRL_RESET);
@@ -711,8 +732,79 @@ module rectorite_fec_tb;
       model[k].resume_after_cutoff();
     end
     apply_ctrl(CTRL_RESET);
+
+    // CORRECT cleared after block 8's cut-off
+    write_ctrl_at(stream_start + PENDING_BLOCK * WORDS + CORRECT_WORD, 32'h0000_02FF);
+    apply_ctrl(32'h0000_02FF);
     drain();
     check_counters("idle");
+
+    // third stream, CORRECT set
+    set_lane_enable(8'h00);
+    clear_counters();
+    write_ctrl(32'h0000_0300);
+    set_lane_enable(8'hFF);
+    @(posedge ctl_clk);
+    stream_start = cycle + 8;
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, THIRD_BLOCKS, 0);
+      plan = tx[k].plans[0];
+      plan.add_error(PHASE_ROW + k, PHASE_COLUMN + k);
+      plan = tx[k].plans[THIRD_BLOCKS - 1];
+      plan.add_error(ROWS - 1, NEWEST_COLUMN + k);
+      tx[k].block_limit = THIRD_BLOCKS;
+      start_stream(k, stream_start);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, THIRD_BLOCKS - 1, WORDS - 1);
+    end
+    wait_cycles(IDLE_SETTLE);
+    check_counters("idle, third stream");
+
+    // decodes in flight at a lane clear
+    //
+    // From both resets, so that the decode timing does not depend on the
+    // steps before. Block 0 holds two errors in every row and column, and
+    // its row decodes cross into the forming boundary for hundreds of cycles.
+    // LANE_ENABLE is cleared right after the block and set again, and the new
+    // stream's block 0 must leave unflagged. A decode side that kept the old
+    // blocks valid writes a crossing picked just before the new state reaches
+    // it after the one-cycle forming reset, and that row is flagged. Such
+    // picks fall in 8 of every 13 cycles, and FLIGHT_START is inside a run.
+    power_up();
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, 1, 0);
+      plan = tx[k].plans[0];
+      for (int r = 0; r < ROWS; r++) begin
+        plan.add_error(r, (37 * r + 11) % COLUMNS);
+        plan.add_error(r, (37 * r + 75) % COLUMNS);
+      end
+      tx[k].block_limit = 1;
+    end
+    start_all_streams(0);
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, 0, WORDS - 1);
+    end
+    flight_end = cycle;
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].hold        = 1;
+      tx[k].block_limit = 1 << 30;
+    end
+    set_lane_enable(8'h00);
+    clear_counters();
+    set_lane_enable(8'hFF);
+    if (cycle + 8 > flight_end + FLIGHT_START) begin
+      fail("bench setup: LANE_ENABLE set again too late for the new stream");
+    end
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      push_plans(k, 1 + LEAVE_DISTANCE, 0);
+      start_stream(k, flight_end + FLIGHT_START);
+    end
+    drain();
+    check_counters("idle, clear in flight");
   endtask
 
   // ---------------------------------------------------------------------------
