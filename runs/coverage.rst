@@ -100,6 +100,40 @@ unreachable from the ports, which is not proved. The arms of
 parity-only crossing write in the workload run alone, while the merged file gives the function's
 block 628,824 hits and each arm none.
 
+A third attempt, on the bench and RTL of commit 4a6624b, bounded the store from the RTL and then
+searched for it at random. Only decodes of (W1, W2) flip bits of W1, and from word 208 the scheduler
+grants them one at a time, each with at most two flips into W1. Such a flip crosses into a released
+boundary, so no conflict can hold it back, and the engine of W1 never meets a landing write or a
+leaving read. The last grant comes no later than three cycles after word 238 enters the port stage.
+Its flips reach the queue seven to nine cycles after the grant, and the engine starts the last of
+them no later than ten cycles after it. At full rate the engine closes fourteen cycles after that
+grant, so the last start comes at least four cycles, two flips, before the close. A gap in the lane
+input after word 238 only widens this margin. A misplaced ``lane_sob``, a lost synchronization,
+LANE_ENABLE at 0 and BIST all clear every valid bit, so the store drops the flips that it takes then.
+A scratch lane testbench with a probe on the output stage, kept outside the repository, ran
+4,860,000 blocks (2.17e9 cycles) on four cores in about two hours, 1,020,000 of them with
+``DECODERS`` at 6. Error patterns were aimed at the leaving block (4 to 63 two-error column
+codewords, some held back by row errors in the next blocks, with three- and five-error codewords
+and background errors), and gaps, CORRECT toggles between words 200 and 244, misplaced
+``lane_sob``, short LANE_ENABLE drops, BIST starts and sync losses were random. The probe was first
+seen to fail on a scratch copy of the RTL whose engine closes at word 244, where it counted 34 real
+flips taken in 1,500 blocks. On the RTL the store took no real flip, and it dropped 1,971 flips
+taken after a clear. The following table gives the closest approach.
+
+=========================================  ============
+Figure                                     Value
+=========================================  ============
+Blocks checked with W1 real and no clear   2,818,993
+Real flips taken by the store              0
+Queue of W1 at word 208, at most           4
+Queue of W1 at words 240 and 250, at most  1
+Queue of W1 at word 253, at most           0
+Last start on W1 before the close, least   4 cycles (3,253 blocks)
+=========================================  ============
+
+The store is therefore unreachable from the ports with this RTL by an argument that is not a formal
+proof, and ``output_flip_store_unreached`` stays open with it.
+
 4 Cross-check
 =============
 

@@ -55,9 +55,10 @@ setup repair keeps the placement's repeaters; and every data input of the partit
 100 ps slew limit.
 
 Since release 1.3, main has changed the bench, the records and the documents, and no design,
-constraint or flow file. The idle run's second stream also checks the late hold of the newest
-boundary (runs/mutants.rst, section 9.10), and both draws, the bench and coverage passed on it.
-Gate-level simulation was not rerun on that bench.
+constraint or flow file. The idle run also checks the late hold of the newest boundary in two banks
+and a lane clear with decodes in flight (runs/mutants.rst, sections 9.10 and 9.12). Both draws, the
+bench, coverage and gate-level simulation on release 1.3's final netlists pass on that bench, and
+the idle ratio on them is 11.20% (21.36 of 190.66 mW).
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
@@ -73,9 +74,10 @@ Known weaknesses of the verification so far:
   from that channel.
 - The assertion of `syndrome_banks.sv` has no reset to wait for, so it is checked from the first
   edge; the other assertions hold from their unit's first reset.
-- No run reaches the output stage's store of late flips for the leaving block, and a directed
-  search found no input that does (runs/coverage.rst section 3); it may be unreachable, which is
-  not proved.
+- No run reaches the output stage's store of late flips for the leaving block. Three attempts,
+  the last a random search of 4,860,000 blocks, found no input that does, and the RTL leaves the
+  leaving block's last write at least 4 cycles before it closes (runs/coverage.rst section 3). The
+  store may be unreachable, which is not proved.
 - The partition's timing model has no earliest clock-to-output: each output's arc is its latest
   one, which exceeds the earliest arrival by up to 30.4 ps at SS, 20.3 ps at TT and 14.9 ps at FF
   (`scan_out[0]`, lib-check on release 1.1). Release 1.1's top SDC derates both alike by 0.95,
@@ -93,19 +95,15 @@ Known weaknesses of the verification so far:
   trial X9's, built from the same inputs, have equal figures through the clock-tree stage and
   differ from the global route on. Release 1.3's top repeated release 1.2's byte for byte through
   the detailed route, so the stage does not always differ.
-- Mutant survivors (runs/mutants.rst, section 9): the idle run now follows each lane through a
-  decoded block, a forming reset in idle and a stream whose CORRECT returns after the word-240
-  cut-off, which catches the top's survivors 91 and 92 (draws on that bench: partition 26 of 30
-  and 16 of 20, top 27 of 30 and 19 of 20, also in the sign-off runs of releases 1.2 and 1.3). The partition's survivors 7, 19, 22, 104 and 109 and
-  the top's 110 change clock edges, macro accesses or a view that nothing reads before it is
-  replaced; probes inside the partition showed all six, but `signoff`'s design check refuses a
-  bench that reaches inside the design, so they stay. 29, 99 and 9 need the output stage's store
-  of late flips (below). For 102 the idle run now catches the late hold's age test inverted in
-  bank 2, where a codeword of the newest boundary is selected during the hold and decoded twice,
-  but the draw inverts it in bank 3 alone, whose rotation in that run comes with the decode loop in
-  the other phase, so 102 survives. Survivor 4 changes only slot ages that no slot holding a flip
-  reached in any run (a probe, not a proof), and 12 needs about 2^31 corrected bits in one lane
-  (runs/mutants.rst, section 9.10).
+- Mutant survivors (runs/mutants.rst, section 9): the draws on the current bench catch 26 of 30
+  and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12; the sign-off
+  runs of release 1.3 ran an older bench and gave 26, 16, 27 and 19). The partition's survivors 7,
+  19, 22, 104 and 109 change clock edges or macro accesses whose results nothing reads; probes
+  inside the partition showed all five, but `signoff`'s design check refuses a bench that reaches
+  inside the design, so they stay. 29, 99 and 9 need the output stage's store of late flips
+  (above), and 29 also does nothing from the all-ones start state that the check uses. Survivor 4
+  changes only slot ages that no slot holding a flip reached in any run (a probe, not a proof), and
+  12 needs about 2^31 corrected bits in one lane.
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
