@@ -174,3 +174,41 @@ was stopped or restarted.
 Trial X10 (runs/analysis.rst) ran the same ECO stage on a copy of release 1.2's route in another
 clone, and the partition's and top's mutant draws of section 9.10 of runs/mutants.rst ran on
 main's later bench beside this build; none of these touched the clone.
+
+6 Sign-off on the later bench
+=============================
+
+The bench changed after the release (runs/mutants.rst, sections 9.10 and 9.12), while the design,
+constraint and flow files did not. The release's clone, with its build, was therefore moved to
+commit 104a8fa and both sign-off runs were repeated on the release's layout, side by side and each
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/fec_lane.toml -j 5 --out build/signoff_s13/fec_lane
+   signoff run signoff/rectorite_fec.toml -j 8 --out build/signoff_s13/rectorite_fec
+
+Both passed, from 16:04 to 16:27 and to 16:41:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rectorite_fec: 31 passed; not applicable: frozen, antenna, faults
+
+The layout figures equal section 2's. The following table gives the figures of the bench that
+changed.
+
+==========================  ===================  ===================  ===================  ===================
+Figure                      fec_lane, release    fec_lane, 104a8fa    rectorite_fec,       rectorite_fec,
+                                                                      release              104a8fa
+==========================  ===================  ===================  ===================  ===================
+Mutants, all                26 of 30             26 of 30             27 of 30             27 of 30
+Mutants, control            16 of 20             17 of 20             19 of 20             20 of 20
+Lines, branches covered     100%, 100%           100%, 100%           99.8%, 99.7%         99.8%, 99.7%
+Gate-level runs             24 of 24             24 of 24             24 of 24             24 of 24
+Bench runs, simulation      12 of 12             12 of 12, 28.0 s     12 of 12             12 of 12, 27.3 s
+==========================  ===================  ===================  ===================  ===================
+
+The idle-power script, run on the release's netlists with this bench (runs/mutants.rst, section
+9.12), gave 11.20% as before. ``signoff run --release`` and the make target's own steps other than
+the idle ratio were not repeated on this bench.
