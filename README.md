@@ -96,8 +96,9 @@ Known weaknesses of the verification so far:
   differ from the global route on. Release 1.3's top repeated release 1.2's byte for byte through
   the detailed route, so the stage does not always differ.
 - Mutant survivors (runs/mutants.rst, section 9): the draws on the current bench catch 26 of 30
-  and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12; the sign-off
-  runs of release 1.3 ran an older bench and gave 26, 16, 27 and 19). The partition's survivors 7,
+  and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12, and both
+  sign-off runs on release 1.3's layout with that bench; release 1.3's own runs ran an older bench
+  and gave 26, 16, 27 and 19). The partition's survivors 7,
   19, 22, 104 and 109 change clock edges or macro accesses whose results nothing reads; probes
   inside the partition showed all five, but `signoff`'s design check refuses a bench that reaches
   inside the design, so they stay. 29, 99 and 9 need the output stage's store of late flips
@@ -118,8 +119,8 @@ The following table compares the targets with the measured results.
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
 | Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, release 1.3, 2102d40 |
 | Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.3, 2102d40 |
-| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 16 of 20 (pass) | partition sign-off run, release 1.3, 2102d40 |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 (pass) | top sign-off run, release 1.3, 2102d40 |
+| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 17 of 20 (pass) | partition sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 20 of 20 (pass) | top sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
 | RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.3, 2102d40 |
 | Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.3, 2102d40 |
 | Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.3, 2102d40 |
