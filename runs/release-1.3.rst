@@ -210,5 +210,17 @@ Bench runs, simulation      12 of 12             12 of 12, 28.0 s     12 of 12  
 ==========================  ===================  ===================  ===================  ===================
 
 The idle-power script, run on the release's netlists with this bench (runs/mutants.rst, section
-9.12), gave 11.20% as before. ``signoff run --release`` and the make target's own steps other than
-the idle ratio were not repeated on this bench.
+9.12), gave 11.20% as before. Both ``signoff run --release`` runs were then repeated at commit
+1880d77, whose bench is that of 104a8fa, at the lowest priority beside a CI run, from 16:42:
+
+.. code-block:: text
+
+   signoff run signoff/fec_lane.toml --release -j 4 --out build/signoff_s13/fec_lane_release
+   SIGNOFF PASS fec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/rectorite_fec.toml --release -j 6 --out build/signoff_s13/rectorite_fec_release
+   SIGNOFF PASS rectorite_fec: 31 passed; not applicable: frozen, antenna, faults
+
+They ended at 17:13 and 17:34, with the figures of the table above (mutants 26 of 30 and 17 of 20,
+27 of 30 and 20 of 20). The make target's own steps other than the idle ratio (scan shift, reset
+state, BIST on the final netlist, flat timing, the partition's model, Vt and floorplan checks) were
+not repeated, since none of them reads the idle run.
