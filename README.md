@@ -56,9 +56,10 @@ setup repair keeps the placement's repeaters; and every data input of the partit
 
 Since release 1.3, main has changed the bench, the records and the documents, and no design,
 constraint or flow file. The idle run also checks the late hold of the newest boundary in two banks
-and a lane clear with decodes in flight (runs/mutants.rst, sections 9.10 and 9.12). Both draws, the
-bench, coverage and gate-level simulation on release 1.3's final netlists pass on that bench, and
-the idle ratio on them is 11.20% (21.36 of 190.66 mW).
+and a lane clear with decodes in flight (runs/mutants.rst, sections 9.10 and 9.12). On release 1.3's
+layout with that bench, both levels' `signoff run`, with and without `--release`, give SIGNOFF PASS
+at commits 104a8fa and 1880d77 (runs/release-1.3.rst, section 6), and the idle ratio is 11.20%
+(21.36 of 190.66 mW).
 
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
