@@ -101,6 +101,9 @@ $(BUILD)/hash/gds: $(BUILD)/6_final.odb FORCE
 -include flow/coverage.mk
 -include flow/bench_model.mk
 
+# Unit and activity testbenches, and the sign-off survivors that they catch
+-include flow/unit.mk
+
 # Update-unit registers under the release's clock gate and the working tree's
 -include flow/gate_equivalence.mk
 
@@ -392,7 +395,8 @@ SIGNOFF_LANE_RUN := \
 SIGNOFF_LANE_STEPS := \
   "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
   "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
-  "lib_check|$(MAKE) lib-check lib-check-fails"
+  "lib_check|$(MAKE) lib-check lib-check-fails" \
+  "unit_tests|$(MAKE) unit-tests unit-tests-fails UNIT_JOBS=2"
 SIGNOFF_TOP_STEPS := \
   "top_signoff|signoff run signoff/rectorite_fec.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out build/signoff/rectorite_fec"
 SIGNOFF_NETLIST_STEPS := \
@@ -429,6 +433,8 @@ signoff:
 # ci-coverage: the RTL line and branch coverage of the bench (at least 90%
 # each), the bench against the model's decoder outcomes, and the failing
 # cases of both.
+# ci-unit: the unit and activity testbenches, each survivor case that they
+# must catch, and the script's failing cases.
 # ci-place: the partition through global placement, its gates and floorplan
 # targets with their failing cases, and the early sign-off run on the
 # placed database.
@@ -444,7 +450,8 @@ signoff:
 CI_CORES       ?= $(shell nproc)
 CI_THREADS     ?= 2
 CI_FLOW_JOBS   := $(shell echo $$(( $(CI_CORES) > 2 ? ($(CI_CORES) * 2 + 2) / 5 : 1 )))
-CI_BENCH_CORES := $(shell echo $$(( $(CI_CORES) > $(CI_FLOW_JOBS) ? $(CI_CORES) - $(CI_FLOW_JOBS) : 1 )))
+CI_UNIT_JOBS   := $(shell echo $$(( $(CI_CORES) > 7 ? $(CI_CORES) / 4 : 1 )))
+CI_BENCH_CORES := $(shell echo $$(( $(CI_CORES) > $(CI_FLOW_JOBS) + $(CI_UNIT_JOBS) ? $(CI_CORES) - $(CI_FLOW_JOBS) - $(CI_UNIT_JOBS) : 1 )))
 CI_LOGS        := build/ci
 
 # ci_step NAME COMMAND...: the command's output goes to its own log, and
@@ -458,13 +465,13 @@ CI_STEP = ci_step() { \
     echo "[ci] $$name FAILED after $$(( $$(date +%s) - start )) s: see $(CI_LOGS)/$$name.log"; return 1; \
   fi; }
 
-.PHONY: ci ci-parts ci-bench ci-coverage ci-place ci-top
+.PHONY: ci ci-parts ci-bench ci-coverage ci-unit ci-place ci-top
 .PHONY: ci-gates ci-floorplan ci-lane-early ci-scan-shift ci-four-state ci-top-level
 ci:
-	@echo "[ci] $(CI_CORES) cores: sign-off of the bench on $(CI_BENCH_CORES), the flow on $(CI_FLOW_JOBS) jobs, OpenROAD on $(CI_THREADS) threads"
+	@echo "[ci] $(CI_CORES) cores: sign-off of the bench on $(CI_BENCH_CORES), unit benches on $(CI_UNIT_JOBS), the flow on $(CI_FLOW_JOBS) jobs, OpenROAD on $(CI_THREADS) threads"
 	@$(MAKE) --no-print-directory -k -j $$(( $(CI_FLOW_JOBS) + 1 )) -O DESIGN=fec_lane THREADS=$(CI_THREADS) ci-parts
 
-ci-parts: ci-bench ci-top ci-place ci-coverage
+ci-parts: ci-bench ci-unit ci-top ci-place ci-coverage
 
 # Bench
 ci-bench:
@@ -473,6 +480,9 @@ ci-bench:
 
 ci-coverage:
 	@$(CI_STEP); ci_step coverage $(MAKE) coverage coverage-fails bench-model bench-model-fails COVERAGE_JOBS=1
+
+ci-unit:
+	@$(CI_STEP); ci_step unit $(MAKE) unit-tests unit-tests-fails UNIT_JOBS=$(CI_UNIT_JOBS)
 
 # Partition through global placement. The checks take the placed database
 # as it is (-o), since sub-makes that rehash the stages side by side would

@@ -337,13 +337,20 @@ No flip may reach a word that has already left, and no update may be lost on a r
 Two cut-offs, counted in words of L, ensure both:
 
 - the scheduler selects no codeword of (W1, W2) or (W2, W3) once word 240 of L has landed,
-- the data memory interface starts no read-modify-write on W1 once word 253 has landed.
+- the data memory interface starts no read-modify-write on W1 once word 254 of L has been
+  accepted, which at full rate is the cycle in which word 253 lands.
 
 From word 208 the scheduler selects codewords of (W1, W2) and (W2, W3) one at a time, and only when
 no decode of that boundary is in flight, which keeps the queue of W1 short at the cut-off. The
 cut-off at word 240 leaves 16 words, more than the 10-cycle loop, for every selected decode to
 deliver its flips and crossing updates before the rotation. Nothing aimed at W1 or (W1, W2) is
 outstanding at a rotation, which an assertion checks.
+
+The store relies on these cut-offs in two ways. The queue of X is taken only until word 255 of L is
+accepted, when the SRAM of X becomes the landing SRAM, so a flip for word 255 of X that is still
+queued then is dropped. A flip that enters the store after its word has left keeps its entry and is
+applied to the same word of the block that the SRAM holds next. Assertions in the RTL report the
+second case.
 
 4.9 Units
 ---------
@@ -415,6 +422,11 @@ fabric FIFO rows                            their write
 fabric output register                      a row at the FIFO head, or a slot valid
 counters                                    a nonzero increment, or a clear
 ==========================================  =============================================
+
+A forming reset is the stretch in which the STALE vector is set because W6 is not a real block
+(section 4.5). When ``cfg_enable`` falls in cycle n of an idle lane, the valid bits clear at n + 1,
+the decode side's view follows through its two stages, and the forming reset starts at n + 4, so the
+update unit's gate gives its one edge at n + 5.
 
 In idle only the clock tree above the gates, the lane state, the control domain and leakage draw
 power. Every gate is the integrated clock-gating cell behind the ``clock_gate`` wrapper, with
