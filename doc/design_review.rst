@@ -59,7 +59,10 @@ says where a check still fails or nothing covers the case.
      - Every clock gate stays open while its unit has work in flight.
      - ``+test=gaps`` runs all lanes at 1.0e-3 with random gaps of one cycle and of 2 to 48
        cycles. An assertion checks that every uncontended decode retires within 10 cycles of its
-       grant.
+       grant. A separate build of the bench with probes on every clock-gate cell and macro
+       (``make unit-tests``) checks that no gate or macro of a lane is active in the idle run's
+       window and that the update unit's gate gives its edge when a forming reset starts
+       (runs/mutants.rst, section 10).
    * - 5
      - After reset five banks and seven data SRAMs hold power-up contents. The first rotations
        release garbage boundaries, count six uncorrectable blocks a lane and miscorrect good bits of
@@ -99,7 +102,10 @@ says where a check still fails or nothing covers the case.
        the decodes of one boundary are selected from before the word-240 cut-off to after it.
        Twelve of them flip two bits each in words 0 and 2 of W1, and one codeword can be cleared by
        a (W2, W3) decode. Only received errors may stay, and every row and column that keeps one
-       must be flagged.
+       must be flagged. No run of the system bench reaches the output stage's store of late flips
+       (signoff/pending). The store's own unit bench (``make unit-tests``) fills it from W1 after
+       word 254 and from X, with a fifth flip waiting, and checks every leaving word
+       (runs/mutants.rst, section 10).
    * - 8
      - The syndrome engine with two full accumulator sets and a 128:1 read mux synthesized to
        20,741 cells against 9,000, and one decoder to 2,441 against 1,750. With the hold buffers of

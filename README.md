@@ -61,6 +61,12 @@ layout with that bench, both levels' `signoff run`, with and without `--release`
 at commits 104a8fa and 1880d77 (runs/release-1.3.rst, section 6), and the idle ratio is 11.20%
 (21.36 of 190.66 mW).
 
+Nine of the ten survivors of the sign-off draws are now caught by tests that `signoff` does not
+run: unit benches of the output stage and the saturating counter, and a build of the bench with
+probes on every clock-gate cell and macro (`make unit-tests`, runs/mutants.rst section 10). The
+specification states two hazards of the output stage's store that the unit bench showed outside the
+cut-offs, and no design file changed.
+
 The RTL was frozen at commit 7bc8c36. Every change since has its reason in runs/index.rst
 (section RTL freeze), and two changes of this pass were withdrawn again there.
 
@@ -75,10 +81,14 @@ Known weaknesses of the verification so far:
   from that channel.
 - The assertion of `syndrome_banks.sv` has no reset to wait for, so it is checked from the first
   edge; the other assertions hold from their unit's first reset.
-- No run reaches the output stage's store of late flips for the leaving block. Three attempts,
-  the last a random search of 4,860,000 blocks, found no input that does, and the RTL leaves the
-  leaving block's last write at least 4 cycles before it closes (runs/coverage.rst section 3). The
-  store may be unreachable, which is not proved.
+- No run of the system bench reaches the output stage's store of late flips for the leaving block.
+  Three attempts, the last a random search of 4,860,000 blocks, found no input that does, and the
+  RTL leaves the leaving block's last write at least 4 cycles before it closes (runs/coverage.rst
+  section 3). The store may be unreachable, which is not proved. The output stage's unit bench
+  fills the store and checks every leaving word (runs/mutants.rst section 10). Driven outside the
+  cut-offs, it showed that a flip for word 255 of the leaving block still queued at the rotation is
+  dropped, and that a flip stored after its word has left is applied to the block that its SRAM
+  holds next (Specification section 4.8).
 - The partition's timing model has no earliest clock-to-output: each output's arc is its latest
   one, which exceeds the earliest arrival by up to 30.4 ps at SS, 20.3 ps at TT and 14.9 ps at FF
   (`scan_out[0]`, lib-check on release 1.1). Release 1.1's top SDC derates both alike by 0.95,
@@ -96,16 +106,16 @@ Known weaknesses of the verification so far:
   trial X9's, built from the same inputs, have equal figures through the clock-tree stage and
   differ from the global route on. Release 1.3's top repeated release 1.2's byte for byte through
   the detailed route, so the stage does not always differ.
-- Mutant survivors (runs/mutants.rst, section 9): the draws on the current bench catch 26 of 30
+- Mutant survivors (runs/mutants.rst, sections 9 and 10): the sign-off draws catch 26 of 30
   and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12, and both
   sign-off runs on release 1.3's layout with that bench; release 1.3's own runs ran an older bench
-  and gave 26, 16, 27 and 19). The partition's survivors 7,
-  19, 22, 104 and 109 change clock edges or macro accesses whose results nothing reads; probes
-  inside the partition showed all five, but `signoff`'s design check refuses a bench that reaches
-  inside the design, so they stay. 29, 99 and 9 need the output stage's store of late flips
-  (above), and 29 also does nothing from the all-ones start state that the check uses. Survivor 4
-  changes only slot ages that no slot holding a flip reached in any run (a probe, not a proof), and
-  12 needs about 2^31 corrected bits in one lane.
+  and gave 26, 16, 27 and 19). `signoff` runs only the system bench, which may not reach inside the
+  design, so its figures keep ten survivors. `make unit-tests` catches nine of them: 7, 19, 22, 104
+  and 109 (clock edges or macro accesses that nothing reads) by probes in a separate build of the
+  bench, 29, 99 and 9 (the store of late flips) by the output stage's unit bench, and 12 (about
+  2^31 corrected bits) by the counter's unit bench. Survivor 4 has no test: it changes only slot
+  ages that no slot holding a flip reaches, which rests on reasoning and an RTL assertion, not a
+  proof.
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
@@ -122,6 +132,7 @@ The following table compares the targets with the measured results.
 | Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.3, 2102d40 |
 | Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 17 of 20 (pass) | partition sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
 | Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 20 of 20 (pass) | top sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
+| Sign-off survivors caught by the unit and activity benches | a test for every survivor | 9 of 10 (survivor 4 has none) | `make unit-tests`, 9ae6b2a (runs/mutants.rst, section 10) |
 | RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.3, 2102d40 |
 | Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.3, 2102d40 |
 | Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.3, 2102d40 |
@@ -190,11 +201,12 @@ make ci
 
 It runs, side by side on the machine's cores, `signoff` on the top's RTL and bench (lock, design,
 bench, mutants), the RTL line and branch coverage of the bench and the bench against the model's
-outcomes with their failing cases, the partition through global placement with the flow's own gates
+outcomes with their failing cases, the unit and activity benches with the survivor cases that they
+must catch and their failing cases, the partition through global placement with the flow's own gates
 (unconstrained endpoints, SDC names that match nothing, macro legality, supplies) and the floorplan
 targets with their failing cases, the partition's scan shift and reset-state simulations on its
 placed netlist with their failing cases, and `signoff run --early` on both levels. Each part writes
-build/ci/NAME.log. In a clean clone with an empty HOME it took 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
+build/ci/NAME.log. In a clean clone with an empty HOME it took 11.9 minutes on 15 cores (9ae6b2a, alone on the machine, the unit part 7.8 minutes of it), 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
 alone on the machine), 19.6 minutes on 12 cores (282789a, alone on the machine), 29.9 minutes on 6 cores (aca1aeb,
 beside two top flow runs), 27.1 minutes on 6 cores (7c0c787, beside an analysis run), 27 minutes on 6 cores (b5bd8bf, beside the release rebuild), 22.2 minutes on 8 cores (2300cdd), 27.7 on 6
 (54c98f6, beside the release run), 21.7 minutes on 8 cores (21eb1cb), 21.5 on 8
@@ -218,6 +230,7 @@ make gate-equivalence           # update-unit registers, release 1.0's clock gat
 make bench-model                # bench against the model's outcomes on further seeds
 make handoff                    # both levels' hand-off views, bump map and grids in build/handoff
 make coverage                   # RTL line and branch coverage of the bench
+make unit-tests                 # unit and activity benches, and the survivors they must catch
 make decoders                   # partition synthesis at DECODERS = 3 to 6
 python3 model/run_load.py --blocks 10000 --error-rate 1e-3 --seed 1
 ```
