@@ -72,7 +72,7 @@ $(TOP_BUILD)/hash/3_place: $(TOP_BUILD)/3_1_gplace.odb FORCE
 	$(call content_hash,$< $(LIBRARY_PLACE) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/place.tcl)
 
 $(TOP_BUILD)/hash/4_cts: $(TOP_BUILD)/3_place.odb $(TOP_VIEWS)/fec_lane_slow.latency $(TOP_VIEWS)/fec_lane_fast.latency FORCE
-	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/cts.tcl flow/rectorite_fec/hold.tcl)
+	$(call content_hash,$(filter-out FORCE,$^) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/cts.tcl flow/rectorite_fec/mirror.tcl flow/rectorite_fec/hold.tcl)
 
 $(TOP_BUILD)/hash/5_1_grt: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/eco_clock.tcl flow/rectorite_fec/grt.tcl flow/rectorite_fec/hold.tcl)
@@ -135,7 +135,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/hash/3_place
 # then the slow corner after global routing. The global route's balance
 # step loads both corners and touches core_clk's tree only.
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/hash/4_cts
-	$(call top_run,$(TOP_BUILD)/logs/4_1_cts.log,$(TOP_OPENROAD) flow/rectorite_fec/cts.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/4_0_cts.log,$(TOP_OPENROAD) flow/rectorite_fec/cts.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/4_1_cts.log,$(TOP_OPENROAD) flow/rectorite_fec/mirror.tcl)
 	$(call top_run,$(TOP_BUILD)/logs/4_cts.log,FLOW_SOURCE=4_1_cts FLOW_STAGE=4_cts FLOW_CORNER=fast $(TOP_OPENROAD) flow/rectorite_fec/hold.tcl)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/hash/5_1_grt

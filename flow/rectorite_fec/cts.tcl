@@ -1,8 +1,9 @@
 # =============================================================================
 # cts.tcl : rectorite_fec clock tree, partition clocks and repair
 # =============================================================================
-# Built and repaired at the slow corner alone (4_1_cts); hold.tcl repairs
-# hold at the fast corner in a session of its own (4_cts).
+# Built and repaired at the slow corner alone (4_0_cts), mirrored in
+# mirror.tcl (4_1_cts); hold.tcl repairs hold at the fast corner in a
+# session of its own (4_cts).
 source flow/lib/openroad.tcl
 source flow/rectorite_fec/clocks.tcl
 top_load 3_place slow
@@ -496,18 +497,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer
 top_repair_hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
+# Mirroring and the stage's figures follow in mirror.tcl, on this database.
 estimate_parasitics -placement
-flow_save 4_1_cts
+flow_save 4_0_cts
 flow_area_figures
-top_timing_figures 4_1_cts
-top_clock_figures 4_1_cts
-top_clock_tree_figures 4_1_cts
-top_lane_clock_figures
-top_port_register_figures
-flow_write_figures 4_1_cts
+top_timing_figures 4_0_cts
+flow_write_figures 4_0_cts
