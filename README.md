@@ -97,15 +97,13 @@ Known weaknesses of the verification so far:
   earlier (runs/analysis.rst, After release 1.0). Release 1.2's top SDC gives the partition models
   an early derate of 0.89 for it, and flat timing on release 1.2 passes hold at FF across the
   levels (+6.3 ps).
-- The top's clock-tree stage does not repeat exactly at its 12 threads: from a byte-equal
-  placement, two cells came out with the other orientation (runs/release-1.0.rst, section 5), so a
-  clean rebuild of the top gives an equivalent layout, not the same one. `optimize_mirroring`,
-  the stage's last step, gave the same orientations in four runs on the same database (1 and 12
-  threads), so the difference arises earlier in the stage; its source is open. The partition's
-  stages repeat exactly (releases 1.1, 1.2 and 1.3 reproduced its third pass). Release 1.2's top and
-  trial X9's, built from the same inputs, have equal figures through the clock-tree stage and
-  differ from the global route on. Release 1.3's top repeated release 1.2's byte for byte through
-  the detailed route, so the stage does not always differ.
+- The top's clock-tree stage did not always repeat at its 12 threads: from release 1.3's
+  placement, one of three runs mirrored one instance more, in the mirroring step of the tree's own
+  session (runs/rectorite_fec-route.rst, section 13). Mirroring now runs in a session of its own on
+  the saved tree, which gave release 1.3's database in every run, and a rebuild of the stage at
+  commit 09d5f10 wrote `4_1_cts.odb` and `4_cts.odb` byte-equal to release 1.3's. The cause inside
+  the tool was not traced. The partition's stages repeat exactly (releases 1.1, 1.2 and 1.3
+  reproduced its third pass).
 - Mutant survivors (runs/mutants.rst, sections 9 and 10): the sign-off draws catch 26 of 30
   and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12, and both
   sign-off runs on release 1.3's layout with that bench; release 1.3's own runs ran an older bench
