@@ -180,7 +180,8 @@ they are estimates.
 | `designs/` | the design file of each level |
 | `doc/` | specification, interface, integration notes, design review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | vectors from the model and the bad inputs that the project's checks must reject |
+| `tests/` | the project's own checks: coverage, scan and reset-state simulations, gate equivalence, unit and activity testbenches |
+| `tests/cases/` | vectors from the model, the survivor cases, and the bad inputs that the project's checks must reject |
 
 ## Tools
 
