@@ -100,9 +100,9 @@ Known weaknesses of the verification so far:
 - The top's clock-tree stage did not always repeat at its 12 threads: from release 1.3's
   placement, one of three runs mirrored one instance more, in the mirroring step of the tree's own
   session (runs/rectorite_fec-route.rst, section 13). Mirroring now runs in a session of its own on
-  the saved tree, which gave release 1.3's database in every run, and a rebuild of the stage at
-  commit 09d5f10 wrote `4_1_cts.odb` and `4_cts.odb` byte-equal to release 1.3's. The cause inside
-  the tool was not traced. The partition's stages repeat exactly (releases 1.1, 1.2 and 1.3
+  the saved tree, which gave release 1.3's database in every run. A rebuild of the top from
+  release 1.3's placement at commit 09d5f10 gave release 1.3's final database, DEF, netlist and SDC
+  byte for byte, its SPEF and GDS but for their dates. The cause inside the tool was not traced. The partition's stages repeat exactly (releases 1.1, 1.2 and 1.3
   reproduced its third pass).
 - Mutant survivors (runs/mutants.rst, sections 9 and 10): the sign-off draws catch 26 of 30
   and 17 of 20 in the partition and 27 of 30 and 20 of 20 in the top (section 9.12, and both
