@@ -54,8 +54,10 @@ leave out; the views' latency counts the partition's first clock stage behind th
 setup repair keeps the placement's repeaters; and every data input of the partition model has a
 100 ps slew limit.
 
-Since release 1.3, main has changed the bench, the records and the documents, and no design,
-constraint or flow file. The idle run also checks the late hold of the newest boundary in two banks
+Since release 1.3, main has changed the bench, the records, the documents and one step of the
+top's flow, and no design or constraint file. The top's cell mirroring after the clock tree runs in a
+session of its own, and a rebuild with it from release 1.3's placement gave release 1.3's top byte
+for byte (runs/rectorite_fec-route.rst, section 13). The idle run also checks the late hold of the newest boundary in two banks
 and a lane clear with decodes in flight (runs/mutants.rst, sections 9.10 and 9.12). On release 1.3's
 layout with that bench, both levels' `signoff run`, with and without `--release`, give SIGNOFF PASS
 at commits 104a8fa and 1880d77 (runs/release-1.3.rst, section 6), and the idle ratio is 11.20%
