@@ -43,6 +43,7 @@ module memory_bist (
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic       start_q;
+  logic       start_taken;
   logic       running;
   logic [2:0] element;
   logic [7:0] address;
@@ -83,7 +84,11 @@ module memory_bist (
     end
   end
 
-  assign busy = start_q || running;
+  // A start is taken only with no run and no compare under way: in the
+  // cycle after the last operation, the last read is still compared, and a
+  // start then is ignored like one while the run goes on.
+  assign start_taken = start_q && !running && !check_valid;
+  assign busy        = start_taken || running;
 
   clock_gate u_bist_gate (
     .clk         (clk),
@@ -101,7 +106,7 @@ module memory_bist (
       address    <= 8'd0;
       second_op  <= 1'b0;
     end else if (!running) begin
-      running    <= start_q;
+      running    <= start_taken;
       element    <= 3'd0;
       paired     <= 1'b0;
       descending <= 1'b0;
@@ -149,7 +154,7 @@ module memory_bist (
       check_banks <= in_banks;
       check_value <= op_value;
       check_last  <= running && march_end;
-      if (start_q && !running) begin
+      if (start_taken) begin
         bist_done <= 1'b0;
         bist_fail <= 14'd0;
       end else if (check_valid) begin

@@ -46,6 +46,7 @@ module rectorite_fec (
   logic [3:0]   fabric_reset_n;
   logic         axi_reset_n;
   logic         axi_port_open;
+  logic         ctrl_reset_pending;
   logic         axi_clk;
   logic         axi_first_half;
 
@@ -118,7 +119,8 @@ module rectorite_fec (
     .lane_reset_n  (lane_reset_n),
     .fabric_reset_n(fabric_reset_n),
     .axi_reset_n   (axi_reset_n),
-    .axi_port_open (axi_port_open)
+    .axi_port_open (axi_port_open),
+    .ctrl_reset_pending (ctrl_reset_pending)
   );
 
   // ---------------------------------------------------------------------------
@@ -431,6 +433,7 @@ module rectorite_fec (
     .axi_clk             (axi_clk),
     .rst_n               (axi_reset_n),
     .scan_en             (scan_en),
+    .ctrl_reset_pending  (ctrl_reset_pending),
     .write_enable        (write_enable),
     .write_address       (write_address),
     .write_data          (write_data),

@@ -6,6 +6,7 @@ module register_file (
   input  logic         axi_clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         ctrl_reset_pending,
 
   input  logic         write_enable,
   input  logic [9:0]   write_address,
@@ -50,6 +51,7 @@ module register_file (
   localparam logic [9:0]  CTRL_RESET          = 10'h3FF;
 
   logic [9:0]  ctrl;
+  logic [9:0]  ctrl_lanes;
   logic        ctrl_write;
   logic        ctrl_enable;
   logic        ctrl_clk;
@@ -94,9 +96,13 @@ module register_file (
     end
   end
 
-  assign lane_enable    = ctrl[7:0];
-  assign cfg_correct    = ctrl[8];
-  assign cfg_zero_start = ctrl[9];
+  // The lanes read the reset value while a control-domain reset that came
+  // within a core reset has not yet reached CTRL (reset_control.sv). Reads
+  // of CTRL through the port return the register itself.
+  assign ctrl_lanes     = ctrl_reset_pending ? CTRL_RESET : ctrl;
+  assign lane_enable    = ctrl_lanes[7:0];
+  assign cfg_correct    = ctrl_lanes[8];
+  assign cfg_zero_start = ctrl_lanes[9];
 
   // ---------------------------------------------------------------------------
   // Counter clear requests

@@ -11,7 +11,8 @@ module reset_control (
   output logic [7:0] lane_reset_n,
   output logic [3:0] fabric_reset_n,
   output logic       axi_reset_n,
-  output logic       axi_port_open
+  output logic       axi_port_open,
+  output logic       ctrl_reset_pending
 );
 
   logic       core_sync_n;
@@ -19,6 +20,7 @@ module reset_control (
   logic       axi_sync_n;
   logic       axi_stage_n;
   logic [2:0] core_running;
+  logic [1:0] axi_sync_core_n;
 
   // ---------------------------------------------------------------------------
   // Core domain
@@ -86,5 +88,24 @@ module reset_control (
   end
 
   assign axi_port_open = &core_running;
+
+  // ---------------------------------------------------------------------------
+  // CTRL in the lanes after a reset of both domains
+  // ---------------------------------------------------------------------------
+  // A control-domain reset that falls within a core reset reaches CTRL at
+  // the third axi_clk edge after the restart, the edge at which the port
+  // opens, while the lanes take words from the sixth core_clk edge after the
+  // core reset. Until the port opens, the lanes therefore read CTRL's reset
+  // value whenever a stage of the control domain's reset is low. The
+  // synchroniser's output is asserted without a clock, so the core domain
+  // reads it through two registers of its own; the later stages are
+  // axi_clk registers, read as plain synchronous paths. With the port open,
+  // a control-port reset alone acts on the lanes only through CTRL, at the
+  // third axi_clk edge after axi_rst_n falls.
+  always_ff @(posedge core_clk) begin
+    axi_sync_core_n <= {axi_sync_core_n[0], axi_sync_n};
+  end
+
+  assign ctrl_reset_pending = !axi_port_open && !(axi_sync_core_n[1] && axi_stage_n && axi_reset_n);
 
 endmodule
