@@ -21,6 +21,7 @@ module reset_control (
   logic       axi_stage_n;
   logic [2:0] core_running;
   logic [1:0] axi_sync_core_n;
+  logic       ctrl_stale;
 
   // ---------------------------------------------------------------------------
   // Core domain
@@ -92,20 +93,25 @@ module reset_control (
   // ---------------------------------------------------------------------------
   // CTRL in the lanes after a reset of both domains
   // ---------------------------------------------------------------------------
-  // A control-domain reset that falls within a core reset reaches CTRL at
+  // A control-port reset that falls within a core reset reaches CTRL only at
   // the third axi_clk edge after the restart, the edge at which the port
-  // opens, while the lanes take words from the sixth core_clk edge after the
-  // core reset. Until the port opens, the lanes therefore read CTRL's reset
-  // value whenever a stage of the control domain's reset is low. The
-  // synchroniser's output is asserted without a clock, so the core domain
-  // reads it through two registers of its own; the later stages are
-  // axi_clk registers, read as plain synchronous paths. With the port open,
-  // a control-port reset alone acts on the lanes only through CTRL, at the
-  // third axi_clk edge after axi_rst_n falls.
+  // opens, while the lanes take words from the sixth core_clk edge after
+  // the core reset. ctrl_stale records, while the core is in reset, that
+  // some stage of the control domain's reset is low, and from the release
+  // until the port opens the lanes then read CTRL's reset value in place of
+  // CTRL. The synchronizer's output falls without a clock, so the core
+  // domain reads it through two registers of its own. A control-port reset
+  // that falls after the release acts on the lanes only through CTRL.
   always_ff @(posedge core_clk) begin
     axi_sync_core_n <= {axi_sync_core_n[0], axi_sync_n};
   end
 
-  assign ctrl_reset_pending = !axi_port_open && !(axi_sync_core_n[1] && axi_stage_n && axi_reset_n);
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ctrl_stale <= !(axi_sync_core_n[1] && axi_stage_n && axi_reset_n);
+    end
+  end
+
+  assign ctrl_reset_pending = ctrl_stale && core_reset_n && !axi_port_open;
 
 endmodule
