@@ -180,7 +180,7 @@ the gate passes every second high phase of ``core_clk``. Uncertainty is 30 ps fo
 for hold on every clock, with 5% derates. Setup is signed off at SS and hold at SS and FF.
 
 The control-port master must be clocked by ``ctl_clk``, and by no clock of its own. The divider
-starts on either of two ``core_clk`` edges after a reset, so only ``ctl_clk`` carries its phase.
+starts on the edge given in the Specification, section 7.3, so only ``ctl_clk`` carries its phase.
 ``ctl_clk`` stops low during a core reset, so the master sees no edge then. In ``shift`` mode
 ``ctl_clk`` equals ``core_clk``.
 
@@ -216,12 +216,14 @@ the fabric must take every beat whose ``fab_valid`` is 1.
 ``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted asynchronously, and the block
 synchronizes their release. The following table gives what each reset needs from the chip.
 
-==============  ============================================  =======================================
+==============  ============================================  ===========================================
 Reset           Minimum length                                Condition
-==============  ============================================  =======================================
+==============  ============================================  ===========================================
 ``core_rst_n``  16 ``core_clk`` cycles                        ``core_clk`` runs throughout
-``axi_rst_n``   4 ``axi_clk`` cycles (8 ``core_clk`` cycles)  ``core_rst_n`` is high during that time
-==============  ============================================  =======================================
+``axi_rst_n``   4 ``axi_clk`` cycles (8 ``core_clk`` cycles)  ``core_rst_n`` is high during that time,
+                or any length when it falls within a core
+                reset
+==============  ============================================  ===========================================
 
 The resets may be applied in any order, alone or together. A core reset alone freezes the control
 domain with its contents, and an ``axi_rst_n`` reset alone leaves the lanes running. An
@@ -229,8 +231,8 @@ domain with its contents, and an ``axi_rst_n`` reset alone leaves the lanes runn
 at the third ``ctl_clk`` edge after the core reset ends. The master of the control port must be
 reset with ``axi_rst_n``, because a transfer in progress is lost.
 
-After ``core_rst_n`` rises, ``ctl_clk`` restarts at the sixth ``core_clk`` edge. After a core reset
-alone the port takes its first request at the fourth ``ctl_clk`` edge. After a control-port reset,
+After ``core_rst_n`` rises, ``ctl_clk`` restarts at the edge given in the Specification, section
+7.3. After a core reset alone the port takes its first request at the fourth ``ctl_clk`` edge. After a control-port reset,
 or both resets, the ready outputs rise at the fifth ``ctl_clk`` edge after the last release. When
 both resets are applied at power-up, the control port's outputs are unknown until the third
 ``ctl_clk`` edge after the core reset ends, so the master must stay in reset until then. What each

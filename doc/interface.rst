@@ -137,9 +137,9 @@ Port                    Direction  Width  Description
 ``in_sob``              in         1      word 0 of a block, qualified by ``in_valid``
 ``in_data``             in         64     lane word
 ``out_valid``           out        1      corrected word valid
-``out_sob``             out        1      word 0 of a leaving block
-``out_data``            out        64     corrected word
-``out_row_bad``         out        1      the row of this word is flagged
+``out_sob``             out        1      word 0 of a leaving block, qualified by ``out_valid``
+``out_data``            out        64     corrected word, qualified by ``out_valid``
+``out_row_bad``         out        1      the row of this word is flagged, qualified by ``out_valid``
 ``stat_flips``          out        4      data bits inverted in this cycle
 ``stat_uncorrectable``  out        1      one-cycle pulse with ``out_sob`` of a block with any row flagged
 ``cfg_enable``          in         1      0: input ignored, every valid bit cleared
@@ -171,14 +171,20 @@ applied in a data SRAM or at the output.
 
 The partition registers ``core_rst_n`` once, so a word presented in the first cycle after
 ``core_rst_n`` rises at the partition is dropped and the next one is taken. Three cycles of
-``core_rst_n`` low at the partition clear every register that has a reset. A ``bist_start`` pulse
-clears ``bist_done`` and ``bist_fail``, and ``bist_done`` rises with the result 2,563 cycles after
-it. Words presented on ``in_*`` in the cycle of the pulse and in the 2,560 cycles after it are
-ignored, and the lane then waits for ``in_sob``. A ``bist_start`` while BIST runs is ignored.
+``core_rst_n`` low at the partition clear every register that has a reset. ``out_valid``,
+``out_sob``, ``out_row_bad``, ``stat_flips``, ``stat_uncorrectable``, ``bist_done`` and
+``bist_fail`` are 0 from the second edge at which ``core_rst_n`` is low, and words then in flight
+are lost. A ``bist_start`` pulse clears ``bist_done`` and ``bist_fail``, and ``bist_done`` rises
+with the result 2,563 cycles after it. Words presented on ``in_*`` in the cycle of the pulse and in
+the 2,560 cycles after it are ignored, and the lane then waits for ``in_sob``. A ``bist_start``
+presented up to 2,561 cycles after the start that began a run is ignored, and one presented 2,562
+cycles after it or later starts a new run.
 
 A lane holds seven blocks, which leave only while new words land. The last seven blocks before a
 gap therefore stay in the lane until input resumes. They are lost when the lane loses
-synchronization, is disabled, is reset or runs BIST.
+synchronization, is disabled, is reset or runs BIST. Words taken before the word that breaks
+synchronization, or before the cycle in which the enable acts, still leave. No later word of the
+lost blocks leaves valid.
 
 4 Registers
 ===========
@@ -380,20 +386,25 @@ The following table gives the cases in which a reset meets BIST or a control-por
        at 1 and takes the run as not done at the first or second ``ctl_clk`` edge after the
        release. The first request after a core reset alone is performed at the fourth edge
        (section 2.4), so every read after the reset returns BIST_BUSY, BIST_DONE and BIST_PASS at
-       0 and every fail bit at 0. A new START is needed for a result.
+       0 and every fail bit at 0. A new START is needed for a result. The run counts as finished
+       for a ``core_rst_n`` that falls after edge 2,563 of the run, and as stopped for one that
+       falls earlier.
    * - Control-port reset while BIST runs
      - CTRL returns to 0x0000_03FF, and BIST_DONE, BIST_PASS and the fail bits are cleared. The
        lanes finish the run, and the top holds back lane words up to edge 2,564 as in section 4.4.
        BIST_BUSY reads 1 up to edge 2,564 and 0 from edge 2,566, and the result is not taken. A
-       START before then is ignored.
+       START up to edge 2,564 is ignored, and one from edge 2,566 on starts a new run.
    * - Core reset and control-port reset together
      - Both domains return to their reset values, a running BIST stops, and the counters read 0.
        The control domain is reset at the third ``ctl_clk`` edge after the core reset ends, and
        the ready outputs rise at the fifth ``ctl_clk`` edge after both resets have been released.
+       The lanes take their first words under CTRL's reset value (Specification, section 7.3).
        The order of the two releases is free.
    * - Core reset after BIST has finished
      - BIST_DONE, BIST_PASS and the fail bits keep their values, because the register file is in
-       the control domain. They clear at the next start or a control-port reset.
+       the control domain. They clear at the next start or a control-port reset. The run counts as
+       finished for a ``core_rst_n`` that falls after edge 2,563 of the run, and as stopped for one
+       that falls earlier.
    * - Control read or write during ``core_rst_n``
      - ``ctl_clk`` is stopped, so no handshake can complete. A transfer that was accepted before the
        reset completes after the release, and a counter read then returns the count sampled at its
@@ -432,9 +443,12 @@ The following table gives the cases of the lane inputs and the lane configuratio
      - Lane k's row is sent in that cycle's slot and lane k+4's row in the next.
    * - ``lane_sob`` with a valid word at an index other than 0
      - Every valid bit of the lane is cleared, and the word is taken as word 0 of a new first
-       block. Words of the lost blocks never leave valid.
+       block. Words taken before the word that breaks synchronization still leave. No later word
+       of the lost blocks leaves valid.
    * - A valid word at index 0 without ``lane_sob``
-     - Every valid bit of the lane is cleared, and the lane waits for the next ``lane_sob``.
+     - Every valid bit of the lane is cleared, and the lane waits for the next ``lane_sob``. Words
+       taken before the word that breaks synchronization still leave. No later word of the lost
+       blocks leaves valid.
    * - ``lane_sob`` while ``lane_valid`` is 0
      - Ignored.
    * - Gap in ``lane_valid`` inside a block
@@ -443,7 +457,9 @@ The following table gives the cases of the lane inputs and the lane configuratio
    * - LANE_ENABLE[k] cleared during traffic
      - Lane k ignores the words presented from the cycle given in section 4.3 on and clears every
        valid bit. Its output stops, and a row of which only one word has left is not sent.
-       LANE_LOCKED[k] falls one ``core_clk`` edge later, which no read can observe.
+       LANE_LOCKED[k] falls one ``core_clk`` edge later, which no read can observe. Words taken
+       before the cycle in which the enable acts still leave. No later word of the lost blocks
+       leaves valid.
    * - LANE_ENABLE[k] set
      - Lane k waits for the next ``lane_sob``. The top passes no word of lane k to its partition
        while the enable is 0, so a ``lane_sob`` presented in the cycle that ends at the write edge,

@@ -119,9 +119,9 @@ The maxima come from miscorrection cycles. A codeword with five errors in its ro
 one bit of its column part, the crossing codeword of the other phase corrects that bit back, and the
 two repeat in every pass until the next boundary corrects the row errors one block period later.
 Such cycles occurred in 6 of the 10,006 block periods and raised the largest decodes in a period
-from 31 to 53, and they leave no residual error. Decoding holds up to a raw error rate of 8e-3
-and breaks down between 8e-3 and 9e-3, where residual errors first leave in rows that are not
-flagged.
+from 31 to 53, and they leave no residual error. The reference model, which has no cycle
+timing, holds up to 8e-3 and breaks down between 8e-3 and 9e-3. The design is specified up to
+1.0e-3, and its own margin is lower than the model's.
 
 3 Lane word mapping
 ===================
@@ -511,7 +511,8 @@ The following table gives what a reset of one domain alone does and its minimum 
        because the register file is in the control domain. A BIST that runs is stopped and ends
        with BIST_DONE at 0.
    * - ``axi_rst_n``
-     - 4 ``axi_clk`` cycles while ``axi_clk`` runs
+     - 4 ``axi_clk`` cycles while ``axi_clk`` runs, or any length when it falls within a core
+       reset
      - The AXI4-Lite slave, the register file and the control part of the BIST control return to
        their reset values, and CTRL becomes 0x0000_03FF. The lanes keep running with the reset CTRL
        value, and the counters keep their values. BIST_DONE, BIST_PASS and the fail bits are
@@ -520,13 +521,16 @@ The following table gives what a reset of one domain alone does and its minimum 
 The core reset reaches the top's registers at the third ``core_clk`` edge after ``core_rst_n``
 falls and the partitions' registers at the fifth, and ``axi_clk`` stops within three edges. The
 minimum of 16 cycles then holds every register in reset for at least 11 cycles, longer than the
-10-cycle decode loop. After ``core_rst_n`` rises, ``axi_clk`` restarts at the sixth ``core_clk``
-edge, and the lanes take the words presented in the cycle that ends at that edge and later.
+10-cycle decode loop. ``axi_clk`` restarts at the sixth ``core_clk`` edge after ``core_rst_n``
+rises, or the seventh when the rise comes too close to the first edge to be sampled there, and the
+lanes take the words presented in the cycle that ends at that edge and later.
 
 The control-port reset reaches its registers at the third ``axi_clk`` edge after ``axi_rst_n``
-falls, so the minimum of 4 cycles leaves one to spare. An ``axi_rst_n`` that overlaps a core reset
-is held by its synchronizer until ``axi_clk`` runs again, so it still takes effect, at the third
-``axi_clk`` edge after the core reset ends. After
+falls, so the minimum of 4 cycles leaves one to spare. CTRL's reset value then acts in the lanes as
+a write performed at that edge (Interface specification, section 4.3). An ``axi_rst_n`` that falls
+within a core reset is held by its synchronizer until ``axi_clk`` runs again, so it still takes
+effect, at the third ``axi_clk`` edge after the core reset ends. The lanes then read CTRL's reset
+value from the first word that they take after the core reset until that edge. After
 ``axi_rst_n`` rises, the ready outputs of the control port rise at the fifth ``axi_clk`` edge.
 
 A reset of both domains leaves the whole design at its reset values. The memories are not cleared,
