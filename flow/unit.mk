@@ -6,9 +6,13 @@ UNIT_OUT  ?= build/unit
 UNIT_JOBS ?= 4
 UNIT_RUN  := $(NICE) $(PYTHON) tests/unit/run_unit.py --jobs $(UNIT_JOBS)
 
-.PHONY: unit-tests unit-tests-fails
+.PHONY: unit-tests unit-tests-fails unit-bist
 unit-tests:
 	$(UNIT_RUN) --out $(UNIT_OUT)
+
+# The partition's BIST bench alone
+unit-bist:
+	$(UNIT_RUN) --out $(UNIT_OUT) --bench fec_lane_bist --no-cases
 
 # The script must fail on a change that no bench sees and on a change whose
 # text is not in the RTL, each for its own reason.

@@ -18,6 +18,9 @@ ICG_MODEL = "tests/coverage/clock_gate_cell.v"
 CLOCK_MAIN = "tests/unit/clock_main.cpp"
 RUN_TIMEOUT_S = 900
 
+OPTIMIZE_NONE = ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+OPTIMIZE_FULL = ["OPT_FAST=-O2", "OPT_SLOW=-O1", "OPT_GLOBAL=-O2"]
+
 COMMON_FLAGS = ["--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                 "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique"]
 
@@ -25,7 +28,8 @@ START_STATES = ["+verilator+rand+reset+0", "+verilator+rand+reset+1", "+verilato
 
 # A clocked bench takes its clock from clock_main.cpp and runs without the
 # timing scheduler. A system bench is the sign-off testbench of the design
-# file with probe files added.
+# file with probe files added. A bench with a design file takes that
+# design's RTL and the macro models besides its own files.
 BENCHES = {
     "saturating_counter": {
         "kind":  "clocked",
@@ -40,6 +44,16 @@ BENCHES = {
         "files": [ICG_MODEL, "rtl/common/clock_gate.sv", "rtl/lane/output_stage.sv",
                   "tests/unit/output_stage_tb.sv"],
         "runs":  START_STATES,
+    },
+    # The macro models look up their fault by name at every read, so BIST
+    # cycles are slow and the bench is compiled with optimization.
+    "fec_lane_bist": {
+        "kind":     "timing",
+        "top":      "fec_lane_bist_tb",
+        "design":   "designs/fec_lane.json",
+        "files":    ["tb/fec_fault_pkg.sv", "tests/unit/fec_lane_bist_tb.sv"],
+        "runs":     START_STATES,
+        "optimize": True,
     },
     "activity": {
         "kind":   "system",
@@ -70,15 +84,21 @@ def macro_models():
 
 def bench_sources(bench):
     """Source files in compile order, and the bench's runs."""
-    if bench["kind"] != "system":
+    if "design" not in bench:
         return list(bench["files"]), list(bench["runs"])
     rtl, system = read_design(bench["design"])
-    packages = [f for f in system["files"] if f.endswith("_pkg.sv")]
-    others = [f for f in system["files"] if f not in packages]
+    if bench["kind"] == "system":
+        files = system["files"] + bench["extra"]
+        runs = system["plusargs"]
+    else:
+        files = bench["files"]
+        runs = bench["runs"]
+    packages = [f for f in files if f.endswith("_pkg.sv")]
+    others = [f for f in files if f not in packages]
     rtl_packages = [f for f in rtl if f.endswith("_pkg.sv")]
     rtl_modules = [f for f in rtl if f not in rtl_packages]
-    sources = rtl_packages + packages + macro_models() + [ICG_MODEL] + rtl_modules + others + bench["extra"]
-    return sources, list(system["plusargs"])
+    sources = rtl_packages + packages + macro_models() + [ICG_MODEL] + rtl_modules + others
+    return sources, list(runs)
 
 
 def bench_top(bench):
@@ -158,10 +178,10 @@ def build(name, bench, tree, obj, logs, jobs, asserts):
     if bench["kind"] == "clocked":
         command += ["--prefix", "Vunit", "-O3"]
         paths.append(os.path.join(ROOT, CLOCK_MAIN))
-        optimize = ["OPT_FAST=-O2", "OPT_SLOW=-O1", "OPT_GLOBAL=-O2"]
+        optimize = OPTIMIZE_FULL
     else:
         command += ["--main", "--timing", "--prefix", "Vbench"]
-        optimize = ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+        optimize = OPTIMIZE_FULL if bench.get("optimize") else OPTIMIZE_NONE
     command += sorted({"-I" + os.path.dirname(p) for p in paths}) + paths
     if run_logged(command, os.path.join(logs, "verilate.log"), ROOT) != 0:
         raise UnitError(f"{name}: Verilator failed, see {logs}/verilate.log")
