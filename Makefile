@@ -30,6 +30,9 @@ LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 # The procedures of the clock tree and routing stages are not used before them
 LIBRARY_PLACE := $(filter-out flow/lib/clock.tcl flow/lib/route.tcl,$(LIBRARY))
 CONFIG  := signoff/$(DESIGN).toml
+# Release 1.3's RTL, which both levels are laid out from (flow/function_eco.mk)
+BASE_RTL  := build/base_rtl
+ECO_PATCH := flow/function_eco.patch
 
 export FLOW_DESIGN  := $(DESIGN)
 export FLOW_BUILD   := $(BUILD)
@@ -62,8 +65,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(BUILD)/hash/1_synth: FORCE
-	$(call content_hash,$(RTL) flow/synth.tcl flow/lib/platform.tcl $(SETUP),$(PARAMS))
+# The layout is synthesized from release 1.3's RTL (flow/function_eco.mk)
+LAYOUT_RTL = $(addprefix $(BASE_RTL)/,$(RTL))
+
+$(BUILD)/hash/1_synth: $(BASE_RTL)/rtl.done FORCE
+	$(call content_hash,$(LAYOUT_RTL) flow/synth.tcl flow/lib/platform.tcl $(SETUP),$(PARAMS))
 
 $(BUILD)/hash/2_floorplan: $(BUILD)/1_synth.v FORCE
 	$(call content_hash,$< $(LIBRARY_PLACE) $(SETUP) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl)
@@ -97,6 +103,9 @@ $(BUILD)/hash/gds: $(BUILD)/6_final.odb FORCE
 # The top's own stage rules, which use run and content_hash
 -include flow/rectorite_fec.mk
 
+# RTL changes made in the routed layout of both levels
+-include flow/function_eco.mk
+
 # RTL coverage of the bench
 -include flow/coverage.mk
 -include flow/bench_model.mk
@@ -115,7 +124,7 @@ $(BUILD)/hash/gds: $(BUILD)/6_final.odb FORCE
 # Stages
 # -----------------------------------------------------------------------------
 $(BUILD)/1_synth.v: $(BUILD)/hash/1_synth
-	$(call run,$(BUILD)/logs/1_synth.log,$(NICE) yosys -c flow/synth.tcl)
+	$(call run,$(BUILD)/logs/1_synth.log,FLOW_RTL="$(LAYOUT_RTL)" $(NICE) yosys -c flow/synth.tcl)
 	@$(PYTHON) flow/unit_cells.py $(BUILD)/reports/synth_units.json | tee $(BUILD)/reports/synth_units.txt
 	@$(PYTHON) flow/vt_share.py --report $@ | tee $(BUILD)/reports/synth_vt.txt
 
@@ -225,18 +234,27 @@ early: $(CHECK_DB)
 # parasitics and constraints of the routed partition
 LANE_HANDOFF := build/fec_lane/handoff
 
+# The final files of the partition are those of its edited layout, and the
+# top's own stages take the views of the layout that they were built on
+# (flow/function_eco.mk).
+FINAL_LANE_DB    := build/fec_lane/patched/6_final.odb
+FINAL_LANE_SPEF  := build/fec_lane/patched/6_final.spef
+FINAL_LANE_GDS   := build/fec_lane/patched/6_final.gds
+FINAL_LANE_VIEWS := $(TOP_PATCHED_VIEWS)
+
 .PHONY: lane-handoff
 lane-handoff:
-	$(MAKE) DESIGN=fec_lane gds
+	$(MAKE) DESIGN=fec_lane gds patched-gds
 	$(MAKE) top-lane-views LANE_DB=build/fec_lane/6_final.odb LANE_SPEF=build/fec_lane/6_final.spef
+	$(MAKE) top-patched-views
 	@mkdir -p $(LANE_HANDOFF)
-	cp build/fec_lane/6_final.gds  $(LANE_HANDOFF)/fec_lane.gds
-	cp build/fec_lane/6_final.v    $(LANE_HANDOFF)/fec_lane.v
-	cp build/fec_lane/6_final.spef $(LANE_HANDOFF)/fec_lane.spef
+	cp $(FINAL_LANE_GDS)           $(LANE_HANDOFF)/fec_lane.gds
+	cp $(basename $(FINAL_LANE_DB)).v $(LANE_HANDOFF)/fec_lane.v
+	cp $(FINAL_LANE_SPEF)          $(LANE_HANDOFF)/fec_lane.spef
 	cp constraints/fec_lane.sdc    $(LANE_HANDOFF)/fec_lane.sdc
-	cp build/rectorite_fec/lane_views/fec_lane.lef $(LANE_HANDOFF)/
-	cp build/rectorite_fec/lane_views/fec_lane_slow.lib build/rectorite_fec/lane_views/fec_lane_typical.lib \
-	   build/rectorite_fec/lane_views/fec_lane_fast.lib $(LANE_HANDOFF)/
+	cp $(FINAL_LANE_VIEWS)/fec_lane.lef $(LANE_HANDOFF)/
+	cp $(FINAL_LANE_VIEWS)/fec_lane_slow.lib $(FINAL_LANE_VIEWS)/fec_lane_typical.lib \
+	   $(FINAL_LANE_VIEWS)/fec_lane_fast.lib $(LANE_HANDOFF)/
 
 # -----------------------------------------------------------------------------
 # Hand-off of both levels
@@ -254,48 +272,48 @@ HANDOFF_SOURCES := rtl designs constraints flow signoff Makefile
 handoff:
 	@if [ -n "$$(git status --porcelain -- $(HANDOFF_SOURCES))" ]; then \
 	  git status --short -- $(HANDOFF_SOURCES); echo "handoff: the sources above are not committed"; exit 1; fi
-	$(MAKE) DESIGN=fec_lane gds
+	$(MAKE) DESIGN=fec_lane gds patched-gds
 	$(MAKE) DESIGN=fec_lane handoff-lane
 	$(MAKE) handoff-top
 	cd $(HANDOFF) && { echo "# commit $$(git rev-parse HEAD)"; sha256sum fec_lane/* $(TOP_DESIGN)/*; } > SHA256SUMS
 	@echo "handoff: $(HANDOFF), $$(grep -vc '^#' $(HANDOFF)/SHA256SUMS) files"
 
-$(HANDOFF_LANE)/fec_lane.gds: $(LANE_GDS)
+$(HANDOFF_LANE)/fec_lane.gds: $(FINAL_LANE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LANE)/fec_lane.v: $(LANE_DB)
+$(HANDOFF_LANE)/fec_lane.v: $(FINAL_LANE_DB)
 	@mkdir -p $(@D)
-	cp $(basename $(LANE_DB)).v $@
+	cp $(basename $(FINAL_LANE_DB)).v $@
 
-$(HANDOFF_LANE)/fec_lane.spef: $(LANE_DB)
+$(HANDOFF_LANE)/fec_lane.spef: $(FINAL_LANE_DB)
 	@mkdir -p $(@D)
-	cp $(LANE_SPEF) $@
+	cp $(FINAL_LANE_SPEF) $@
 
-$(HANDOFF_LANE)/fec_lane.lef: $(TOP_VIEWS)/fec_lane.lef
+$(HANDOFF_LANE)/fec_lane.lef: $(FINAL_LANE_VIEWS)/fec_lane.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LANE)/fec_lane_%.lib: $(TOP_VIEWS)/fec_lane_%.lib
+$(HANDOFF_LANE)/fec_lane_%.lib: $(FINAL_LANE_VIEWS)/fec_lane_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The SDC of each mode is written back from the final layout, with the port
 # budgets tied to their reference registers.
-$(HANDOFF)/hash/lane_sdc: $(LANE_DB) FORCE
-	$(call content_hash,$(LANE_DB) $(LANE_SPEF) flow/lane_sdc.tcl flow/lib/platform.tcl flow/fec_lane/setup.tcl constraints/fec_lane.sdc)
+$(HANDOFF)/hash/lane_sdc: $(FINAL_LANE_DB) FORCE
+	$(call content_hash,$(FINAL_LANE_DB) $(FINAL_LANE_SPEF) flow/lane_sdc.tcl flow/lib/platform.tcl flow/fec_lane/setup.tcl constraints/fec_lane.sdc)
 
 $(HANDOFF_LANE)/fec_lane.%.sdc: $(HANDOFF)/hash/lane_sdc
 	$(call handoff_run,$(HANDOFF)/logs/lane_sdc_$*.log,\
-	  FLOW_MODE=$* FLOW_LANE_DB=$(LANE_DB) FLOW_LANE_SPEF=$(LANE_SPEF) FLOW_LANE_SDC=$@ \
+	  FLOW_MODE=$* FLOW_LANE_DB=$(FINAL_LANE_DB) FLOW_LANE_SPEF=$(FINAL_LANE_SPEF) FLOW_LANE_SDC=$@ \
 	  $(NICE) openroad -no_init -threads 1 -exit flow/lane_sdc.tcl)
 
-$(HANDOFF)/hash/lane_grid: $(LANE_DB) FORCE
-	$(call content_hash,$(LANE_DB) flow/grid_dump.tcl flow/lib/platform.tcl)
+$(HANDOFF)/hash/lane_grid: $(FINAL_LANE_DB) FORCE
+	$(call content_hash,$(FINAL_LANE_DB) flow/grid_dump.tcl flow/lib/platform.tcl)
 
 $(HANDOFF_LANE)/fec_lane.grid: $(HANDOFF)/hash/lane_grid
 	$(call handoff_run,$(HANDOFF)/logs/lane_grid.log,\
-	  GRID_DB=$(LANE_DB) GRID_OUT=$@ $(NICE) openroad -no_init -threads 1 -exit flow/grid_dump.tcl)
+	  GRID_DB=$(FINAL_LANE_DB) GRID_OUT=$@ $(NICE) openroad -no_init -threads 1 -exit flow/grid_dump.tcl)
 
 HANDOFF_LANE_FILES := $(addprefix $(HANDOFF_LANE)/fec_lane,.gds .lef _slow.lib _typical.lib _fast.lib \
                         .v .spef .func.sdc .shift.sdc .grid)
@@ -311,18 +329,18 @@ handoff-lane: $(HANDOFF_LANE_FILES)
 # of the setup uncertainty; the model's rounding and the interpolation of its
 # load tables stay well under 1 ps.
 LIB_CHECK_OUT       ?= build/lib_check
-LIB_CHECK_VIEWS     ?= $(TOP_VIEWS)
+LIB_CHECK_VIEWS     ?= $(FINAL_LANE_VIEWS)
 LIB_CHECK_THRESHOLD ?= 5
 LIB_CHECK_CORNERS   := slow typical fast
 
-$(LIB_CHECK_OUT)/hash/ports: $(LANE_DB) FORCE
-	$(call content_hash,$(LANE_DB) $(LANE_SPEF) flow/lib_check.tcl flow/lib/platform.tcl flow/fec_lane/setup.tcl constraints/fec_lane.sdc)
+$(LIB_CHECK_OUT)/hash/ports: $(FINAL_LANE_DB) FORCE
+	$(call content_hash,$(FINAL_LANE_DB) $(FINAL_LANE_SPEF) flow/lib_check.tcl flow/lib/platform.tcl flow/fec_lane/setup.tcl constraints/fec_lane.sdc)
 
 # One corner a session
 $(LIB_CHECK_OUT)/fec_lane_%.ports: $(LIB_CHECK_OUT)/hash/ports
 	@mkdir -p $(@D)
 	@echo "[lib-check] $* port timing"
-	@FLOW_CORNER=$* FLOW_LANE_DB=$(LANE_DB) FLOW_LANE_SPEF=$(LANE_SPEF) LIB_CHECK_FIGURES=$@ \
+	@FLOW_CORNER=$* FLOW_LANE_DB=$(FINAL_LANE_DB) FLOW_LANE_SPEF=$(FINAL_LANE_SPEF) LIB_CHECK_FIGURES=$@ \
 	  $(NICE) openroad -no_init -threads 1 -exit flow/lib_check.tcl > $(LIB_CHECK_OUT)/ports_$*.log 2>&1 || \
 	  { rm -f $@; tail -40 $(LIB_CHECK_OUT)/ports_$*.log; echo "FAILED: see $(LIB_CHECK_OUT)/ports_$*.log"; exit 1; }
 
@@ -393,8 +411,8 @@ SIGNOFF_STEP = signoff_step() { \
 SIGNOFF_LANE_RUN := \
   "lane_signoff|signoff run signoff/fec_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/fec_lane"
 SIGNOFF_LANE_STEPS := \
-  "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/6_final.v" \
-  "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/6_final.odb" \
+  "check_vt|$(MAKE) DESIGN=fec_lane check-vt VT_NETLIST=build/fec_lane/patched/6_final.v" \
+  "check_floorplan|$(MAKE) DESIGN=fec_lane check-floorplan CHECK_DB=build/fec_lane/patched/6_final.odb" \
   "lib_check|$(MAKE) lib-check lib-check-fails" \
   "unit_tests|$(MAKE) unit-tests unit-tests-fails UNIT_JOBS=2"
 SIGNOFF_TOP_STEPS := \
@@ -413,7 +431,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(SIGNOFF_STEP); failed=0; \
 	signoff_group $(SIGNOFF_LANE_RUN) & lane_run=$$!; \
-	if $(MAKE) top-gds; then \
+	if $(MAKE) top-gds top-patched-gds; then \
 	  wait $$lane_run || failed=1; \
 	  signoff_group $(SIGNOFF_LANE_STEPS) & lane=$$!; \
 	  signoff_group $(SIGNOFF_TOP_STEPS) & top=$$!; \

@@ -6,8 +6,8 @@
 # output, a missing file, a tool error or a time-out.
 
 DFT_BUILD        ?= build/dft
-DFT_LANE_NETLIST ?= build/fec_lane/6_final.v
-DFT_TOP_NETLIST  ?= build/rectorite_fec/6_final.v
+DFT_LANE_NETLIST ?= build/fec_lane/patched/6_final.v
+DFT_TOP_NETLIST  ?= build/rectorite_fec/patched/6_final.v
 DFT_TIMEOUT      ?= 3600
 
 DFT_SIM = $(NICE) $(PYTHON) tests/dft/gate_sim.py

@@ -2,12 +2,13 @@
 # =============================================================================
 # stream.py : GDS of a level's final DEF with KLayout
 # =============================================================================
-"""Usage: stream.py LEVEL BUILD
+"""Usage: stream.py LEVEL BUILD [PARTITION_LEF PARTITION_GDS]
 
 Reads BUILD/6_final.def with the platform's technology file and layer map,
 puts the cells' layouts in from the kit's GDS and the partitions' from their
-own, and writes BUILD/6_final.gds. Fails on a cell without a layout, except
-the kit's SRAM models, which have none."""
+own, and writes BUILD/6_final.gds. The partition's abstract and layout can
+be named for a top built from an edited partition. Fails on a cell without a
+layout, except the kit's SRAM models, which have none."""
 
 import os
 import re
@@ -40,6 +41,11 @@ def lef_files(level):
 
 def main():
     level, build = sys.argv[1:3]
+    if len(sys.argv) == 5:
+        PARTITIONS[level] = [(name, sys.argv[3], sys.argv[4]) for name, _, _ in PARTITIONS[level]]
+    elif len(sys.argv) != 3:
+        print(__doc__)
+        return 2
     definition = os.path.join(build, "6_final.def")
     output = os.path.join(build, "6_final.gds")
 

@@ -3,10 +3,12 @@
 include = "signoff/fec_lane.limits.toml"
 design  = "designs/fec_lane.json"
 
+# The layout is release 1.3's with the later RTL changes made as gate
+# edits; synth is the current RTL's netlist that equiv compares it with.
 [files]
-synth = "build/fec_lane/1_synth.v"
-odb   = "build/fec_lane/6_final.odb"
-gds   = "build/fec_lane/6_final.gds"
+synth = "build/fec_lane/patched/1_synth.v"
+odb   = "build/fec_lane/patched/6_final.odb"
+gds   = "build/fec_lane/patched/6_final.gds"
 
 # One SDC serves both modes; it reads the mode from SIGNOFF_MODE.
 [[mode]]
