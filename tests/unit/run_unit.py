@@ -13,7 +13,8 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-EDITS = "tests/cases/survivor_edits.json"
+# The sign-off survivors, and the repaired defects, each with its old RTL
+EDITS = ["tests/cases/survivor_edits.json", "tests/cases/repair_edits.json"]
 ICG_MODEL = "tests/coverage/clock_gate_cell.v"
 CLOCK_MAIN = "tests/unit/clock_main.cpp"
 RUN_TIMEOUT_S = 900
@@ -234,7 +235,7 @@ def main():
     parser.add_argument("--out", default="build/unit")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bench", action="append", help="only this bench and its cases")
-    parser.add_argument("--edits", default=EDITS, help="survivor cases")
+    parser.add_argument("--edits", action="append", help="case files (default: the survivors and repairs)")
     parser.add_argument("--no-cases", action="store_true", help="run the benches on the RTL only")
     args = parser.parse_args()
 
@@ -249,7 +250,8 @@ def main():
         for name in names:
             if name not in BENCHES:
                 raise UnitError(f"unknown bench {name}")
-        cases = [] if args.no_cases else [c for c in read_edits(args.edits) if c["bench"] in names]
+        cases = [] if args.no_cases else \
+            [c for path in (args.edits or EDITS) for c in read_edits(path) if c["bench"] in names]
         os.makedirs(out, exist_ok=True)
 
         # Every build: the RTL with its assertions, and each case's edited copy
@@ -312,7 +314,7 @@ def main():
         for problem in problems:
             print(f"unit: FAIL: {problem}")
         return 1
-    print(f"unit: PASS ({len(names)} benches on the RTL, {len(cases)} survivor cases caught)")
+    print(f"unit: PASS ({len(names)} benches on the RTL, {len(cases)} cases caught)")
     return 0
 
 
