@@ -171,6 +171,26 @@ module rectorite_fec_tb;
     drop_pending[lane] = 1;
   endfunction
 
+  // first row of each lane on the fabric while the window is open
+  bit       window_open = 0;
+  bit [7:0] first_row_seen = '0;
+  bit [7:0] first_row_zero = '0;
+
+  always @(negedge core_clk) begin : first_rows
+    logic [127:0] slot;
+    int           lane;
+    if (window_open) begin
+      for (int s = 0; s < 4; s++) begin
+        slot = fab_data[128 * s +: 128];
+        lane = int'(slot[114:112]);
+        if (slot[111] && !first_row_seen[lane]) begin
+          first_row_seen[lane] = 1;
+          first_row_zero[lane] = (slot[110:0] == '0);
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Clock checks
   // ---------------------------------------------------------------------------
@@ -311,40 +331,62 @@ module rectorite_fec_tb;
 
   // Asserted on the next falling edge and released length cycles later.
   // Every lane is cut: rows still owed may be lost, and the lanes take
-  // nothing from the entry cycle to the exit cycle.
-  task automatic pulse_core_reset(input int length, input bit with_axi);
+  // nothing from the entry cycle to the exit cycle. With with_axi,
+  // axi_rst_n falls axi_delay cycles after core_rst_n and is low for
+  // axi_length cycles (by default together with core_rst_n), and a lane
+  // that CTRL disabled takes words again from the exit cycle, under CTRL's
+  // reset value. A core reset alone leaves such a lane disabled.
+  task automatic pulse_core_reset(input int length, input bit with_axi,
+                                  input int axi_delay = 0, input int axi_length = -1);
     longint asserted;
     @(posedge core_clk);
     asserted = cycle + 1;
     for (int k = 0; k < LANES; k++) begin
       model[k].begin_cut();
-      ignore_lane(k, asserted + CORE_RESET_ENTRY, asserted + length + CORE_RESET_EXIT);
+      if (ctrl_value[k]) begin
+        ignore_lane(k, asserted + CORE_RESET_ENTRY, asserted + length + CORE_RESET_EXIT);
+      end else if (with_axi) begin
+        ignore_until[k] = asserted + length + CORE_RESET_EXIT;
+      end
     end
     u_monitor.quiet_from  = asserted + CORE_RESET_ENTRY;
     u_monitor.quiet_until = asserted + length + CORE_RESET_EXIT;
     ctl_quiet_from        = asserted + CORE_RESET_ENTRY;
     ctl_quiet_until       = asserted + length + CTL_RESTART;
+    if (axi_length < 0) begin
+      axi_length = length - axi_delay;
+    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    if (with_axi) begin
-      axi_rst_n = 1'b0;
-    end
-    repeat (length) begin
-      @(negedge core_clk);
-    end
-    core_rst_n = 1'b1;
-    if (with_axi) begin
-      axi_rst_n = 1'b1;
-      apply_ctrl(CTRL_RESET);
-    end
-    last_core_release = asserted + length;
-    for (int k = 0; k < LANES; k++) begin
-      model[k].clear_counters();
-      u_monitor.clear_counts(k);
-    end
     fork
-      check_ctl_restart(asserted + length + CTL_RESTART);
-    join_none
+      begin
+        repeat (length) begin
+          @(negedge core_clk);
+        end
+        core_rst_n = 1'b1;
+        if (with_axi) begin
+          apply_ctrl(CTRL_RESET);
+        end
+        last_core_release = asserted + length;
+        for (int k = 0; k < LANES; k++) begin
+          model[k].clear_counters();
+          u_monitor.clear_counts(k);
+        end
+        fork
+          check_ctl_restart(asserted + length + CTL_RESTART);
+        join_none
+      end
+      if (with_axi) begin
+        repeat (axi_delay) begin
+          @(negedge core_clk);
+        end
+        axi_rst_n = 1'b0;
+        repeat (axi_length) begin
+          @(negedge core_clk);
+        end
+        axi_rst_n = 1'b1;
+      end
+    join
   endtask
 
   task automatic check_ctl_restart(input longint expected_cycle);
@@ -367,7 +409,37 @@ module rectorite_fec_tb;
     apply_ctrl(CTRL_RESET);
   endtask
 
-  task automatic power_up();
+  // Release orders of a reset of both domains
+  localparam int ORDER_CORE_FIRST = 0;
+  localparam int ORDER_AXI_FIRST  = 1;
+  localparam int ORDER_TOGETHER   = 2;
+  localparam int POWER_UP_STAGGER = 3;
+
+  function automatic string order_name(input int order);
+    case (order)
+      ORDER_CORE_FIRST: return "core_rst_n released first";
+      ORDER_AXI_FIRST:  return "axi_rst_n released first";
+      default:          return "both released on one edge";
+    endcase
+  endfunction
+
+  // Without an order both resets are released together at cycle 20. With
+  // one, both are low for the minimum length and the later release follows
+  // POWER_UP_STAGGER cycles after the first.
+  function automatic longint power_up_release(input int order, input bit core);
+    if (order < 0) begin
+      return 20;
+    end
+    if (core) begin
+      return CORE_RESET_MIN + ((order == ORDER_AXI_FIRST) ? POWER_UP_STAGGER : 0);
+    end
+    return CORE_RESET_MIN + ((order == ORDER_CORE_FIRST) ? POWER_UP_STAGGER : 0);
+  endfunction
+
+  task automatic power_up(input int order = -1);
+    longint core_release;
+    longint axi_release;
+
     // a test that follows another in the same run starts from both resets
     if (cycle > 0) begin
       pulse_core_reset(CORE_RESET_MIN, 1);
@@ -376,29 +448,36 @@ module rectorite_fec_tb;
       end
       return;
     end
+    core_release = power_up_release(order, 1);
+    axi_release  = power_up_release(order, 0);
     core_rst_n = 1'b0;
     axi_rst_n  = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      ignore_lane(k, 0, 20 + CORE_RESET_EXIT);
+      ignore_lane(k, 0, core_release + CORE_RESET_EXIT);
     end
     // From power-up the pin has no falling edge, so the reset is judged
     // only once its synchronizer has been clocked through.
     ctl_quiet_from        = POWER_UP_SETTLE;
-    ctl_quiet_until       = 20 + CTL_RESTART;
+    ctl_quiet_until       = core_release + CTL_RESTART;
     u_monitor.quiet_from  = POWER_UP_SETTLE;
-    u_monitor.quiet_until = 20 + CORE_RESET_EXIT;
+    u_monitor.quiet_until = core_release + CORE_RESET_EXIT;
     wait (cycle == POWER_UP_SETTLE);
     u_monitor.enabled = 1;
-    wait (cycle == 19);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    axi_rst_n  = 1'b1;
-    last_core_release = 20;
+    for (longint release_cycle = POWER_UP_SETTLE + 1; core_rst_n !== 1'b1 || axi_rst_n !== 1'b1; release_cycle++) begin
+      @(negedge core_clk);
+      if (release_cycle == core_release) begin
+        core_rst_n = 1'b1;
+      end
+      if (release_cycle == axi_release) begin
+        axi_rst_n = 1'b1;
+      end
+    end
+    last_core_release = core_release;
 
     // the power-up reset had no falling edge for the master to see
     u_master.resets_seen++;
     fork
-      check_ctl_restart(20 + CTL_RESTART);
+      check_ctl_restart(core_release + CTL_RESTART);
     join_none
     repeat (4) begin
       @(posedge ctl_clk);
@@ -904,12 +983,132 @@ module rectorite_fec_tb;
     apply_ctrl(data);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // First blocks after a reset of both domains
+  // ---------------------------------------------------------------------------
+  // Every lane starts a stream whose lane_sob comes in the exit cycle of the
+  // last reset, the cycle that ends at the sixth core_clk edge after
+  // core_rst_n rose. Block 0 is all zero but for three errors in column
+  // FIRST_COLUMN + k, in rows 0, 40 + k and 80 + k. Its column codeword then
+  // fails, so only the row codewords against the all-zero block correct
+  // them, and row 0 leaves zero only when the lane took that lane_sob under
+  // ZERO_START = 1. A lane that ignored it locks on block 1, whose row 0 is
+  // not zero.
+  localparam int FIRST_COLUMN  = 20;
+  localparam int FIRST_STATUS  = 16;
+  localparam int ORDER_LENGTH  = 17;
+  localparam int ORDER_DELAY   = 6;
+  localparam int ORDER_TRAFFIC = 100;
+
+  task automatic start_first_blocks(input longint sob_cycle);
+    block_plan plan;
+    if (cycle >= sob_cycle) begin
+      fail($sformatf("bench setup: streams for cycle %0d started too late", sob_cycle));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      tx[k].plans.delete();
+      plan = clean_plan();
+      plan.zero_payload = 1;
+      plan.add_error(0, FIRST_COLUMN + k);
+      plan.add_error(40 + k, FIRST_COLUMN + k);
+      plan.add_error(80 + k, FIRST_COLUMN + k);
+      tx[k].plans.push_back(plan);
+      push_plans(k, LEAVE_DISTANCE + 1, 0);
+      tx[k].active = 1;
+      tx[k].hold   = 0;
+      start_stream(k, sob_cycle);
+    end
+  endtask
+
+  // LANE_LOCKED before block 1, then block 0 of every lane on the fabric,
+  // the counters and CTRL
+  task automatic check_first_blocks(input string name);
+    logic [31:0] status;
+    bit          taken;
+    string       outcome;
+
+    window_open    = 1;
+    first_row_seen = '0;
+    first_row_zero = '0;
+    while (cycle < last_core_release + CORE_RESET_EXIT + FIRST_STATUS) begin
+      @(posedge core_clk);
+    end
+    read_register(ADDR_STATUS, status);
+    if (status[7:0] !== 8'hFF) begin
+      fail($sformatf("%s: LANE_LOCKED 0x%02h after a lane_sob at the sixth edge after core_rst_n rose, expected 0xFF",
+                     name, status[7:0]));
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      wait_position(k, LEAVE_DISTANCE + 1, ROW_LATENCY + 4);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      taken   = first_row_seen[k] && first_row_zero[k];
+      outcome = taken ? "decoded" : "not decoded";
+      note($sformatf("%s: lane %0d LANE_LOCKED %0b, block 0 %s", name, k, status[k], outcome));
+      if (!first_row_seen[k]) begin
+        fail($sformatf("%s: lane %0d sent no row after its lane_sob", name, k));
+      end else if (!status[k]) begin
+        fail($sformatf("%s: lane %0d ignored the lane_sob at the sixth edge after core_rst_n rose", name, k));
+      end else if (!taken) begin
+        fail($sformatf("%s: lane %0d did not decode block 0 against the all-zero block", name, k));
+      end
+    end
+    window_open = 0;
+    check_counters(name);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+  endtask
+
+  // CTRL = 0x0000_01FB in traffic, then a core reset with axi_rst_n falling
+  // ORDER_DELAY cycles into it. axi_rst_n rises 4 cycles after core_rst_n,
+  // 3 cycles before it or on the same edge, always before ctl_clk restarts.
+  task automatic reset_order(input int order);
+    int axi_length;
+    write_ctrl(32'h0000_01FF);
+    set_lane_enable(8'hFB);
+    wait_cycles(ORDER_TRAFFIC);
+    case (order)
+      ORDER_CORE_FIRST: axi_length = ORDER_LENGTH - ORDER_DELAY + 4;
+      ORDER_AXI_FIRST:  axi_length = ORDER_LENGTH - ORDER_DELAY - 3;
+      default:          axi_length = ORDER_LENGTH - ORDER_DELAY;
+    endcase
+    fork
+      pulse_core_reset(ORDER_LENGTH, 1, ORDER_DELAY, axi_length);
+      begin
+        @(posedge core_rst_n);
+        @(posedge core_clk);
+        start_first_blocks(cycle + CORE_RESET_EXIT);
+      end
+    join
+    check_first_blocks($sformatf("reset, %s", order_name(order)));
+  endtask
+
+  // The run starts from random register states. The seed picks the order in
+  // which the power-up resets are released.
+  task automatic test_reset_restart();
+    int order;
+    order = int'(seed % 3);
+    start_first_blocks(power_up_release(order, 1) + CORE_RESET_EXIT);
+    power_up(order);
+    check_first_blocks($sformatf("power-up, %s", order_name(order)));
+    for (int next = ORDER_CORE_FIRST; next <= ORDER_TOGETHER; next++) begin
+      reset_order(next);
+    end
+    drain();
+  endtask
+
   task automatic test_reset();
     logic [31:0] data;
+    logic [31:0] status;
     logic [1:0]  response;
     bit          done;
     longint      accepted;
     longint      release_edges;
+    longint      enable_edge;
+    block_plan   plan;
+    int          offset;
+    bit          taken;
+    string       outcome;
 
     // A stuck three by three pattern in rows 0 to 2 of block 6 leaves failed
     // codewords in syndrome bank 0 at the core reset in block 8 or 9. The
@@ -917,10 +1116,11 @@ module rectorite_fec_tb;
     // of the landing block had been formed before the reset, and they must
     // still start from zero.
     power_up();
+    start_all_streams(255);
     for (int k = 0; k < LANES; k++) begin
+      wait_position(k, 0, 0);
       add_pattern(k, 6, '{0, 1, 2}, '{3, 50, 100});
     end
-    start_all_streams(255);
     wait_position(0, 9, test_random.below(256));
 
     // core reset alone, a write response held across it
@@ -944,13 +1144,30 @@ module rectorite_fec_tb;
     apply_ctrl(32'h0000_02FF);
     write_ctrl(CTRL_RESET);
 
-    // control-port reset alone: the lanes run on untouched
+    // Control-port reset alone. Lanes 0 to 3 run on untouched. Lanes 4 to 7
+    // are disabled before it, and CTRL's reset value must enable them as a
+    // write at edge W, the third axi_clk edge after axi_rst_n falls, would.
+    // Lane k starts a new stream at edge W + k - 6, and only lane 7, one
+    // cycle after W, may take its lane_sob.
     wait_position(0, 2, test_random.below(256));
-    write_ctrl(32'h0000_01FF);
+    set_lane_enable(8'h0F);
+    window_open    = 1;
+    first_row_seen = '0;
+    first_row_zero = '0;
     fork
       u_master.read(ADDR_ID, data, response, done, accepted, 3);
       begin
-        wait_cycles(3);
+        @(posedge ctl_clk);
+        wait_cycles(2);
+        enable_edge = cycle + 2 * AXI_RESET_ENTRY;
+        for (int k = LANES / 2; k < LANES; k++) begin
+          ignore_until[k] = enable_edge + 1;
+          tx[k].plans.delete();
+          plan = clean_plan();
+          plan.zero_payload = 1;
+          tx[k].plans.push_back(plan);
+          start_stream(k, enable_edge + k - 6);
+        end
         pulse_axi_reset(AXI_RESET_MIN);
       end
     join
@@ -960,6 +1177,34 @@ module rectorite_fec_tb;
     if (!done || data !== CTRL_RESET) begin
       fail($sformatf("CTRL 0x%08h after a control-port reset", data));
     end
+    read_register(ADDR_STATUS, status);
+    if (status[7:0] !== 8'h8F) begin
+      fail($sformatf("control-port reset: LANE_LOCKED 0x%02h, expected 0x8F (lanes 0 to 3 running, lane 7 locked at edge W+1)",
+                     status[7:0]));
+    end
+    for (int k = LANES / 2; k < LANES; k++) begin
+      wait_position(k, LEAVE_DISTANCE + 1, ROW_LATENCY + 4);
+      offset  = k - 6;
+      taken   = first_row_seen[k] && first_row_zero[k];
+      outcome = taken ? "decoded" : "not decoded";
+      note($sformatf("control-port reset: lane %0d lane_sob at edge %s: LANE_LOCKED %0b, block 0 %s",
+                     k, window_position(offset), status[k], outcome));
+      if (!first_row_seen[k]) begin
+        fail($sformatf("control-port reset: lane %0d sent no row after its lane_sob at edge %s",
+                       k, window_position(offset)));
+      end
+      if (taken != status[k]) begin
+        fail($sformatf("control-port reset: lane_sob at edge %s: LANE_LOCKED %0b, but block 0 %s",
+                       window_position(offset), status[k], outcome));
+      end
+      if (taken && offset <= 0) begin
+        fail($sformatf("control-port reset: lane_sob at edge %s taken, expected ignored", window_position(offset)));
+      end
+      if (!taken && offset > 0) begin
+        fail($sformatf("control-port reset: lane_sob at edge %s ignored, expected taken", window_position(offset)));
+      end
+    end
+    window_open = 0;
 
     // both together
     wait_position(0, 4, test_random.below(256));
@@ -1671,25 +1916,6 @@ module rectorite_fec_tb;
   // and by LANE_LOCKED alike, and one from BIST_RESUME on must do both.
   localparam int WINDOW_FIRST = 2557;
 
-  bit       window_open = 0;
-  bit [7:0] first_row_seen = '0;
-  bit [7:0] first_row_zero = '0;
-
-  always @(negedge core_clk) begin : first_rows
-    logic [127:0] slot;
-    int           lane;
-    if (window_open) begin
-      for (int s = 0; s < 4; s++) begin
-        slot = fab_data[128 * s +: 128];
-        lane = int'(slot[114:112]);
-        if (slot[111] && !first_row_seen[lane]) begin
-          first_row_seen[lane] = 1;
-          first_row_zero[lane] = (slot[110:0] == '0);
-        end
-      end
-    end
-  end
-
   task automatic test_bist_window();
     logic [31:0] status;
     longint      start_edge;
@@ -2243,7 +2469,7 @@ module rectorite_fec_tb;
   // ===========================================================================
   // Run
   // ===========================================================================
-  int watchdog_cycles = 40000;
+  int watchdog_cycles = 50000;
 
   initial begin : run
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -2294,6 +2520,7 @@ module rectorite_fec_tb;
       "workload":      test_workload();
       "idle":          test_idle();
       "reset":         begin
+                         test_reset_restart();
                          test_reset();
                          test_reset_cycles();
                          test_reset_release();
