@@ -212,6 +212,28 @@ After release 1.0
   (analysis.rst, section After release 1.0). ``+test=sync`` does not fail on this gate, as the
   design review once stated; it fails on a copy that also leaves out ``form_valid``.
 
+After release 1.3
+-----------------
+
+Both changes are made in release 1.3's routed layouts as gate edits (function-eco.rst), and each
+has a test that fails on the RTL before it.
+
+- The lanes read CTRL's reset value from the core reset's release until the control port opens,
+  when a stage of the control domain's reset was low while the core was in reset
+  (``reset_control.sv``, ``register_file.sv``, ``rectorite_fec.sv``). Reason: after a reset of
+  both domains the lanes took words from the sixth ``core_clk`` edge under CTRL as it was before
+  the reset, or under its flops' power-up state, because the control-port reset reaches CTRL only
+  at the third ``axi_clk`` edge after the restart. A lane disabled before the reset ignored the
+  first ``lane_sob``, and the others took their first block with ZERO_START at 0, so every row of
+  it left flagged. The override is decided in the core domain while the core is in reset
+  (``ctrl_stale``, behind two registers of its own for the asynchronous first stage), so a
+  control-port reset that falls after the release still acts on the lanes only through CTRL.
+- The partition's BIST takes a start only with no run and no compare under way
+  (``memory_bist.sv``). Reason: a ``bist_start`` 2,561 cycles after the one that began a run came
+  while the last read was still compared; it cleared ``bist_done`` and ``bist_fail``, dropped the
+  compare and began a new run, so the first never reported. ``busy``, which also clears the lane,
+  now follows only a start that is taken.
+
 Other records: release-1.0.rst (the release build and its verdicts), model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
 (cells per unit at DECODERS 3 to 6), fec_lane-ci-place.rst (the CI part of the flow), mutants.rst,
 coverage.rst, dft.rst (scan shift and reset-state simulations), analysis.rst (flat timing and idle
