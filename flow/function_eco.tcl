@@ -98,8 +98,27 @@ proc eco_split_driver {inst_name pin raw_name} {
   return [list $raw $net]
 }
 
-# Loads of a net that match a pin name pattern (such as SI) move to another,
-# also behind the net's buffers
+# True when every load of a net, behind its buffers, is a pin of the pattern
+proc eco_only_pins {net pin_pattern} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {![eco_only_pins [[$inst findITerm Y] getNet] $pin_pattern]} {
+        return 0
+      }
+    } elseif {![string match $pin_pattern [[$iterm getMTerm] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Loads of a net that match a pin name pattern (such as SI) move to another
+# net. A branch of buffers that serves only such pins, the hold buffers of a
+# scan path among them, moves whole at its first buffer.
 proc eco_move_loads {from to pin_pattern} {
   set moved 0
   foreach iterm [$from getITerms] {
@@ -107,14 +126,24 @@ proc eco_move_loads {from to pin_pattern} {
       continue
     }
     set inst [$iterm getInst]
+    set move 0
     if {[string match $pin_pattern [[$iterm getMTerm] getName]]} {
+      set move 1
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set branch [[$inst findITerm Y] getNet]
+      if {[eco_only_pins $branch $pin_pattern]} {
+        set move 1
+      } else {
+        incr moved [eco_move_loads $branch $to $pin_pattern]
+      }
+    }
+    if {$move} {
+      puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] moves from [$from getName] to [$to getName]"
       $iterm disconnect
       $iterm connect $to
       eco_touch $from
       eco_touch $to
       incr moved
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      incr moved [eco_move_loads [[$inst findITerm Y] getNet] $to $pin_pattern]
     }
   }
   return $moved
