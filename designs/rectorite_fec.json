@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload +seed=14",
       "+test=idle",
-      "+test=reset +seed=3 +verilator+rand+reset+2",
+      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+78",
       "+test=gaps +seed=5",
       "+test=sync +seed=5",
       "+test=uncorrectable +seed=6",

@@ -1083,7 +1083,10 @@ module rectorite_fec_tb;
     check_first_blocks($sformatf("reset, %s", order_name(order)));
   endtask
 
-  // The run starts from random register states. The seed picks the order in
+  // The run starts from random register states, those of the Verilator seed
+  // that the design file gives the run: the reset control's registers and
+  // CTRL take whatever value that seed gives them, and the divider may give
+  // no axi_clk edge during the reset. The bench's seed picks the order in
   // which the power-up resets are released.
   task automatic test_reset_restart();
     int order;

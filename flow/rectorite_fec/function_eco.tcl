@@ -16,56 +16,221 @@ set macro_lib(fec_lane,typical) $lane_views/fec_lane_typical.lib
 eco_load_base 6_final
 
 # -----------------------------------------------------------------------------
-# Control reset seen in the core domain
+# Registers of the reset control
 # -----------------------------------------------------------------------------
-# Three core_clk registers beside the core reset's own, on its clock net:
-# two synchronizer stages of the control domain's first reset stage, and
-# ctrl_stale, loaded while the core is in reset and held after it. Flops
-# give QN, the inverse of the register, as synthesis maps them.
-set core_flop  {u_reset.core_reset_n$_DFF_P_}
+# The edits lie at the left edge, beside the control domain's reset stages
+# and the control port, and take core_clk from the clock net of the core
+# domain's reset stage there. core_reset_n comes from the copy of its
+# buffer tree with a load nearest to that stage. Flops give QN, the
+# inverse of the register, as synthesis maps them.
+set anchor     {u_reset.core_stage_n$_DFF_P_}
 set stage_flop {u_reset.axi_stage_n$_DFF_P_}
 set reset_flop {u_reset.axi_reset_n$_DFF_P_}
 set flop_cell  DFFHQNx1_ASAP7_75t_L
 
-set core_clock   [eco_pin_net $core_flop CLK]
-set core_reset_q [eco_pin_net $core_flop QN]
-set sync         [eco_pin_net $stage_flop D]
+set core_clock [eco_pin_net $anchor CLK]
+set sync       [eco_pin_net $stage_flop D]
 
+# The net of a buffer tree, from its root, with the load nearest to a point
+proc eco_nearest_copy {net x y} {
+  set best     $net
+  set best_far inf
+  set queue    [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      set far [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$far < $best_far} {
+        set best     $current
+        set best_far $far
+      }
+    }
+  }
+  return $best
+}
+
+lassign [[eco_inst $anchor] getLocation] anchor_x anchor_y
+set core_reset [eco_nearest_copy [[ord::get_db_block] findNet core_reset_n] $anchor_x $anchor_y]
+puts "ECO: core_reset_n taken from [$core_reset getName]"
+set core_reset_q [eco_new_net eco_core_reset_q]
+eco_new_cell eco_core_reset_q INVx1_ASAP7_75t_R $anchor [list A $core_reset Y $core_reset_q]
+
+# Two synchronizer stages of the control domain's first reset stage
 set first_n  [eco_new_net eco_axi_sync_core_0_n]
 set first    [eco_new_net eco_axi_sync_core_0]
 set second_n [eco_new_net eco_axi_sync_core_1_n]
-eco_new_cell {u_reset.axi_sync_core_n[0]$_DFF_P_} $flop_cell $core_flop \
+eco_new_cell {u_reset.axi_sync_core_n[0]$_DFF_P_} $flop_cell $anchor \
   [list CLK $core_clock D $sync QN $first_n]
-eco_new_cell eco_axi_sync_core_0_inv INVx1_ASAP7_75t_R $core_flop [list A $first_n Y $first]
-eco_new_cell {u_reset.axi_sync_core_n[1]$_DFF_P_} $flop_cell $core_flop \
+eco_new_cell eco_axi_sync_core_0_inv INVx1_ASAP7_75t_R $anchor [list A $first_n Y $first]
+eco_new_cell {u_reset.axi_sync_core_n[1]$_DFF_P_} $flop_cell $anchor \
   [list CLK $core_clock D $first QN $second_n]
 
-# stale_next = core in reset ? !(sync && stage && reset) : stale
+# ctrl_stale: stale_next = core in reset ? !(sync && stage && reset) : stale
 set low      [eco_new_net eco_ctrl_reset_low]
 set stale_n  [eco_new_net eco_ctrl_stale_n]
 set held     [eco_new_net eco_ctrl_stale_held]
 set next     [eco_new_net eco_ctrl_stale_next]
-eco_new_cell eco_ctrl_reset_low OR3x1_ASAP7_75t_R $core_flop \
+eco_new_cell eco_ctrl_reset_low OR3x1_ASAP7_75t_R $anchor \
   [list A $second_n B [eco_pin_net $stage_flop QN] C [eco_pin_net $reset_flop QN] Y $low]
-eco_new_cell eco_ctrl_stale_held NOR2x1_ASAP7_75t_R $core_flop [list A $core_reset_q B $stale_n Y $held]
-eco_new_cell eco_ctrl_stale_next AO21x1_ASAP7_75t_R $core_flop \
+eco_new_cell eco_ctrl_stale_held NOR2x1_ASAP7_75t_R $anchor [list A $core_reset_q B $stale_n Y $held]
+eco_new_cell eco_ctrl_stale_next AO21x1_ASAP7_75t_R $anchor \
   [list A1 $core_reset_q A2 $low B $held Y $next]
-eco_new_cell {u_reset.ctrl_stale$_DFFE_PN_} $flop_cell $core_flop \
+eco_new_cell {u_reset.ctrl_stale$_DFFE_PN_} $flop_cell $anchor \
   [list CLK $core_clock D $next QN $stale_n]
 
 # -----------------------------------------------------------------------------
-# CTRL's reset value in the lanes until the port opens
+# restart_count in place of core_running
 # -----------------------------------------------------------------------------
-# pending_n = !(stale && core_reset_n && !port_open), from the registers' QN
-set closed    [eco_new_net eco_axi_port_closed]
+# The three core_running flops of the control domain become the three bits
+# of restart_count: renamed, clocked from core_clk, and loaded with the
+# count. Their scan pins stay, so the chains keep their order. The NOR3
+# that gave axi_port_open from their QN gives restart_done once its input
+# from bit 0 takes the bit itself: done = c2 && c1 && !c0.
+#   c0' = r && !done && !c0
+#   c1' = r && (c1 ^ c0)
+#   c2' = r && (c2 ^ (c1 && c0))
+# with r = core_reset_n; the count holds at 6 (110), where these give 110.
+# A clock buffer left without a load goes, and so on up its branch
+proc eco_prune_branch {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match *BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "ECO: [$driver getName] drives nothing now and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+    eco_touch $net
+  }
+}
+
+set count {}
+set old_clocks {}
+foreach k {0 1 2} {
+  set old "u_reset.core_running\[$k\]\$_DFF_P_"
+  set new "u_reset.restart_count\[$k\]\$_SDFFE_PN0P_"
+  set flop [eco_inst $old]
+  set clock_pin [$flop findITerm CLK]
+  eco_touch [$clock_pin getNet]
+  lappend old_clocks [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $core_clock
+  eco_touch $core_clock
+  set data_pin [$flop findITerm D]
+  eco_touch [$data_pin getNet]
+  $data_pin disconnect
+  if {![$flop rename [string map {[ \\[ ] \\]} $new]]} {
+    error "$old can't be renamed"
+  }
+  lappend count $flop
+}
+foreach net $old_clocks {
+  eco_prune_branch $net
+}
+lassign $count count_0 count_1 count_2
+set c0_n [[$count_0 findITerm QN] getNet]
+set c1_n [[$count_1 findITerm QN] getNet]
+set c2_n [[$count_2 findITerm QN] getNet]
+
+# The inverters that gave core_running[1:0] to the next bit give c1 and c0
+proc eco_inverter_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      return [[$inst findITerm Y] getNet]
+    } elseif {[string match BUF* $master]} {
+      set found [eco_inverter_of [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+set c0 [eco_inverter_of $c0_n]
+set c1 [eco_inverter_of $c1_n]
+if {$c0 eq "" || $c1 eq ""} {
+  error "no inverter of core_running\[0\] or \[1\]"
+}
+puts "ECO: c0 [$c0 getName], c1 [$c1 getName]"
+
+set done [[ord::get_db_block] findNet axi_port_open]
+set port_gate ""
+foreach iterm [$done getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_gate [$iterm getInst]
+  }
+}
+if {$port_gate eq "" || ![string match NOR3* [[$port_gate getMaster] getName]]} {
+  error "axi_port_open is not driven by a NOR3"
+}
+set moved 0
+foreach pin {A B C} {
+  set iterm [$port_gate findITerm $pin]
+  if {[$iterm getNet] eq $c0_n} {
+    $iterm disconnect
+    $iterm connect $c0
+    eco_touch $c0_n
+    eco_touch $c0
+    incr moved
+  }
+}
+if {$moved != 1} {
+  error "[$port_gate getName] reads core_running\[0\] on $moved pins, one expected"
+}
+
+set c2        [eco_new_net eco_restart_count_2]
+set not_done  [eco_new_net eco_restart_not_done]
+set carry     [eco_new_net eco_restart_carry]
+set toggle_1  [eco_new_net eco_restart_toggle_1]
+set toggle_2  [eco_new_net eco_restart_toggle_2]
+set next_0    [eco_new_net eco_restart_next_0]
+set next_1    [eco_new_net eco_restart_next_1]
+set next_2    [eco_new_net eco_restart_next_2]
+eco_touch $done
+set beside [$count_0 getName]
+eco_new_cell eco_restart_count_2  INVx1_ASAP7_75t_R  $beside [list A $c2_n Y $c2]
+eco_new_cell eco_restart_not_done INVx2_ASAP7_75t_R  $beside [list A $done Y $not_done]
+eco_new_cell eco_restart_carry    AND2x2_ASAP7_75t_R $beside [list A $c1 B $c0 Y $carry]
+eco_new_cell eco_restart_toggle_1 XOR2xp5_ASAP7_75t_R $beside [list A $c1 B $c0 Y $toggle_1]
+eco_new_cell eco_restart_toggle_2 XOR2xp5_ASAP7_75t_R $beside [list A $c2 B $carry Y $toggle_2]
+eco_new_cell eco_restart_next_0  AND3x1_ASAP7_75t_R $beside [list A $core_reset B $not_done C $c0_n Y $next_0]
+eco_new_cell eco_restart_next_1  AND2x2_ASAP7_75t_R $beside [list A $core_reset B $toggle_1 Y $next_1]
+eco_new_cell eco_restart_next_2  AND2x2_ASAP7_75t_R $beside [list A $core_reset B $toggle_2 Y $next_2]
+[$count_0 findITerm D] connect $next_0
+[$count_1 findITerm D] connect $next_1
+[$count_2 findITerm D] connect $next_2
+
+# -----------------------------------------------------------------------------
+# CTRL's reset value in the lanes until the count ends
+# -----------------------------------------------------------------------------
+# pending_n = !(stale && core_reset_n && !restart_done)
 set pending_q [eco_new_net eco_ctrl_reset_pending_q]
 set pending_n [eco_new_net eco_ctrl_reset_pending_n]
-eco_new_cell eco_axi_port_closed OR3x1_ASAP7_75t_R $core_flop [list \
-  A [eco_pin_net {u_reset.core_running[0]$_DFF_P_} QN] \
-  B [eco_pin_net {u_reset.core_running[1]$_DFF_P_} QN] \
-  C [eco_pin_net {u_reset.core_running[2]$_DFF_P_} QN] \
-  Y $closed]
-eco_new_cell eco_ctrl_reset_pending_q NAND2x2_ASAP7_75t_R $core_flop [list A $held B $closed Y $pending_q]
+eco_new_cell eco_ctrl_reset_pending_q NAND2x2_ASAP7_75t_R $anchor [list A $held B $not_done Y $pending_q]
 
 # Each CTRL bit reaches the lanes through one inverter of its QN, behind
 # the buffers of QN's net; the read multiplexer takes QN itself. The
@@ -117,13 +282,13 @@ foreach flop $ctrl_flops {
   set buffer_cell [dict get {xp33 {} xp67 {} x1 {} x2 BUFx2 x3 BUFx3 x4 BUFx4 x5 BUFx5
                              x6p67 BUFx6f x8 BUFx8 x10 BUFx10 x11 BUFx10 x12 BUFx12 x13 BUFx12} $drive]
   if {$buffer_cell eq ""} {
-    set nand [eco_new_cell eco_${name}_lanes NAND2x2_ASAP7_75t_$vt $core_flop \
+    set nand [eco_new_cell eco_${name}_lanes NAND2x2_ASAP7_75t_$vt $anchor \
                 [list A $ctrl_n B $pending_n Y $lanes]]
   } else {
     set inner [eco_new_net eco_${name}_lanes_n]
-    set nand [eco_new_cell eco_${name}_lanes NAND2x2_ASAP7_75t_$vt $core_flop \
+    set nand [eco_new_cell eco_${name}_lanes NAND2x2_ASAP7_75t_$vt $anchor \
                 [list A $ctrl_n B $pending_n Y $inner]]
-    set drive_buffer [eco_new_cell eco_${name}_lanes_buf ${buffer_cell}_ASAP7_75t_$vt $core_flop \
+    set drive_buffer [eco_new_cell eco_${name}_lanes_buf ${buffer_cell}_ASAP7_75t_$vt $anchor \
                         [list A $inner Y $lanes]]
     $drive_buffer setLocation $x $y
   }
@@ -136,17 +301,18 @@ foreach flop $ctrl_flops {
 # driven from their centre, with repeaters every 75 um or so on the way.
 set centre_x [expr {round([tcl::mathop::+ {*}$nand_x] / [llength $nand_x])}]
 set centre_y [expr {round([tcl::mathop::+ {*}$nand_y] / [llength $nand_y])}]
-lassign [[eco_inst $core_flop] getLocation] start_x start_y
+set start_x $anchor_x
+set start_y $anchor_y
 set steps [expr {max(1, int(abs($start_x - $centre_x) / [ord::microns_to_dbu 75.0]))}]
 set input $pending_q
 for {set step 1} {$step < $steps} {incr step} {
   set output [eco_new_net eco_ctrl_reset_pending_$step]
-  set repeater [eco_new_cell eco_ctrl_reset_pending_rep$step BUFx4f_ASAP7_75t_R $core_flop [list A $input Y $output]]
+  set repeater [eco_new_cell eco_ctrl_reset_pending_rep$step BUFx4f_ASAP7_75t_R $anchor [list A $input Y $output]]
   $repeater setLocation [expr {$start_x + ($centre_x - $start_x) * $step / $steps}] \
                         [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
   set input $output
 }
-set buffer [eco_new_cell eco_ctrl_reset_pending_buf BUFx12f_ASAP7_75t_R $core_flop [list A $input Y $pending_n]]
+set buffer [eco_new_cell eco_ctrl_reset_pending_buf BUFx12f_ASAP7_75t_R $anchor [list A $input Y $pending_n]]
 $buffer setLocation $centre_x $centre_y
 
 eco_place_and_route 5_2_eco

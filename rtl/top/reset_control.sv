@@ -19,7 +19,8 @@ module reset_control (
   logic       core_stage_n;
   logic       axi_sync_n;
   logic       axi_stage_n;
-  logic [2:0] core_running;
+  logic [2:0] restart_count;
+  logic       restart_done;
   logic [1:0] axi_sync_core_n;
   logic       ctrl_stale;
 
@@ -77,31 +78,35 @@ module reset_control (
   end
 
   // ---------------------------------------------------------------------------
-  // Control port after a core reset
+  // Control port and the lanes' CTRL after a core reset
   // ---------------------------------------------------------------------------
-  // axi_clk stops while the core is in reset, so an axi_rst_n asserted
+  // axi_clk stops while the core is in reset and restarts at the second
+  // core_clk edge after core_reset_n rises, so an axi_rst_n asserted
   // meanwhile resets the control domain only at the third axi_clk edge
-  // after the restart. The port therefore takes no request at the first
-  // three edges after a core reset. The last axi_clk edge before the stop
-  // comes after core_stage_n has fallen, so it always loads a 0 here.
-  always_ff @(posedge axi_clk) begin
-    core_running <= {core_running[1:0], core_stage_n};
+  // after the restart, six core_clk edges after core_reset_n rises. The
+  // core reset clears restart_count, which then counts those six edges.
+  // The control port takes no request until the count ends. The count is
+  // kept in the core domain because the control domain's registers are
+  // loaded only by axi_clk edges, and at power-up none need come during
+  // the reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      restart_count <= '0;
+    end else if (restart_count != 3'd6) begin
+      restart_count <= restart_count + 3'd1;
+    end
   end
 
-  assign axi_port_open = &core_running;
+  assign restart_done  = (restart_count == 3'd6);
+  assign axi_port_open = restart_done;
 
-  // ---------------------------------------------------------------------------
-  // CTRL in the lanes after a reset of both domains
-  // ---------------------------------------------------------------------------
-  // A control-port reset that falls within a core reset reaches CTRL only at
-  // the third axi_clk edge after the restart, the edge at which the port
-  // opens, while the lanes take words from the sixth core_clk edge after
-  // the core reset. ctrl_stale records, while the core is in reset, that
-  // some stage of the control domain's reset is low, and from the release
-  // until the port opens the lanes then read CTRL's reset value in place of
-  // CTRL. The synchronizer's output falls without a clock, so the core
-  // domain reads it through two registers of its own. A control-port reset
-  // that falls after the release acts on the lanes only through CTRL.
+  // ctrl_stale records, while the core is in reset, that some stage of the
+  // control domain's reset is low. From the release until the count ends
+  // the lanes then read CTRL's reset value in place of CTRL, which takes
+  // that value by the count's last edge. The synchronizer's output falls
+  // without a clock, so the core domain reads it through two registers of
+  // its own. A control-port reset that falls after the release acts on the
+  // lanes only through CTRL.
   always_ff @(posedge core_clk) begin
     axi_sync_core_n <= {axi_sync_core_n[0], axi_sync_n};
   end
@@ -112,6 +117,6 @@ module reset_control (
     end
   end
 
-  assign ctrl_reset_pending = ctrl_stale && core_reset_n && !axi_port_open;
+  assign ctrl_reset_pending = ctrl_stale && core_reset_n && !restart_done;
 
 endmodule
