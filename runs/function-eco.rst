@@ -5,7 +5,7 @@ Gate edits for the RTL repairs after release 1.3
 1 Changes
 =========
 
-Two defects of the RTL were repaired after release 1.3 (index.rst, section After release 1.3):
+Three defects of the RTL were repaired after release 1.3 (index.rst, section After release 1.3):
 
 - After a reset of both domains the lanes took their first words under CTRL as it was before the
   reset, or under its flops' power-up state, because the control-port reset reaches CTRL only at
@@ -16,8 +16,18 @@ Two defects of the RTL were repaired after release 1.3 (index.rst, section After
 - The partition's BIST took a ``bist_start`` registered in the cycle after the last operation,
   while the last read was still compared, so the first run never reported. A start is now taken
   only with no run and no compare under way, and ``busy`` follows only a taken start (5268cfb).
+- The override of the first item ended when the control port opened, on ``core_running``, a
+  shift of ``axi_clk`` registers without a reset. At power-up no ``axi_clk`` edge need come during
+  the reset, so it could read all ones at the first edge after the restart (core edge 6), before
+  CTRL took its reset value at core edge 8 or 10. ``restart_count``, a ``core_clk`` count that the
+  core reset clears, now counts six edges after ``core_reset_n`` rises, and the override ends with
+  it. The override leaves ``reset_control`` through a register, so it acts on the words of the
+  second to the seventh edge after ``core_reset_n`` rises; CTRL holds its reset value from the
+  sixth, so the lanes read the same words as before after a reset in traffic. The control port
+  still opens on ``core_running``: at power-up the master is held in reset up to the third
+  ``ctl_clk`` edge (Integration notes, section 6).
 
-Both levels were signed off at release 1.3, so both repairs are made as gate edits in release
+Both levels were signed off at release 1.3, so the repairs are made as gate edits in release
 1.3's routed databases rather than by a new run, which would have replaced closed layouts by new
 ones for a change of a few gates.
 
@@ -60,12 +70,27 @@ The partition's edit inserts an OR of ``start_q``'s output (QN, the inverse of t
 scan path keeps the flop's own output: the branch of hold buffers that leads to the next flop's
 scan input moves to the flop's new net at its first buffer.
 
-The top's edit adds the three ``core_clk`` registers of the RTL (two synchronizer stages of the
-control domain's first reset stage and ``ctrl_stale``) on the clock net of
-``u_reset.core_reset_n``, their logic, and replaces each of the ten inverters between a CTRL bit's
-QN and the lanes by a NAND with ``pending_n``. Where the inverter was stronger than the largest
-NAND, a buffer of its drive follows the NAND. ``pending_n`` is driven from the centre of the ten
-NANDs, with a repeater on the way from ``u_reset``.
+The top's edit puts the new ``core_clk`` registers of the RTL at the left edge of the spine,
+beside ``u_reset.core_stage_n`` and the control domain's reset stages: two synchronizer stages of
+the control domain's first reset stage, ``ctrl_stale`` and the three bits of ``restart_count``,
+with their logic. They take ``core_clk`` from ``core_stage_n``'s clock net and ``core_reset_n``
+from the copy of its buffer tree whose load lies nearest. That branch of the tree is about 120 ps
+later at SS than the control domain's registers, so the two short paths from them pass chains of
+five and four BUFx2 hold buffers. ``ctrl_reset_pending``, the registered override, stands at the
+centre of the ten NANDs below, fed along the spine by repeaters, and takes its clock from the
+nearest leaf buffer of the ``core_clk`` tree, ahead of the branch delays; its QN, through one
+BUFx12f, is ``pending_n``. Each of the ten inverters between a CTRL bit's QN and the lanes becomes
+a NAND with ``pending_n``; where the inverter was stronger than the largest NAND, a buffer of its
+drive follows the NAND. The new registers are plain flops outside the scan chains.
+
+A first version of the RTL change ended the override and opened the control port at the end of
+the count, with the combinational override of the first repair. On the edited layout the port's
+logic then had one ``core_clk`` cycle from the count where it had two ``axi_clk`` ones (setup
+-372.2 ps at SS into the BIST fail gate, -598.5 ps at ``axi_awready``), and the override, which
+then started at the left edge and carried ``core_reset_n``'s buffer tree, missed the partitions'
+CTRL pins by up to 893.6 ps (flow figures of that run's final stage). Hold missed by 46.1 ps at FF
+on the synchronizer's input. The version above keeps the port on ``core_running``, registers the
+override at the centre and adds the hold buffers.
 
 4 Results so far
 ================

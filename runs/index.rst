@@ -233,6 +233,15 @@ has a test that fails on the RTL before it.
   while the last read was still compared; it cleared ``bist_done`` and ``bist_fail``, dropped the
   compare and began a new run, so the first never reported. ``busy``, which also clears the lane,
   now follows only a start that is taken.
+- The override ends when ``restart_count`` reaches 6: a ``core_clk`` count that the core reset
+  clears and that counts the edges after ``core_reset_n`` rises (``reset_control.sv``), in place
+  of the control port's opening, which follows ``core_running``, a shift of ``axi_clk`` registers
+  without a reset. The override leaves ``reset_control`` through a register. Reason: at power-up
+  no ``axi_clk`` edge need come during the reset, so ``core_running`` could read all ones at the
+  first edge after the restart (core edge 6), which ended the override while CTRL took its reset
+  value only at core edge 8 or 10. Lanes whose CTRL bits powered up at 0 lost or flagged their
+  first block (Verilator seed 78: LANE_LOCKED 0x24). The register keeps the override's path to the
+  partitions within one cycle in the layout (function-eco.rst, section 3).
 
 Other records: release-1.0.rst (the release build and its verdicts), model-load.rst (the reference model's decode load), fec_lane-synth-decoders.rst
 (cells per unit at DECODERS 3 to 6), fec_lane-ci-place.rst (the CI part of the flow), mutants.rst,

@@ -68,19 +68,35 @@ eco_new_cell eco_core_reset_q INVx1_ASAP7_75t_R $anchor [list A $core_reset Y $c
 set first_n  [eco_new_net eco_axi_sync_core_0_n]
 set first    [eco_new_net eco_axi_sync_core_0]
 set second_n [eco_new_net eco_axi_sync_core_1_n]
+# A chain of buffers on a net, beside a cell, for hold
+proc eco_hold_chain {input name count beside} {
+  for {set k 1} {$k <= $count} {incr k} {
+    set output [eco_new_net ${name}_$k]
+    eco_new_cell ${name}_$k BUFx2_ASAP7_75t_R $beside [list A $input Y $output]
+    set input $output
+  }
+  return $input
+}
+
+# The control domain's registers are clocked about 120 ps (SS) earlier than
+# this core_clk branch (the first trial of this edit missed hold by 46.1 ps
+# at FF on both inputs from them), so their two short paths into the new
+# registers each pass a chain of hold buffers.
+set sync_held [eco_hold_chain $sync eco_axi_sync_core_hold 5 $anchor]
 eco_new_cell {u_reset.axi_sync_core_n[0]$_DFF_P_} $flop_cell $anchor \
-  [list CLK $core_clock D $sync QN $first_n]
+  [list CLK $core_clock D $sync_held QN $first_n]
 eco_new_cell eco_axi_sync_core_0_inv INVx1_ASAP7_75t_R $anchor [list A $first_n Y $first]
 eco_new_cell {u_reset.axi_sync_core_n[1]$_DFF_P_} $flop_cell $anchor \
   [list CLK $core_clock D $first QN $second_n]
 
 # ctrl_stale: stale_next = core in reset ? !(sync && stage && reset) : stale
-set low      [eco_new_net eco_ctrl_reset_low]
+set low_raw  [eco_new_net eco_ctrl_reset_low_raw]
 set stale_n  [eco_new_net eco_ctrl_stale_n]
 set held     [eco_new_net eco_ctrl_stale_held]
 set next     [eco_new_net eco_ctrl_stale_next]
 eco_new_cell eco_ctrl_reset_low OR3x1_ASAP7_75t_R $anchor \
-  [list A $second_n B [eco_pin_net $stage_flop QN] C [eco_pin_net $reset_flop QN] Y $low]
+  [list A $second_n B [eco_pin_net $stage_flop QN] C [eco_pin_net $reset_flop QN] Y $low_raw]
+set low [eco_hold_chain $low_raw eco_ctrl_reset_low_hold 4 $anchor]
 eco_new_cell eco_ctrl_stale_held NOR2x1_ASAP7_75t_R $anchor [list A $core_reset_q B $stale_n Y $held]
 eco_new_cell eco_ctrl_stale_next AO21x1_ASAP7_75t_R $anchor \
   [list A1 $core_reset_q A2 $low B $held Y $next]
@@ -88,149 +104,58 @@ eco_new_cell {u_reset.ctrl_stale$_DFFE_PN_} $flop_cell $anchor \
   [list CLK $core_clock D $next QN $stale_n]
 
 # -----------------------------------------------------------------------------
-# restart_count in place of core_running
+# restart_count
 # -----------------------------------------------------------------------------
-# The three core_running flops of the control domain become the three bits
-# of restart_count: renamed, clocked from core_clk, and loaded with the
-# count. Their scan pins stay, so the chains keep their order. The NOR3
-# that gave axi_port_open from their QN gives restart_done once its input
-# from bit 0 takes the bit itself: done = c2 && c1 && !c0.
-#   c0' = r && !done && !c0
-#   c1' = r && (c1 ^ c0)
-#   c2' = r && (c2 ^ (c1 && c0))
-# with r = core_reset_n; the count holds at 6 (110), where these give 110.
-# A clock buffer left without a load goes, and so on up its branch
-proc eco_prune_branch {net} {
-  while {$net ne "NULL" && $net ne ""} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "" || ![string match *BUF* [[$driver getMaster] getName]]} {
-      return
-    }
-    set input [[$driver findITerm A] getNet]
-    puts "ECO: [$driver getName] drives nothing now and goes"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-    eco_touch $net
-  }
-}
-
-set count {}
-set old_clocks {}
+# Three core_clk registers beside the others, with the count's next state
+# from their QN; r = core_reset_n. The count holds at 6 (110), where these
+# give 110 again, and wraps from 7 to 0 as the RTL's count does.
+#   done = c2 && c1 && !c0
+#   c0'  = r && !done && !c0
+#   c1'  = r && (c1 ^ c0)
+#   c2'  = r && (c2 ^ (c1 && c0))
+set count_n {}
+set count   {}
 foreach k {0 1 2} {
-  set old "u_reset.core_running\[$k\]\$_DFF_P_"
-  set new "u_reset.restart_count\[$k\]\$_SDFFE_PN0P_"
-  set flop [eco_inst $old]
-  set clock_pin [$flop findITerm CLK]
-  eco_touch [$clock_pin getNet]
-  lappend old_clocks [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $core_clock
-  eco_touch $core_clock
-  set data_pin [$flop findITerm D]
-  eco_touch [$data_pin getNet]
-  $data_pin disconnect
-  if {![$flop rename [string map {[ \\[ ] \\]} $new]]} {
-    error "$old can't be renamed"
-  }
-  lappend count $flop
+  set q_n [eco_new_net eco_restart_count_${k}_n]
+  set q   [eco_new_net eco_restart_count_$k]
+  lappend count_n $q_n
+  lappend count   $q
 }
-foreach net $old_clocks {
-  eco_prune_branch $net
+lassign $count_n c0_n c1_n c2_n
+lassign $count   c0 c1 c2
+set not_done [eco_new_net eco_restart_not_done]
+set carry    [eco_new_net eco_restart_carry]
+set toggle_1 [eco_new_net eco_restart_toggle_1]
+set toggle_2 [eco_new_net eco_restart_toggle_2]
+set next_0   [eco_new_net eco_restart_next_0]
+set next_1   [eco_new_net eco_restart_next_1]
+set next_2   [eco_new_net eco_restart_next_2]
+foreach k {0 1 2} next [list $next_0 $next_1 $next_2] {
+  eco_new_cell "u_reset.restart_count\[$k\]\$_SDFFE_PN0P_" $flop_cell $anchor \
+    [list CLK $core_clock D $next QN [lindex $count_n $k]]
+  eco_new_cell eco_restart_count_${k}_inv INVx1_ASAP7_75t_R $anchor \
+    [list A [lindex $count_n $k] Y [lindex $count $k]]
 }
-lassign $count count_0 count_1 count_2
-set c0_n [[$count_0 findITerm QN] getNet]
-set c1_n [[$count_1 findITerm QN] getNet]
-set c2_n [[$count_2 findITerm QN] getNet]
-
-# The inverters that gave core_running[1:0] to the next bit give c1 and c0
-proc eco_inverter_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
-      return [[$inst findITerm Y] getNet]
-    } elseif {[string match BUF* $master]} {
-      set found [eco_inverter_of [[$inst findITerm Y] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
-set c0 [eco_inverter_of $c0_n]
-set c1 [eco_inverter_of $c1_n]
-if {$c0 eq "" || $c1 eq ""} {
-  error "no inverter of core_running\[0\] or \[1\]"
-}
-puts "ECO: c0 [$c0 getName], c1 [$c1 getName]"
-
-set done [[ord::get_db_block] findNet axi_port_open]
-set port_gate ""
-foreach iterm [$done getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set port_gate [$iterm getInst]
-  }
-}
-if {$port_gate eq "" || ![string match NOR3* [[$port_gate getMaster] getName]]} {
-  error "axi_port_open is not driven by a NOR3"
-}
-set moved 0
-foreach pin {A B C} {
-  set iterm [$port_gate findITerm $pin]
-  if {[$iterm getNet] eq $c0_n} {
-    $iterm disconnect
-    $iterm connect $c0
-    eco_touch $c0_n
-    eco_touch $c0
-    incr moved
-  }
-}
-if {$moved != 1} {
-  error "[$port_gate getName] reads core_running\[0\] on $moved pins, one expected"
-}
-
-set c2        [eco_new_net eco_restart_count_2]
-set not_done  [eco_new_net eco_restart_not_done]
-set carry     [eco_new_net eco_restart_carry]
-set toggle_1  [eco_new_net eco_restart_toggle_1]
-set toggle_2  [eco_new_net eco_restart_toggle_2]
-set next_0    [eco_new_net eco_restart_next_0]
-set next_1    [eco_new_net eco_restart_next_1]
-set next_2    [eco_new_net eco_restart_next_2]
-eco_touch $done
-set beside [$count_0 getName]
-eco_new_cell eco_restart_count_2  INVx1_ASAP7_75t_R  $beside [list A $c2_n Y $c2]
-eco_new_cell eco_restart_not_done INVx2_ASAP7_75t_R  $beside [list A $done Y $not_done]
-eco_new_cell eco_restart_carry    AND2x2_ASAP7_75t_R $beside [list A $c1 B $c0 Y $carry]
-eco_new_cell eco_restart_toggle_1 XOR2xp5_ASAP7_75t_R $beside [list A $c1 B $c0 Y $toggle_1]
-eco_new_cell eco_restart_toggle_2 XOR2xp5_ASAP7_75t_R $beside [list A $c2 B $carry Y $toggle_2]
-eco_new_cell eco_restart_next_0  AND3x1_ASAP7_75t_R $beside [list A $core_reset B $not_done C $c0_n Y $next_0]
-eco_new_cell eco_restart_next_1  AND2x2_ASAP7_75t_R $beside [list A $core_reset B $toggle_1 Y $next_1]
-eco_new_cell eco_restart_next_2  AND2x2_ASAP7_75t_R $beside [list A $core_reset B $toggle_2 Y $next_2]
-[$count_0 findITerm D] connect $next_0
-[$count_1 findITerm D] connect $next_1
-[$count_2 findITerm D] connect $next_2
+eco_new_cell eco_restart_not_done NAND3xp33_ASAP7_75t_R $anchor [list A $c2 B $c1 C $c0_n Y $not_done]
+eco_new_cell eco_restart_carry    AND2x2_ASAP7_75t_R  $anchor [list A $c1 B $c0 Y $carry]
+eco_new_cell eco_restart_toggle_1 XOR2xp5_ASAP7_75t_R $anchor [list A $c1 B $c0 Y $toggle_1]
+eco_new_cell eco_restart_toggle_2 XOR2xp5_ASAP7_75t_R $anchor [list A $c2 B $carry Y $toggle_2]
+eco_new_cell eco_restart_next_0   AND3x1_ASAP7_75t_R  $anchor [list A $core_reset B $not_done C $c0_n Y $next_0]
+eco_new_cell eco_restart_next_1   AND2x2_ASAP7_75t_R  $anchor [list A $core_reset B $toggle_1 Y $next_1]
+eco_new_cell eco_restart_next_2   AND2x2_ASAP7_75t_R  $anchor [list A $core_reset B $toggle_2 Y $next_2]
 
 # -----------------------------------------------------------------------------
-# CTRL's reset value in the lanes until the count ends
+# The lanes' override, registered
 # -----------------------------------------------------------------------------
-# pending_n = !(stale && core_reset_n && !restart_done)
-set pending_q [eco_new_net eco_ctrl_reset_pending_q]
+# pending_d = stale && core_reset_n && !done, formed here and carried along
+# the spine by repeaters to ctrl_reset_pending, whose QN is pending_n. That
+# register stands at the centre of the ten NANDs below and takes its clock
+# from the nearest leaf buffer of the core_clk tree, ahead of the branch
+# delays: its path through the NANDs and their buffers to the partitions'
+# pins is as long as CTRL's own, which starts from the earlier axi_clk.
+set pending_d [eco_new_net eco_ctrl_reset_pending_d]
 set pending_n [eco_new_net eco_ctrl_reset_pending_n]
-eco_new_cell eco_ctrl_reset_pending_q NAND2x2_ASAP7_75t_R $anchor [list A $held B $not_done Y $pending_q]
+eco_new_cell eco_ctrl_reset_pending_d AND2x2_ASAP7_75t_R $anchor [list A $held B $not_done Y $pending_d]
 
 # Each CTRL bit reaches the lanes through one inverter of its QN, behind
 # the buffers of QN's net; the read multiplexer takes QN itself. The
@@ -297,22 +222,49 @@ foreach flop $ctrl_flops {
   lappend nand_y $y
 }
 
-# The NANDs lie along the spine, up to 370 um apart, so pending_n is
-# driven from their centre, with repeaters every 75 um or so on the way.
+# The NANDs lie along the spine, up to 370 um apart: the register stands
+# at their centre, with repeaters every 75 um or so on the way from
+# u_reset, and drives pending_n through one buffer.
 set centre_x [expr {round([tcl::mathop::+ {*}$nand_x] / [llength $nand_x])}]
 set centre_y [expr {round([tcl::mathop::+ {*}$nand_y] / [llength $nand_y])}]
 set start_x $anchor_x
 set start_y $anchor_y
 set steps [expr {max(1, int(abs($start_x - $centre_x) / [ord::microns_to_dbu 75.0]))}]
-set input $pending_q
+set input $pending_d
 for {set step 1} {$step < $steps} {incr step} {
-  set output [eco_new_net eco_ctrl_reset_pending_$step]
+  set output [eco_new_net eco_ctrl_reset_pending_d_$step]
   set repeater [eco_new_cell eco_ctrl_reset_pending_rep$step BUFx4f_ASAP7_75t_R $anchor [list A $input Y $output]]
   $repeater setLocation [expr {$start_x + ($centre_x - $start_x) * $step / $steps}] \
                         [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
   set input $output
 }
-set buffer [eco_new_cell eco_ctrl_reset_pending_buf BUFx12f_ASAP7_75t_R $anchor [list A $input Y $pending_n]]
+
+# The leaf buffer of the core_clk tree nearest to the centre
+set leaf ""
+set leaf_far inf
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_4_*_core_clk [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set far [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$far < $leaf_far} {
+    set leaf $inst
+    set leaf_far $far
+  }
+}
+if {$leaf eq ""} {
+  error "no leaf buffer of the core_clk tree"
+}
+set leaf_clock [[$leaf findITerm Y] getNet]
+eco_touch $leaf_clock
+puts "ECO: ctrl_reset_pending clocked from [$leaf getName] ([$leaf_clock getName])"
+
+set pending_q_n [eco_new_net eco_ctrl_reset_pending_q_n]
+set register [eco_new_cell {u_reset.ctrl_reset_pending$_DFF_P_} DFFHQNx2_ASAP7_75t_L $anchor \
+                [list CLK $leaf_clock D $input QN $pending_q_n]]
+$register setLocation $centre_x $centre_y
+set buffer [eco_new_cell eco_ctrl_reset_pending_buf BUFx12f_ASAP7_75t_R $anchor [list A $pending_q_n Y $pending_n]]
 $buffer setLocation $centre_x $centre_y
 
 eco_place_and_route 5_2_eco

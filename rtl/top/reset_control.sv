@@ -19,6 +19,7 @@ module reset_control (
   logic       core_stage_n;
   logic       axi_sync_n;
   logic       axi_stage_n;
+  logic [2:0] core_running;
   logic [2:0] restart_count;
   logic       restart_done;
   logic [1:0] axi_sync_core_n;
@@ -78,35 +79,38 @@ module reset_control (
   end
 
   // ---------------------------------------------------------------------------
-  // Control port and the lanes' CTRL after a core reset
+  // Control port after a core reset
   // ---------------------------------------------------------------------------
-  // axi_clk stops while the core is in reset and restarts at the second
-  // core_clk edge after core_reset_n rises, so an axi_rst_n asserted
+  // axi_clk stops while the core is in reset, so an axi_rst_n asserted
   // meanwhile resets the control domain only at the third axi_clk edge
-  // after the restart, six core_clk edges after core_reset_n rises. The
-  // core reset clears restart_count, which then counts those six edges.
-  // The control port takes no request until the count ends. The count is
-  // kept in the core domain because the control domain's registers are
-  // loaded only by axi_clk edges, and at power-up none need come during
-  // the reset.
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      restart_count <= '0;
-    end else if (restart_count != 3'd6) begin
-      restart_count <= restart_count + 3'd1;
-    end
+  // after the restart. The port therefore takes no request at the first
+  // three edges after a core reset. After a reset in traffic the last
+  // axi_clk edge before the stop comes after core_stage_n has fallen, so it
+  // loads a 0 here. At power-up no axi_clk edge need come during the reset,
+  // and the port may open earlier; the master is then held in reset up to
+  // the third edge.
+  always_ff @(posedge axi_clk) begin
+    core_running <= {core_running[1:0], core_stage_n};
   end
 
-  assign restart_done  = (restart_count == 3'd6);
-  assign axi_port_open = restart_done;
+  assign axi_port_open = &core_running;
 
+  // ---------------------------------------------------------------------------
+  // CTRL in the lanes after a reset of both domains
+  // ---------------------------------------------------------------------------
+  // A control-port reset that falls within a core reset reaches CTRL only at
+  // the third axi_clk edge after the restart, six core_clk edges after
+  // core_reset_n rises, while the lanes take words from the second.
   // ctrl_stale records, while the core is in reset, that some stage of the
-  // control domain's reset is low. From the release until the count ends
-  // the lanes then read CTRL's reset value in place of CTRL, which takes
-  // that value by the count's last edge. The synchronizer's output falls
-  // without a clock, so the core domain reads it through two registers of
-  // its own. A control-port reset that falls after the release acts on the
-  // lanes only through CTRL.
+  // control domain's reset is low. The synchronizer's output falls without
+  // a clock, so the core domain reads it through two registers of its own.
+  // restart_count, which the core reset clears, counts the six edges, and
+  // until they have passed the lanes read CTRL's reset value in place of
+  // CTRL. The override is registered once on its way to the lanes: it acts
+  // on the words taken at the second to the seventh edge after
+  // core_reset_n rises, and CTRL holds its reset value from the sixth. A
+  // control-port reset that falls after the release acts on the lanes only
+  // through CTRL.
   always_ff @(posedge core_clk) begin
     axi_sync_core_n <= {axi_sync_core_n[0], axi_sync_n};
   end
@@ -117,6 +121,18 @@ module reset_control (
     end
   end
 
-  assign ctrl_reset_pending = ctrl_stale && core_reset_n && !restart_done;
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      restart_count <= '0;
+    end else if (restart_count != 3'd6) begin
+      restart_count <= restart_count + 3'd1;
+    end
+  end
+
+  assign restart_done = (restart_count == 3'd6);
+
+  always_ff @(posedge core_clk) begin
+    ctrl_reset_pending <= ctrl_stale && core_reset_n && !restart_done;
+  end
 
 endmodule
