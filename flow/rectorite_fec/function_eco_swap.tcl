@@ -69,6 +69,25 @@ foreach net [$block getNets] {
 }
 flow_figure eco_nets_renamed $renamed
 
+# The edits named their registers with plain brackets, where the database
+# keeps the synthesized names' brackets escaped; sign-off then found no
+# parasitics on the 11 nets at their pins. They take the escaped form.
+set escaped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {(^|[^\\])\[} $name]} {
+    continue
+  }
+  set new [regsub -all {([^\\])([][])} $name {\1\\\2}]
+  if {[$block findInst $new] ne "NULL"} {
+    error "instance $new exists already"
+  }
+  puts "ECO: $name becomes $new"
+  $inst rename $new
+  incr escaped
+}
+flow_figure eco_names_escaped $escaped
+
 flow_figure eco_vt_swaps $::eco_swaps
 flow_save 5_2_eco
 flow_write_figures 5_2_eco
