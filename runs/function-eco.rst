@@ -83,6 +83,22 @@ BUFx12f, is ``pending_n``. Each of the ten inverters between a CTRL bit's QN and
 a NAND with ``pending_n``; where the inverter was stronger than the largest NAND, a buffer of its
 drive follows the NAND. The new registers are plain flops outside the scan chains.
 
+Two scripted steps follow on the routed edit, each from the database of the one before. The
+first (``flow/rectorite_fec/function_eco_fix.tcl``) repairs the misses of the edit's final stage:
+``ctrl_reset_pending``'s input carried ``core_reset_n`` from the left edge and missed setup by
+160.3 ps at SS, so the AND with ``core_reset_n`` moves beside the register and takes the nearest
+copy of that reset; and the override reached the ``cfg_enable`` pins of lanes 5 and 1 29.1 and
+20.8 ps too early at FF, so their NANDs take ``pending_n`` through six hold buffers (those paths
+had over 650 ps of setup slack at SS). It routes again like the edit. The second
+(``function_eco_swap.tcl``) routes nothing: after the first, lane 2's ``cfg_enable`` missed hold
+by 5.2 ps at FF, so the register and the last buffer before that pin take RVT; and a sign-off
+probe found 39 nets without parasitics, because the edits had named many nets after the cells that
+drive them and the SPEF's coupling nodes then matched no pin (STA-1652), so those 33 nets take the
+suffix ``_net``; after that, 11 nets at the five new registers whose names have bit indices still
+had none, since the edits had named them with plain brackets where the database keeps the
+synthesized names' brackets escaped, so those names take the escaped form. The make targets keep the three databases as ``5_2_1_edit``, ``5_2_2_fix`` and
+``5_2_eco``.
+
 A first version of the RTL change ended the override and opened the control port at the end of
 the count, with the combinational override of the first repair. On the edited layout the port's
 logic then had one ``core_clk`` cycle from the count where it had two ``axi_clk`` ones (setup
@@ -92,19 +108,55 @@ CTRL pins by up to 893.6 ps (flow figures of that run's final stage). Hold misse
 on the synchronizer's input. The version above keeps the port on ``core_running``, registers the
 override at the centre and adds the hold buffers.
 
-4 Results so far
-================
+4 Results
+=========
+
+Top. The final stage after the three steps gives setup WNS +3.9 ps at SS, TNS 0, hold WNS +2.8 /
++4.5 / +9.6 ps at SS / FF / TT, 0 router markers, 24,167 cells (run F4 in index.rst; F1 to F3 are
+the misses that section 3 describes).
+
+``signoff run signoff/rectorite_fec.toml --record`` on that layout at 93ff8bc (10 cores, 19:55 to
+20:36, after the partition's run, whose report its levels check reads) gives ``SIGNOFF PASS
+rectorite_fec: 30 passed`` (not applicable: frozen, antenna, faults, record). Setup WNS +4.4 /
++114.6 / +171.5 ps and hold WNS +2.8 / +9.6 / +4.5 ps at SS / TT / FF, the same in shift mode; 0
+pins over the slew limit (worst 305.0 ps); clock-pin slew 31.9 ps at TT; port skew 24.3 ps
+(``core_clk``) and 40.6 ps (``axi_clk``) at SS; static drop 0.758% VDD and 0.682% VSS; 731.5 mW at
+TT; 14,030 cells at synthesis and 24,295 placed; 0 router markers, DRC clean on 542 of 2,706
+windows, LVS clean; mutants 27 of 30 and 20 of 20; coverage 99.8% of lines and 99.7% of branches;
+gatesim 24 of 24; the bench's twelve runs took 32.1 s. Release 1.3's run gave setup +4.2 ps at SS
+and hold +5.1 ps at SS and +4.0 ps at FF.
+
+A sign-off probe (``--only logic,layout,timing``) of the layout before the swap step failed
+parasitics on 39 nets and hold at FF by 4.8 ps at lane 2's ``cfg_enable``; a probe of parasitics
+and equiv after the first form of the swap step still failed parasitics on 11 nets (section 3).
+
+Own checks on the edited layouts (logs in ``build/signoff-logs``): ``scan-shift`` and
+``scan-shift-fails`` (4 and 34 chains), ``four-state`` and ``four-state-fails``, ``bist-netlist``
+and ``bist-netlist-fails`` (112 of 112): pass. LAST_CHECKS
+
+Not run: ``signoff run --release`` at either level, and a whole ``make signoff`` from a fresh clone;
+the stages were built step by step in this checkout, from the base stages of section 2.
+
+CI: ``.ci/run`` in a fresh clone of 85f9ca5 (the RTL, bench and tests of this record), with an
+empty HOME, passed every part in 42.6 minutes beside a layout run (bench 2,004 s, unit 2,557 s,
+coverage 2,188 s).
+
 
 Partition. The first edit (INVx1 and OR2 in RVT) missed setup at the final stage's own figures by
 140.2 ps on 42 endpoints, from ``check_valid`` through ``busy`` into ``lane_control``. With an SLVT
 INVx4 beside ``check_valid`` and an SLVT OR2 (commit f2a9682), the final stage of
 ``build/fec_lane/patched`` gives setup WNS +3.7 ps, TNS 0, hold WNS +1.2 ps (FF) and +18.2 ps (SS),
-0 router markers, 58,378 cells (release 1.3: +3.3 ps, +1.2 ps, +17.4 ps, 58,376). These are flow
-figures, not sign-off figures.
+0 router markers, 58,378 cells (release 1.3: +3.3 ps, +1.2 ps, +17.4 ps, 58,376).
 
-Not run yet: ``signoff run`` at either level on the edited layouts, the top's edit (its base
-``6_final`` was rebuilt, 12:19), and the own checks. The design stays signed off at release 1.3
-(2102d40), whose RTL has both defects.
+``signoff run signoff/fec_lane.toml --record`` on that layout with the RTL and bench of d999437
+(2 cores, about 17:10 to 18:33) gives ``SIGNOFF PASS fec_lane: 28 passed`` (not applicable: frozen,
+antenna, rebuilt, levels, faults, record). Setup WNS +3.7 / +166.7 / +207.1 ps and hold WNS
++13.5 / +12.6 / +1.2 ps at SS / TT / FF, the same in shift mode; 0 router markers, DRC clean on 60
+of 300 windows, LVS clean; static drop 0.41%; 89.11 mW at TT; 49,465 cells at synthesis and
+58,743 placed; mutants 26 of 30 and 17 of 20 in control; coverage 100% of lines and branches;
+gatesim 24 of 24; the bench's twelve runs took 44.3 s. Own checks on it: ``check-vt`` 4.6% SLVT,
+``check-floorplan`` pass, ``lib-check`` and ``lib-check-fails`` pass (largest difference 2.25 ps at
+SS, 1.68 ps at TT, 1.38 ps at FF).
 
-CI: ``.ci/run`` in a fresh clone of f2a9682, with an empty HOME, passed (exit 0) on a machine
-loaded by two layout runs, in about 55 minutes (unit part 3,205 s).
+An earlier partition run on the RTL of e154ac9, stopped when that RTL changed, had passed every
+check that it reached.

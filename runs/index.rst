@@ -67,6 +67,11 @@ T25     rectorite_fec  placement   +9.1        0.0        -57.0     0         n/
 T26     rectorite_fec  clock tree  -54.7       -532.3     +6.6      n/a       n/a   3,406         release-1.3.rst
 T27     rectorite_fec  global rte  -11.1       -36.1      +10.1     0         n/a   3,562         release-1.3.rst
 T28     rectorite_fec  ECO, final  +4.2        0.0        +4.0      0         0     3,571         release-1.3.rst
+E2      fec_lane, D=3  edit final  +3.7        0.0        +1.2      0         0     8,257         function-eco.rst, 4
+F1      rectorite_fec  edit final  -893.6      -48,732.7  -46.1     0         0     3,568         function-eco.rst, 3 (first RTL version)
+F2      rectorite_fec  edit final  -160.3      -160.3     -29.5     0         0     n/a           function-eco.rst, 3
+F3      rectorite_fec  fix final   +3.9        0.0        -5.2      0         0     n/a           function-eco.rst, 3
+F4      rectorite_fec  swap final  +3.9        0.0        +4.5      0         0     3,572         function-eco.rst, 4
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the

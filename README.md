@@ -17,9 +17,46 @@ power grid. The partition itself is shown in runs/pictures/fec_lane_final.png.
 
 ## Status
 
-This is **release 1.3, commit 2102d40** (runs/release-1.3.rst). Both levels were built to GDS in
-a fresh clone on 2026-12-27 by one `make signoff SIGNOFF_OPTIONS=--record THREADS=8`, from 05:45,
-without a restart, and `signoff run --release` ran at both levels on the same build:
+Release 1.3, commit 2102d40 (runs/release-1.3.rst), is the last release. Main adds three repairs
+of the RTL to it (runs/index.rst, section After release 1.3), each with a test of the project's
+bench that fails on the RTL before it:
+
+- After a reset of both domains the lanes read CTRL's reset value from their first word until
+  CTRL holds it (`ctrl_stale` and `ctrl_reset_pending` in `reset_control.sv`). Before, they took
+  their first words under CTRL as it was before the reset, or under its flops' power-up state.
+- That override ends on `restart_count`, a `core_clk` count that the core reset clears. Before,
+  it ended when the control port opened, on `core_running`, which no `axi_clk` edge need load
+  during a power-up reset (the reset run from Verilator seed 78 shows it).
+- The partition's BIST takes a start only with no run and no compare under way, so a
+  `bist_start` in a run's last cycle no longer restarts it without a report.
+
+The repairs are laid out as gate edits in release 1.3's routed databases (runs/function-eco.rst).
+`make` builds release 1.3's layout from `rtl/` with `flow/function_eco.patch` taken back out, and
+`build/LEVEL/patched` holds the edited layouts, which sign-off, the hand-off and the own checks
+read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with a second
+step that repairs its timing (`flow/rectorite_fec/function_eco.tcl`, `function_eco_fix.tcl`). No
+earlier flow script fell out of use: the layout underneath is release 1.3's, built by the same
+flow.
+
+On the edited layouts, with the RTL and bench of d999437 and the flow of 93ff8bc (runs/function-eco.rst,
+section 4):
+
+- `SIGNOFF PASS fec_lane: 28 passed` (d999437; its layout and views are unchanged since). Setup
+  +3.7 ps and hold +1.2 ps at their worst corners, mutants 26 of 30 and 17 of 20.
+- `SIGNOFF PASS rectorite_fec: 30 passed` (93ff8bc). Setup +4.4 ps at SS, hold +2.8 ps at SS and
+  +4.5 ps at FF, mutants 27 of 30 and 20 of 20.
+- Own checks on the edited layouts: `check-vt` (4.6% SLVT), `check-floorplan`, `lib-check` (largest
+  2.25 ps), `scan-shift` (4 and 34 chains), `four-state` and `bist-netlist` (112 of 112), each with
+  its failing case: pass. OWN_LAST
+- Not run on the edited layouts: `signoff run --release` at either level, `make handoff`, and a
+  whole `make signoff` from a fresh clone; the stages were built step by step in this checkout.
+
+So the design with the repairs is signed off by `signoff` at both levels. The items still open,
+with their figures, are listed in `signoff/pending` and below.
+
+Release 1.3 itself was built in a fresh clone on 2026-12-27 by one `make signoff
+SIGNOFF_OPTIONS=--record THREADS=8`, from 05:45, without a restart, and `signoff run --release`
+ran at both levels on the same build:
 
 - `SIGNOFF PASS fec_lane: 28 passed`; `signoff run --release` gives `SIGNOFF PASS fec_lane: 29
   passed`. The partition equals that of releases 1.1 and 1.2 and of its third pass
@@ -30,10 +67,6 @@ without a restart, and `signoff run --release` ran at both levels on the same bu
   check, scan shift (4 and 34 chains), reset state, the BIST of all 112 macros, flat timing across
   both levels (hold at SS +3.0 ps at the top, setup at SS +7.3 ps inside, +18.1 ps at the top and
   +20.9 ps across) and the idle-power ratio (11.20% against 15%).
-
-So the design is signed off by `signoff` at both levels and meets every target of the
-specification that the project measures. The items still open, with their figures, are listed in
-`signoff/pending` and below.
 
 Release 1.2 was commit a0da2b5 (runs/release-1.2.rst), with the same sign-off verdicts and figures,
 and flat timing failing on hold at SS by -3.4 ps on three lane inputs. Release 1.3's top flow adds
@@ -54,8 +87,8 @@ leave out; the views' latency counts the partition's first clock stage behind th
 setup repair keeps the placement's repeaters; and every data input of the partition model has a
 100 ps slew limit.
 
-Since release 1.3, main has changed the bench, the records, the documents and one step of the
-top's flow, and no design or constraint file. The top's cell mirroring after the clock tree runs in a
+Between release 1.3 and the repairs, main changed the bench, the records, the documents and one
+step of the top's flow, and no design or constraint file. The top's cell mirroring after the clock tree runs in a
 session of its own, and a rebuild with it from release 1.3's placement gave release 1.3's top byte
 for byte (runs/rectorite_fec-route.rst, section 13). The idle run also checks the late hold of the newest boundary in two banks
 and a lane clear with decodes in flight (runs/mutants.rst, sections 9.10 and 9.12). On release 1.3's
@@ -118,6 +151,16 @@ Known weaknesses of the verification so far:
   proof.
 - The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
   1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
+- The bench's resets start low at time 0 without a falling edge, so under Verilator the
+  synchronizers' asynchronous clear acts only at their first clock edge. When `axi_rst_n` is
+  released before the restart of `axi_clk`, a control-domain synchronizer that starts at 1 is then
+  never cleared and the control domain is not reset in simulation, which silicon would not do.
+  Of 120 start states of the reset run (Verilator seeds 1 to 120, the three release orders), seed
+  112 with `axi_rst_n` released first fails this way, on BVALID and LANE_LOCKED, on the RTL before
+  and after the repairs; the other 119 pass after them. Verilator's behaviour was shown on the
+  synchronizer alone; the failing run itself was not traced. The sign-off run uses seed 78.
+- The seven registers that the top's gate edits add (two synchronizer stages, `ctrl_stale`,
+  `restart_count` and `ctrl_reset_pending`) are plain flops outside the scan chains.
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
   copies of the RTL as they should. A copy whose BIST column start copies lose their control-port
   reset still passes, because no START can reach them while the master is reset with the port
@@ -128,38 +171,38 @@ The following table compares the targets with the measured results.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Residual errors at 1.0e-3 (reference model, 10,000 blocks) | 0 | 0 | runs/model-load.rst, c5bed7b |
-| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs, release 1.3, 2102d40 |
-| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs, release 1.3, 2102d40 |
-| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 17 of 20 (pass) | partition sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
-| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 20 of 20 (pass) | top sign-off run on release 1.3's layout with the bench of 104a8fa (runs/release-1.3.rst, section 6) |
+| Throughput, `payload_gbps` of the workload run (seed 14, not picked) | at least 444 | 444.0 | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
+| Bench runs under `signoff` | all pass, at most 12 | 12 of 12 at both levels | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
+| Mutants caught, partition's draw | 26 of 30 overall, 14 of 20 in control | 26 of 30, 17 of 20 (pass) | partition sign-off run on the edited layout, d999437 |
+| Mutants caught, top's draw | 26 of 30 overall, 14 of 20 in control | 27 of 30, 20 of 20 (pass) | top sign-off run on the edited layout, 93ff8bc |
 | Sign-off survivors caught by the unit and activity benches | a test for every survivor | 9 of 10 (survivor 4 has none) | `make unit-tests`, 9ae6b2a (runs/mutants.rst, section 10) |
-| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs, release 1.3, 2102d40 |
-| Partition setup WNS, func SS / TT / FF | 0 | +3.3 / +166.6 / +206.5 ps | partition sign-off run, release 1.3, 2102d40 |
-| Partition hold WNS, func SS / TT / FF | 0 | +12.7 / +11.9 / +1.2 ps (shift mode the same) | partition sign-off run, release 1.3, 2102d40 |
-| Partition DRC, LVS, routing markers | 0 | 0, clean, 0 | partition sign-off run, release 1.3, 2102d40 |
-| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run, release 1.3, 2102d40 |
-| Partition power at TT, workload | | 89.11 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run, release 1.3, 2102d40 |
-| Partition clock | slew at most 60 ps at TT | latency 349 ps at SS, skew 72 ps, slew 56.8 ps, port skew 40.3 ps | partition sign-off run, release 1.3, 2102d40 |
-| Partition size | about 25,000 cells, corrected after the first synthesis | 49,499 at synthesis, 58,741 placed cells after routing (45,631 logic cells) | partition sign-off run, release 1.3, 2102d40 |
-| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2) | partition sign-off run, release 1.3, 2102d40 |
-| Top setup WNS, func SS / TT / FF | 0 | +4.2 / +114.3 / +171.8 ps | top sign-off run, release 1.3, 2102d40 |
-| Top hold WNS, func SS / TT / FF | 0 | +5.1 / +9.7 / +4.0 ps (shift mode the same) | top sign-off run, release 1.3, 2102d40 |
-| Top slew | at most 320 ps | 0 pins over, worst 305.0 ps at SS | top sign-off run, release 1.3, 2102d40 |
-| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 32.2 ps at TT, port skew 23.8 ps (core_clk) and 40.5 ps (axi_clk) at SS, mean arrival 951.6 ps (core_clk) at SS (pass) | top sign-off run, release 1.3, 2102d40 |
-| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run, release 1.3, 2102d40 |
-| Top static drop at the workload's power | at most 1.9% | 0.76% VDD, 0.68% VSS | top sign-off run, release 1.3, 2102d40 |
-| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.17% and 1.46%, VSS 1.06% and 1.32% (estimates, see below) | both sign-off runs, release 1.3, 2102d40 |
-| Top power at TT, workload | | 731.5 mW (712.9 mW in the partitions) | top sign-off run, release 1.3, 2102d40 |
-| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run, release 1.3, 2102d40 |
-| Top's own size | about 12,000 cells | 13,994 at synthesis, 12,677 logic cells and 24,240 placed cells after routing (3,571 um2) | top sign-off run, release 1.3, 2102d40 |
-| Whole design | about 212,000 instances | 494,168 placed cells (8 x 58,741 and 24,240), 377,725 logic cells; 112 SRAMs | both sign-off runs, release 1.3, 2102d40 |
-| SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | release 1.3, 2102d40 |
+| RTL coverage of the bench | at least 90% of lines and of branches | 99.8% lines, 99.7% branches (top); 100% and 100% (partition) | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
+| Partition setup WNS, func SS / TT / FF | 0 | +3.7 / +166.7 / +207.1 ps | partition sign-off run on the edited layout, d999437 |
+| Partition hold WNS, func SS / TT / FF | 0 | +13.5 / +12.6 / +1.2 ps (shift mode the same) | partition sign-off run on the edited layout, d999437 |
+| Partition DRC, LVS, routing markers | 0 | 0 (60 of 300 windows), clean, 0 | partition sign-off run on the edited layout, d999437 |
+| Partition static drop at the workload's power | at most 0.5% | 0.41% VDD, 0.38% VSS | partition sign-off run on the edited layout, d999437 |
+| Partition power at TT, workload | | 89.11 mW (73.78 mW in the macros' Liberty, an estimate) | partition sign-off run on the edited layout, d999437 |
+| Partition clock | slew at most 60 ps at TT | latency 349 ps at SS, skew 71 ps, slew 56.8 ps, port skew 40.1 ps | partition sign-off run on the edited layout, d999437 |
+| Partition size | about 25,000 cells, corrected after the first synthesis | 49,465 at synthesis, 58,743 placed cells after routing (45,602 logic cells) | partition sign-off run on the edited layout, d999437 |
+| Partition outline | at most 26,700 um2 | 190.08 x 140.40 um (26,687 um2) | partition sign-off run on the edited layout, d999437 |
+| Top setup WNS, func SS / TT / FF | 0 | +4.4 / +114.6 / +171.5 ps | top sign-off run on the edited layout, 93ff8bc |
+| Top hold WNS, func SS / TT / FF | 0 | +2.8 / +9.6 / +4.5 ps (shift mode the same) | top sign-off run on the edited layout, 93ff8bc |
+| Top slew | at most 320 ps | 0 pins over, worst 305.0 ps at SS | top sign-off run on the edited layout, 93ff8bc |
+| Top clocks | slew at most 60 ps at TT, port-register skew | clock-pin slew 31.9 ps at TT, port skew 24.3 ps (core_clk) and 40.6 ps (axi_clk) at SS, mean arrival 952.7 ps (core_clk) at SS (pass) | top sign-off run on the edited layout, 93ff8bc |
+| Top routing, LVS, DRC | 0 markers, clean | 0, clean, clean (DRC on 542 of 2,706 windows) | top sign-off run on the edited layout, 93ff8bc |
+| Top static drop at the workload's power | at most 1.9% | 0.76% VDD, 0.68% VSS | top sign-off run on the edited layout, 93ff8bc |
+| Total drop per rail, at 1 and 1.25 times the workload's power | at most 3% at 1.25 times | VDD 1.17% and 1.46%, VSS 1.06% and 1.32% (estimates, see below) | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
+| Top power at TT, workload | | 731.5 mW (712.9 mW in the partitions) | top sign-off run on the edited layout, 93ff8bc |
+| Top outline | at most 270,000 um2 | 810.432 x 325.080 um (263,455 um2) | top sign-off run on the edited layout, 93ff8bc |
+| Top's own size | about 12,000 cells | 14,030 at synthesis, 12,710 logic cells and 24,295 placed cells after routing (3,577 um2) | top sign-off run on the edited layout, 93ff8bc |
+| Whole design | about 212,000 instances | 494,239 placed cells (8 x 58,743 and 24,295), 377,526 logic cells; 112 SRAMs | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
+| SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | edited layouts, 93ff8bc |
 | Idle standard-cell power | at most 15% of the workload's | 11.20% (21.36 of 190.66 mW at TT; pass) | `make idle-power`, release 1.3, 2102d40; runs/release-1.3.rst |
 | Flat timing across the levels | met | setup +7.3 ps inside, +18.1 ps top, +20.9 ps across at SS; hold +17.5 / +3.0 / +11.0 ps at SS and +2.1 / +4.1 / +6.3 ps at FF (inside / top / across), both modes (pass) | `make flat-timing`, release 1.3, 2102d40; runs/release-1.3.rst |
-| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted | `make scan-shift`, release 1.3, 2102d40 |
-| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist`, release 1.3, 2102d40 |
-| Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.67 ps at TT, 1.38 ps at FF (pass) | `make lib-check`, release 1.3, 2102d40 |
-| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +4.2 / +124.0 ps | flow figures of the top's final stage at SS, release 1.3, 2102d40 |
+| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted; the top's seven new registers are on no chain | `make scan-shift` on the edited layouts, 93ff8bc |
+| Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the edited layouts, 93ff8bc |
+| Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.68 ps at TT, 1.38 ps at FF (pass) | `make lib-check` on the edited partition, d999437 |
+| Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +4.4 / +123.6 ps | flow figures of the top's final stage at SS, edited layout, 93ff8bc |
 
 The drop sums add each level's worst drop on a rail from its own sign-off run, since a partition's
 rails hang from the top's grid. Static drop scales with the current, so 1.25 times the workload's
