@@ -275,7 +275,7 @@ handoff:
 	$(MAKE) DESIGN=fec_lane gds patched-gds
 	$(MAKE) DESIGN=fec_lane handoff-lane
 	$(MAKE) handoff-top
-	cd $(HANDOFF) && { echo "# commit $$(git rev-parse HEAD)"; sha256sum fec_lane/* $(TOP_DESIGN)/*; } > SHA256SUMS
+	commit=$$(git rev-parse HEAD) && cd $(HANDOFF) && { echo "# commit $$commit"; sha256sum fec_lane/* $(TOP_DESIGN)/*; } > SHA256SUMS
 	@echo "handoff: $(HANDOFF), $$(grep -vc '^#' $(HANDOFF)/SHA256SUMS) files"
 
 $(HANDOFF_LANE)/fec_lane.gds: $(FINAL_LANE_GDS)
