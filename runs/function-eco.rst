@@ -132,7 +132,11 @@ and equiv after the first form of the swap step still failed parasitics on 11 ne
 
 Own checks on the edited layouts (logs in ``build/signoff-logs``): ``scan-shift`` and
 ``scan-shift-fails`` (4 and 34 chains), ``four-state`` and ``four-state-fails``, ``bist-netlist``
-and ``bist-netlist-fails`` (112 of 112): pass. LAST_CHECKS
+and ``bist-netlist-fails`` (112 of 112): pass.
+``flat-timing`` (and ``flat-timing-fails``) passes: setup at SS +7.7 ps inside the partitions,
++20.1 ps at the top and +15.8 ps across; hold at SS +18.3 / +3.6 / +8.7 ps and at FF +2.0 / +4.5 /
++4.5 ps (inside / top / across); shift mode the same for hold. ``idle-power`` passes: 11.21% (21.36
+of 190.67 mW of standard-cell power at TT). ``make handoff`` writes both levels' views (17 files).
 
 Not run: ``signoff run --release`` at either level, and a whole ``make signoff`` from a fresh clone;
 the stages were built step by step in this checkout, from the base stages of section 2.

@@ -47,9 +47,11 @@ section 4):
   +4.5 ps at FF, mutants 27 of 30 and 20 of 20.
 - Own checks on the edited layouts: `check-vt` (4.6% SLVT), `check-floorplan`, `lib-check` (largest
   2.25 ps), `scan-shift` (4 and 34 chains), `four-state` and `bist-netlist` (112 of 112), each with
-  its failing case: pass. OWN_LAST
-- Not run on the edited layouts: `signoff run --release` at either level, `make handoff`, and a
-  whole `make signoff` from a fresh clone; the stages were built step by step in this checkout.
+  its failing case: pass. Flat timing across both levels passes (setup at SS +7.7 ps inside, +20.1 ps at the top,
+  +15.8 ps across; hold at FF +2.0, +4.5 and +4.5 ps), and the idle-power ratio is 11.21% against
+  15%. `make handoff` writes both levels' views (17 files).
+- Not run on the edited layouts: `signoff run --release` at either level, and a whole `make
+  signoff` from a fresh clone; the stages were built step by step in this checkout.
 
 So the design with the repairs is signed off by `signoff` at both levels. The items still open,
 with their figures, are listed in `signoff/pending` and below.
@@ -149,8 +151,9 @@ Known weaknesses of the verification so far:
   2^31 corrected bits) by the counter's unit bench. Survivor 4 has no test: it changes only slot
   ages that no slot holding a flip reaches, which rests on reasoning and an RTL assertion, not a
   proof.
-- The bench's twelve runs took 24.7 s of simulation together in the top's sign-off run of release
-  1.0 (64.7 s earlier on a loaded machine, over the 40 s that `signoff` asks for).
+- The bench's twelve runs took 32.1 s of simulation together in the top's sign-off run on the
+  edited layout and 44.3 s in the partition's, which ran beside a layout run: over the 40 s that
+  `signoff` asks for. The reset run, which now starts from Verilator seed 78, is the longest.
 - The bench's resets start low at time 0 without a falling edge, so under Verilator the
   synchronizers' asynchronous clear acts only at their first clock edge. When `axi_rst_n` is
   released before the restart of `axi_clk`, a control-domain synchronizer that starts at 1 is then
@@ -197,8 +200,8 @@ The following table compares the targets with the measured results.
 | Top's own size | about 12,000 cells | 14,030 at synthesis, 12,710 logic cells and 24,295 placed cells after routing (3,577 um2) | top sign-off run on the edited layout, 93ff8bc |
 | Whole design | about 212,000 instances | 494,239 placed cells (8 x 58,743 and 24,295), 377,526 logic cells; 112 SRAMs | both sign-off runs on the edited layouts, d999437 and 93ff8bc |
 | SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | edited layouts, 93ff8bc |
-| Idle standard-cell power | at most 15% of the workload's | 11.20% (21.36 of 190.66 mW at TT; pass) | `make idle-power`, release 1.3, 2102d40; runs/release-1.3.rst |
-| Flat timing across the levels | met | setup +7.3 ps inside, +18.1 ps top, +20.9 ps across at SS; hold +17.5 / +3.0 / +11.0 ps at SS and +2.1 / +4.1 / +6.3 ps at FF (inside / top / across), both modes (pass) | `make flat-timing`, release 1.3, 2102d40; runs/release-1.3.rst |
+| Idle standard-cell power | at most 15% of the workload's | 11.21% (21.36 of 190.67 mW at TT; pass) | `make idle-power` on the edited layouts, 93ff8bc; runs/function-eco.rst |
+| Flat timing across the levels | met | setup +7.7 ps inside, +20.1 ps top, +15.8 ps across at SS; hold +18.3 / +3.6 / +8.7 ps at SS and +2.0 / +4.5 / +4.5 ps at FF (inside / top / across), both modes (pass) | `make flat-timing` on the edited layouts, 93ff8bc; runs/function-eco.rst |
 | Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted; the top's seven new registers are on no chain | `make scan-shift` on the edited layouts, 93ff8bc |
 | Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the edited layouts, 93ff8bc |
 | Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.68 ps at TT, 1.38 ps at FF (pass) | `make lib-check` on the edited partition, d999437 |
@@ -250,7 +253,7 @@ must catch and their failing cases, the partition through global placement with 
 (unconstrained endpoints, SDC names that match nothing, macro legality, supplies) and the floorplan
 targets with their failing cases, the partition's scan shift and reset-state simulations on its
 placed netlist with their failing cases, and `signoff run --early` on both levels. Each part writes
-build/ci/NAME.log. In a clean clone with an empty HOME it took 11.5 minutes on 15 cores (9a3a9e9, alone on the machine), 11.9 minutes on 15 cores (9ae6b2a, alone on the machine, the unit part 7.8 minutes of it), 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
+build/ci/NAME.log. In a clean clone with an empty HOME it took 42.6 minutes on 15 cores (85f9ca5, at a lower priority than a layout run beside it), 11.5 minutes on 15 cores (9a3a9e9, alone on the machine), 11.9 minutes on 15 cores (9ae6b2a, alone on the machine, the unit part 7.8 minutes of it), 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
 alone on the machine), 19.6 minutes on 12 cores (282789a, alone on the machine), 29.9 minutes on 6 cores (aca1aeb,
 beside two top flow runs), 27.1 minutes on 6 cores (7c0c787, beside an analysis run), 27 minutes on 6 cores (b5bd8bf, beside the release rebuild), 22.2 minutes on 8 cores (2300cdd), 27.7 on 6
 (54c98f6, beside the release run), 21.7 minutes on 8 cores (21eb1cb), 21.5 on 8
