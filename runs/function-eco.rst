@@ -47,7 +47,8 @@ File                   Content
 =====================  ==========================================================================
 ``1_synth.v``          synthesis of the current RTL, which sign-off reads as ``files.synth``
 ``5_2_eco.odb``        the level's signed-off ``6_final.odb`` with the edits of
-                       ``flow/LEVEL/function_eco.tcl``, placed and routed
+                       ``flow/LEVEL/function_eco.tcl``, placed and routed (at the top
+                       after two more steps, section 3)
 ``6_final.*``          the unchanged final stage run on it (database, netlist, DEF, SDC, SPEF)
 ``6_final.gds``        the stream of that DEF
 ``lane_views/``        (top only) the partition's views cut from its edited layout

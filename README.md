@@ -33,8 +33,9 @@ bench that fails on the RTL before it:
 The repairs are laid out as gate edits in release 1.3's routed databases (runs/function-eco.rst).
 `make` builds release 1.3's layout from `rtl/` with `flow/function_eco.patch` taken back out, and
 `build/LEVEL/patched` holds the edited layouts, which sign-off, the hand-off and the own checks
-read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with a second
-step that repairs its timing (`flow/rectorite_fec/function_eco.tcl`, `function_eco_fix.tcl`). No
+read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with two more
+steps that repair its timing and net names (`flow/rectorite_fec/function_eco.tcl`,
+`function_eco_fix.tcl`, `function_eco_swap.tcl`). No
 earlier flow script fell out of use: the layout underneath is release 1.3's, built by the same
 flow.
 
@@ -45,11 +46,11 @@ section 4):
   +3.7 ps and hold +1.2 ps at their worst corners, mutants 26 of 30 and 17 of 20.
 - `SIGNOFF PASS rectorite_fec: 30 passed` (93ff8bc). Setup +4.4 ps at SS, hold +2.8 ps at SS and
   +4.5 ps at FF, mutants 27 of 30 and 20 of 20.
-- Own checks on the edited layouts: `check-vt` (4.6% SLVT), `check-floorplan`, `lib-check` (largest
-  2.25 ps), `scan-shift` (4 and 34 chains), `four-state` and `bist-netlist` (112 of 112), each with
-  its failing case: pass. Flat timing across both levels passes (setup at SS +7.7 ps inside, +20.1 ps at the top,
-  +15.8 ps across; hold at FF +2.0, +4.5 and +4.5 ps), and the idle-power ratio is 11.21% against
-  15%. `make handoff` writes both levels' views (17 files).
+- Own checks on the edited layouts: `check-vt` (4.6% SLVT), `check-floorplan`, and `lib-check`
+  (largest 2.25 ps), `scan-shift` (4 and 34 chains), `four-state`, `bist-netlist` (112 of 112) and
+  `flat-timing`, each with its failing case, pass. Flat timing gives setup at SS +7.7 ps inside,
+  +20.1 ps at the top and +15.8 ps across, and hold at FF +2.0, +4.5 and +4.5 ps. The idle-power
+  ratio is 11.21% against 15%. `make handoff` writes both levels' views (17 files).
 - Not run on the edited layouts: `signoff run --release` at either level, and a whole `make
   signoff` from a fresh clone; the stages were built step by step in this checkout.
 
