@@ -254,7 +254,7 @@ must catch and their failing cases, the partition through global placement with 
 (unconstrained endpoints, SDC names that match nothing, macro legality, supplies) and the floorplan
 targets with their failing cases, the partition's scan shift and reset-state simulations on its
 placed netlist with their failing cases, and `signoff run --early` on both levels. Each part writes
-build/ci/NAME.log. In a clean clone with an empty HOME it took 42.6 minutes on 15 cores (85f9ca5, at a lower priority than a layout run beside it), 11.5 minutes on 15 cores (9a3a9e9, alone on the machine), 11.9 minutes on 15 cores (9ae6b2a, alone on the machine, the unit part 7.8 minutes of it), 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
+build/ci/NAME.log. In a clean clone with an empty HOME it took about 17 minutes on 15 cores (941566b, alone on the machine), 42.6 minutes on 15 cores (85f9ca5, at a lower priority than a layout run beside it), 11.5 minutes on 15 cores (9a3a9e9, alone on the machine), 11.9 minutes on 15 cores (9ae6b2a, alone on the machine, the unit part 7.8 minutes of it), 10.4 minutes on 15 cores (fac836f, beside two `signoff run --release` runs at the lowest priority), 19.3 minutes on 15 cores (ddfca9b,
 alone on the machine), 19.6 minutes on 12 cores (282789a, alone on the machine), 29.9 minutes on 6 cores (aca1aeb,
 beside two top flow runs), 27.1 minutes on 6 cores (7c0c787, beside an analysis run), 27 minutes on 6 cores (b5bd8bf, beside the release rebuild), 22.2 minutes on 8 cores (2300cdd), 27.7 on 6
 (54c98f6, beside the release run), 21.7 minutes on 8 cores (21eb1cb), 21.5 on 8
