@@ -34,11 +34,13 @@ scan-shift-top:
 	$(DFT_SIM) scan-shift --level rectorite_fec --netlist $(DFT_TOP_NETLIST) \
 	  --lane-netlist $(DFT_LANE_NETLIST) --out $(DFT_BUILD)/scan_shift_top --timeout $(DFT_TIMEOUT)
 
-# Two broken copies of the partition netlist: a flop dropped from chain 1,
-# which the trace finds, and a flop of chain 2 with SE tied low, which the
-# shift finds. The check must fail on both, and for that reason.
+# Three broken copies of the partition netlist: a flop dropped from chain 1,
+# and one dropped from chain 3 that becomes a plain flop, which the trace
+# finds, and a flop of chain 2 with SE tied low, which the shift finds. The
+# check must fail on each, and for that reason.
 scan-shift-fails: $(DFT_BUILD)/bad/cells.v
-	@for case in "skip-flop:1:is on no chain" "se-low:2:SCAN-SHIFT FAIL: 1 of 4 chains"; do \
+	@for case in "skip-flop:1:is on no chain" "plain-flop:3:(DFFHQNx1_ASAP7_75t_L) is on no chain" \
+	             "se-low:2:SCAN-SHIFT FAIL: 1 of 4 chains"; do \
 	  IFS=: read -r fault chain reason <<< "$$case"; \
 	  log=$(DFT_BUILD)/bad/scan_shift_$$fault.log; \
 	  $(PYTHON) tests/dft/break_netlist.py --netlist $(DFT_LANE_NETLIST) --cells $(DFT_BUILD)/bad/cells.v \

@@ -19,9 +19,16 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
 MODELS = ["tb/fec_fault_pkg.sv", "models/fakeram_256x64.v", "models/fakeregfile_64x64.v"]
+# The four stages of the two reset synchronizers are the only flops off the
+# chains (Specification, section 9): they need an asynchronous reset, which
+# no ASAP7 scan flop has.
+RESET_SYNCHRONIZER_STAGES = [f"u_reset.u_{domain}_sync.{stage}"
+                             for domain in ("axi", "core") for stage in ("first_stage", "sync_rst_n")]
 LEVELS = {
-    "fec_lane":      {"chains": 4,  "bench": {"scan-shift": "scan_shift_lane_tb", "four-state": "reset_state_lane_tb"}},
-    "rectorite_fec": {"chains": 34, "bench": {"scan-shift": "scan_shift_top_tb",  "four-state": "reset_state_top_tb"}},
+    "fec_lane":      {"chains": 4,  "unscanned": [],
+                      "bench": {"scan-shift": "scan_shift_lane_tb", "four-state": "reset_state_lane_tb"}},
+    "rectorite_fec": {"chains": 34, "unscanned": RESET_SYNCHRONIZER_STAGES,
+                      "bench": {"scan-shift": "scan_shift_top_tb",  "four-state": "reset_state_top_tb"}},
 }
 PREFIX = {"scan-shift": "SCAN-SHIFT", "four-state": "FOUR-STATE"}
 
@@ -96,6 +103,8 @@ def main():
                    "--chains", str(level["chains"]), "--expect", expect]
         if arguments.level == "rectorite_fec":
             command += ["--lower", "fec_lane", "--lower-chains", str(LEVELS["fec_lane"]["chains"])]
+        for register in level["unscanned"]:
+            command += ["--unscanned", register]
         for path in netlists:
             command += ["--netlist", path]
         log = os.path.join(out, "chains.log")

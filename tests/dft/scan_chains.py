@@ -5,7 +5,11 @@
 """Traces every scan chain of a netlist back from scan_out[k] to scan_in[k]
 through scan flops, buffers, inverters and the chains of lower levels, and
 writes each chain's length and inversion parity for the shift bench. Fails
-when a chain ends elsewhere or a scan flop is on no chain or on two."""
+when a chain ends elsewhere, when a scan flop is on two chains, or when any
+flop is on no chain, whatever its cell, except the registers named by
+--unscanned. A flop is a cell whose model holds an edge-triggered primitive
+(a table row that loads 0 or 1 on a rising edge); each name given to
+--unscanned must be such a flop of the top module, found exactly once."""
 
 import argparse
 import os
@@ -22,6 +26,31 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 
 class ChainError(Exception):
     pass
+
+
+PRIMITIVE = re.compile(r"^\s*primitive\s+(\w+)\s*\(.*?^\s*endprimitive", re.M | re.S)
+MODULE = re.compile(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule", re.M | re.S)
+RISING_LOAD = re.compile(r"^[^:]*\(01\)[^:]*:[^:]*:\s*[01]\s*;", re.M)
+
+
+def flop_cells(path):
+    """Cells of a model file that hold an edge-triggered primitive: one with
+    a table row that loads 0 or 1 on a rising edge of an input. Latches and
+    clock gates hold level-sensitive primitives only."""
+    text = open(path).read()
+    edge = {match.group(1) for match in PRIMITIVE.finditer(text) if RISING_LOAD.search(match.group(0))}
+    cells = set()
+    for match in MODULE.finditer(text):
+        body = match.group(2)
+        if any(re.search(r"^\s*%s\b" % re.escape(name), body, re.M) for name in edge):
+            cells.add(match.group(1))
+    return cells
+
+
+def register_name(instance):
+    """An instance's register name, without the suffix that synthesis gives
+    a flop ($_DFF_P_ and the like)."""
+    return instance.split("$", 1)[0]
 
 
 def drivers_of(module, outputs):
@@ -96,7 +125,7 @@ def trace(module, drivers, lower, index):
             raise ChainError(f"chain {index} does not end")
 
 
-def trace_module(module, outputs, lower, chains):
+def trace_module(module, outputs, lower, chains, flop_kinds, unscanned=()):
     drivers = drivers_of(module, outputs)
     results = []
     errors = []
@@ -106,22 +135,33 @@ def trace_module(module, outputs, lower, chains):
         except ChainError as error:
             errors.append(str(error))
 
-    # Every scan flop and every lower chain on exactly one chain
-    flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
+    # Every flop, whatever its cell, and every lower chain on exactly one
+    # chain, but for the registers that the specification leaves off
+    for name, (cell, _) in module.instances.items():
+        if SCAN_FLOP.match(cell) and cell not in flop_kinds:
+            errors.append(f"scan cell {name} ({cell}) has no edge-triggered primitive in the cell models")
+    flops = [(name, cell) for name, (cell, _) in module.instances.items() if cell in flop_kinds]
     seen = {}
     for index, _, _, chain_flops, parts in results:
         for name in chain_flops + parts:
             seen.setdefault(name, []).append(index)
-    for name in flops:
-        if name not in seen:
-            errors.append(f"scan flop {name} is on no chain")
+    left_off = []
+    for name, cell in flops:
+        if register_name(name) in unscanned and name not in seen:
+            left_off.append(name)
+        elif name not in seen:
+            errors.append(f"flop {name} ({cell}) is on no chain")
         elif len(seen[name]) > 1:
             errors.append(f"scan flop {name} is on chains {seen[name]}")
+    for register in unscanned:
+        found = [name for name in left_off if register_name(name) == register]
+        if len(found) != 1:
+            errors.append(f"{len(found)} flops off the chains for register {register}, not one")
     for instance, (cell, _) in module.instances.items():
         for chain in range(len(lower.get(cell, []))):
             if len(seen.get((instance, chain), [])) != 1:
                 errors.append(f"chain {chain} of {instance} is on chains {seen.get((instance, chain), [])}")
-    return results, errors
+    return results, errors, len(flops), left_off
 
 
 def main():
@@ -134,6 +174,8 @@ def main():
     parser.add_argument("--lower-chains", type=int, default=0)
     parser.add_argument("--longest", type=int, default=2500)
     parser.add_argument("--expect", required=True, help="hex file of parity and length per chain")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="register of the top module that the specification leaves off the chains")
     arguments = parser.parse_args()
 
     modules = {}
@@ -143,6 +185,10 @@ def main():
             return 1
         netlist.read(path, modules)
     outputs = netlist.output_pins(arguments.cells)
+    flop_kinds = flop_cells(arguments.cells)
+    if not any(SCAN_FLOP.match(cell) for cell in flop_kinds):
+        print(f"SCAN-CHAINS FAIL: no scan flop among the {len(flop_kinds)} flop cells of {arguments.cells}")
+        return 1
     for name, module in modules.items():
         outputs[name] = {bit for kind, bits in module.ports.values() if kind == "output" for bit in bits}
         outputs[name] |= {port for port, (kind, _) in module.ports.items() if kind == "output"}
@@ -153,7 +199,9 @@ def main():
         if arguments.lower not in modules:
             print(f"SCAN-CHAINS FAIL: no module {arguments.lower}")
             return 1
-        results, errors = trace_module(modules[arguments.lower], outputs, {}, arguments.lower_chains)
+        results, errors, lower_flops, _ = trace_module(modules[arguments.lower], outputs, {}, arguments.lower_chains,
+                                                       flop_kinds)
+        print(f"SCAN-CHAINS: {arguments.lower}: {lower_flops} flops")
         failed += [f"{arguments.lower}: {error}" for error in errors]
         lower[arguments.lower] = {index: (length, inversions) for index, length, inversions, _, _ in results}
         if len(lower[arguments.lower]) != arguments.lower_chains:
@@ -163,8 +211,11 @@ def main():
     if arguments.top not in modules:
         print(f"SCAN-CHAINS FAIL: no module {arguments.top}")
         return 1
-    results, errors = trace_module(modules[arguments.top], outputs, lower, arguments.chains)
+    results, errors, top_flops, left_off = trace_module(modules[arguments.top], outputs, lower, arguments.chains,
+                                                        flop_kinds, set(arguments.unscanned))
     failed += [f"{arguments.top}: {error}" for error in errors]
+    print(f"SCAN-CHAINS: {arguments.top}: {top_flops} flops, {len(left_off)} left off the chains by the specification"
+          + (": " + ", ".join(sorted(left_off)) if left_off else ""))
 
     with open(arguments.expect, "w") as stream:
         for index, length, inversions, flops, parts in results:
