@@ -30,7 +30,7 @@ LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 # The procedures of the clock tree and routing stages are not used before them
 LIBRARY_PLACE := $(filter-out flow/lib/clock.tcl flow/lib/route.tcl,$(LIBRARY))
 CONFIG  := signoff/$(DESIGN).toml
-# Release 1.3's RTL, which the partition is laid out from (flow/function_eco.mk)
+# Release 1.3's RTL, which both levels are laid out from (flow/function_eco.mk)
 BASE_RTL  := build/base_rtl
 ECO_PATCH := flow/function_eco.patch
 
@@ -65,7 +65,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The partition's layout is synthesized from release 1.3's RTL (flow/function_eco.mk)
+# The layout is synthesized from release 1.3's RTL (flow/function_eco.mk)
 LAYOUT_RTL = $(addprefix $(BASE_RTL)/,$(RTL))
 
 $(BUILD)/hash/1_synth: $(BASE_RTL)/rtl.done FORCE
@@ -234,17 +234,19 @@ early: $(CHECK_DB)
 # parasitics and constraints of the routed partition
 LANE_HANDOFF := build/fec_lane/handoff
 
-# The final files of the partition are those of its edited layout
-# (flow/function_eco.mk), and the top is built on the views cut from it.
+# The final files of the partition are those of its edited layout, and the
+# top's own stages take the views of the layout that they were built on
+# (flow/function_eco.mk).
 FINAL_LANE_DB    := build/fec_lane/patched/6_final.odb
 FINAL_LANE_SPEF  := build/fec_lane/patched/6_final.spef
 FINAL_LANE_GDS   := build/fec_lane/patched/6_final.gds
-FINAL_LANE_VIEWS := $(TOP_VIEWS)
+FINAL_LANE_VIEWS := $(TOP_PATCHED_VIEWS)
 
 .PHONY: lane-handoff
 lane-handoff:
 	$(MAKE) DESIGN=fec_lane gds patched-gds
-	$(MAKE) top-lane-views
+	$(MAKE) top-lane-views LANE_DB=build/fec_lane/6_final.odb LANE_SPEF=build/fec_lane/6_final.spef
+	$(MAKE) top-patched-views
 	@mkdir -p $(LANE_HANDOFF)
 	cp $(FINAL_LANE_GDS)           $(LANE_HANDOFF)/fec_lane.gds
 	cp $(basename $(FINAL_LANE_DB)).v $(LANE_HANDOFF)/fec_lane.v
@@ -429,7 +431,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(SIGNOFF_STEP); failed=0; \
 	signoff_group $(SIGNOFF_LANE_RUN) & lane_run=$$!; \
-	if $(MAKE) top-gds; then \
+	if $(MAKE) top-gds top-patched-gds; then \
 	  wait $$lane_run || failed=1; \
 	  signoff_group $(SIGNOFF_LANE_STEPS) & lane=$$!; \
 	  signoff_group $(SIGNOFF_TOP_STEPS) & top=$$!; \

@@ -7,7 +7,7 @@
 
 DFT_BUILD        ?= build/dft
 DFT_LANE_NETLIST ?= build/fec_lane/patched/6_final.v
-DFT_TOP_NETLIST  ?= build/rectorite_fec/6_final.v
+DFT_TOP_NETLIST  ?= build/rectorite_fec/patched/6_final.v
 DFT_TIMEOUT      ?= 3600
 
 DFT_SIM = $(NICE) $(PYTHON) tests/dft/gate_sim.py

@@ -7,6 +7,9 @@
 TOP_DESIGN  := rectorite_fec
 TOP_BUILD   := build/$(TOP_DESIGN)
 TOP_VIEWS   := $(TOP_BUILD)/lane_views
+# The final files: the layout edited for the later RTL (flow/function_eco.mk)
+TOP_PATCHED       := $(TOP_BUILD)/patched
+TOP_PATCHED_VIEWS := $(TOP_PATCHED)/lane_views
 TOP_SETUP   := flow/rectorite_fec/setup.tcl
 TOP_SDC     := constraints/rectorite_fec.sdc
 TOP_CONFIG  := signoff/rectorite_fec.toml
@@ -27,12 +30,11 @@ TOP_ALL_RTL := $(if $(wildcard $(TOP_JSON)),$(shell $(PYTHON) -c 'import json; p
 TOP_RTL     := $(filter-out rtl/lane/% rtl/common/sram_256x64.sv rtl/common/regfile_64x64.sv,$(TOP_ALL_RTL))
 
 # The routed partition that the views are cut from, with its parasitics and
-# layout: the partition's edited layout (flow/function_eco.mk). CI cuts them
-# from the placed one (LANE_DB=build/fec_lane/3_place.odb LANE_SPEF=), which
-# needs no routing.
-LANE_DB     ?= build/fec_lane/patched/6_final.odb
-LANE_SPEF   ?= build/fec_lane/patched/6_final.spef
-LANE_GDS    ?= build/fec_lane/patched/6_final.gds
+# layout; CI cuts them from the placed one (LANE_DB=build/fec_lane/3_place.odb
+# LANE_SPEF=), which needs no routing.
+LANE_DB     ?= build/fec_lane/6_final.odb
+LANE_SPEF   ?= build/fec_lane/6_final.spef
+LANE_GDS    ?= build/fec_lane/6_final.gds
 
 TOP_ENV      = FLOW_DESIGN=rectorite_fec FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
                FLOW_PARAMS= FLOW_RTL="$(TOP_RTL)"
@@ -53,8 +55,11 @@ endef
 $(TOP_BUILD)/hash/lane_views: FORCE
 	$(call content_hash,$(LANE_DB) $(LANE_SPEF) flow/rectorite_fec/lane_views.tcl flow/lib/platform.tcl flow/fec_lane/setup.tcl constraints/fec_lane.sdc)
 
-$(TOP_BUILD)/hash/1_synth: $(TOP_VIEWS)/fec_lane_slow.lib FORCE
-	$(call content_hash,$< $(TOP_RTL) flow/synth.tcl flow/lib/platform.tcl $(TOP_SETUP))
+# Laid out from release 1.3's RTL, like the partition (flow/function_eco.mk)
+TOP_LAYOUT_RTL = $(addprefix $(BASE_RTL)/,$(TOP_RTL))
+
+$(TOP_BUILD)/hash/1_synth: $(TOP_VIEWS)/fec_lane_slow.lib $(BASE_RTL)/rtl.done FORCE
+	$(call content_hash,$< $(TOP_LAYOUT_RTL) flow/synth.tcl flow/lib/platform.tcl $(TOP_SETUP))
 
 $(TOP_BUILD)/hash/2_1_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/fec_lane.lef \
                                 $(TOP_VIEWS)/fec_lane_slow.lib $(TOP_VIEWS)/fec_lane_fast.lib FORCE
@@ -114,7 +119,7 @@ $(TOP_VIEWS)/fec_lane_%.latency: $(TOP_VIEWS)/fec_lane_%.lib
 # Stages
 # -----------------------------------------------------------------------------
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/hash/1_synth
-	$(call top_run,$(TOP_BUILD)/logs/1_synth.log,$(TOP_ENV) $(NICE) yosys -c flow/synth.tcl)
+	$(call top_run,$(TOP_BUILD)/logs/1_synth.log,$(TOP_ENV) FLOW_RTL="$(TOP_LAYOUT_RTL)" $(NICE) yosys -c flow/synth.tcl)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/hash/2_1_floorplan $(TOP_VIEWS)/fec_lane_fast.lib
 	$(call top_run,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_OPENROAD) flow/rectorite_fec/floorplan.tcl)
@@ -179,7 +184,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/hash/6_final
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/hash/gds
 	@test -f $(LANE_GDS) || { echo "missing $(LANE_GDS): the partition is not streamed yet"; exit 1; }
-	$(call top_run,$(TOP_BUILD)/logs/6_gds.log,$(NICE) $(PYTHON_EXE) flow/stream.py rectorite_fec $(TOP_BUILD) $(TOP_VIEWS)/fec_lane.lef $(LANE_GDS))
+	$(call top_run,$(TOP_BUILD)/logs/6_gds.log,$(NICE) $(PYTHON_EXE) flow/stream.py rectorite_fec $(TOP_BUILD))
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -205,11 +210,12 @@ $(TOP_HANDOFF)/$(TOP_DESIGN).gds: $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/$(TOP_
 # -----------------------------------------------------------------------------
 # Hand-off of both levels
 # -----------------------------------------------------------------------------
-# The top's part of make handoff, taken from its final files; the partition's
-# part is in the Makefile.
+# The top's part of make handoff, taken from its final files, those of the
+# edited layout; the partition's part is in the Makefile.
 HANDOFF       ?= build/handoff
 HANDOFF_TOP   := $(HANDOFF)/$(TOP_DESIGN)
-TOP_GRID_DB   ?= $(TOP_BUILD)/6_final.odb
+TOP_GRID_DB   ?= $(TOP_PATCHED)/6_final.odb
+TOP_FINAL_SDC := $(TOP_PATCHED)/handoff
 
 # $(call handoff_run,LOG,COMMAND)
 define handoff_run
@@ -218,24 +224,29 @@ define handoff_run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "FAILED: see $(1)"; exit 1; }
 endef
 
-$(HANDOFF_TOP)/$(TOP_DESIGN).gds: $(TOP_BUILD)/6_final.gds
+$(HANDOFF_TOP)/$(TOP_DESIGN).gds: $(TOP_PATCHED)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/$(TOP_DESIGN).v: $(TOP_BUILD)/6_final.odb
+$(HANDOFF_TOP)/$(TOP_DESIGN).v: $(TOP_PATCHED)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/6_final.v $@
+	cp $(TOP_PATCHED)/6_final.v $@
 
-$(HANDOFF_TOP)/$(TOP_DESIGN).spef: $(TOP_BUILD)/6_final.odb
+$(HANDOFF_TOP)/$(TOP_DESIGN).spef: $(TOP_PATCHED)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/6_final.spef $@
+	cp $(TOP_PATCHED)/6_final.spef $@
 
-# Both modes' constraints are written back from the final layout in
+# Both modes' constraints are written back from the edited layout, in
 # sessions of the slow corner; the func one comes with the slow views.
-$(TOP_HANDOFF)/$(TOP_DESIGN).func.sdc: $(TOP_HANDOFF)/$(TOP_DESIGN)_slow.lib
-	@test -f $@
+$(TOP_FINAL_SDC)/$(TOP_DESIGN).func.sdc: $(TOP_PATCHED)/6_final.odb
+	$(call top_run,$(TOP_BUILD)/logs/patched_views_func.log,FLOW_CORNER=slow FLOW_STEP=views FLOW_HANDOFF=$(TOP_FINAL_SDC) \
+	  $(TOP_ENV) FLOW_BUILD=$(TOP_PATCHED) $(NICE) openroad -no_init -threads $(TOP_THREADS) -exit flow/rectorite_fec/views.tcl)
 
-$(HANDOFF_TOP)/$(TOP_DESIGN).%.sdc: $(TOP_HANDOFF)/$(TOP_DESIGN).%.sdc
+$(TOP_FINAL_SDC)/$(TOP_DESIGN).shift.sdc: $(TOP_PATCHED)/6_final.odb
+	$(call top_run,$(TOP_BUILD)/logs/patched_views_shift.log,FLOW_CORNER=slow FLOW_STEP=shift FLOW_HANDOFF=$(TOP_FINAL_SDC) \
+	  $(TOP_ENV) FLOW_BUILD=$(TOP_PATCHED) $(NICE) openroad -no_init -threads $(TOP_THREADS) -exit flow/rectorite_fec/views.tcl)
+
+$(HANDOFF_TOP)/$(TOP_DESIGN).%.sdc: $(TOP_FINAL_SDC)/$(TOP_DESIGN).%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -4,10 +4,12 @@ include = ["signoff/rectorite_fec.limits.toml", "signoff/rectorite_fec.sources.t
 design  = "designs/rectorite_fec.json"
 patience = 3
 
+# The layout is release 1.3's with the later RTL changes made as gate
+# edits; synth is the current RTL's netlist that equiv compares it with.
 [files]
-synth = "build/rectorite_fec/1_synth.v"
-odb   = "build/rectorite_fec/6_final.odb"
-gds   = "build/rectorite_fec/6_final.gds"
+synth = "build/rectorite_fec/patched/1_synth.v"
+odb   = "build/rectorite_fec/patched/6_final.odb"
+gds   = "build/rectorite_fec/patched/6_final.gds"
 
 # One SDC serves both modes; it reads the mode from SIGNOFF_MODE.
 [[mode]]
@@ -52,9 +54,9 @@ load_ff   = 8.0
 # The partition is hardened: its views are cut from its edited layout.
 [[macro]]
 name = "fec_lane"
-lef  = "build/rectorite_fec/lane_views/fec_lane.lef"
+lef  = "build/rectorite_fec/patched/lane_views/fec_lane.lef"
 gds  = "build/fec_lane/patched/6_final.gds"
-lib  = { slow = "build/rectorite_fec/lane_views/fec_lane_slow.lib", typical = "build/rectorite_fec/lane_views/fec_lane_typical.lib", fast = "build/rectorite_fec/lane_views/fec_lane_fast.lib" }
+lib  = { slow = "build/rectorite_fec/patched/lane_views/fec_lane_slow.lib", typical = "build/rectorite_fec/patched/lane_views/fec_lane_typical.lib", fast = "build/rectorite_fec/patched/lane_views/fec_lane_fast.lib" }
 
 # The partitions' memories, at this level too
 [[macro]]

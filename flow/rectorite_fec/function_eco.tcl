@@ -1,10 +1,6 @@
 # =============================================================================
 # function_eco.tcl : rectorite_fec RTL changes in the routed database
 # =============================================================================
-# Outside the build: the top is laid out from the current RTL
-# (flow/rectorite_fec.mk). This step of the gate edits in release 1.3's
-# routed top runs at commit b06d46c (make top-patched-gds there;
-# runs/function-eco.rst).
 source flow/lib/openroad.tcl
 source flow/function_eco.tcl
 source flow/rectorite_fec/clocks.tcl

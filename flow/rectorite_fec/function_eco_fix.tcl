@@ -1,10 +1,6 @@
 # =============================================================================
 # function_eco_fix.tcl : rectorite_fec timing repairs of the routed gate edits
 # =============================================================================
-# Outside the build: the top is laid out from the current RTL
-# (flow/rectorite_fec.mk). This step of the gate edits in release 1.3's
-# routed top runs at commit b06d46c (make top-patched-gds there;
-# runs/function-eco.rst).
 # The second step of the top's gate edits, on the routed database of the
 # first (5_2_1_edit, written by function_eco.tcl), for the misses that its
 # final stage showed (runs/function-eco.rst, section 4):

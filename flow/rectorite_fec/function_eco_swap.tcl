@@ -1,10 +1,6 @@
 # =============================================================================
 # function_eco_swap.tcl : rectorite_fec threshold-voltage swaps and net names on the routed edits
 # =============================================================================
-# Outside the build: the top is laid out from the current RTL
-# (flow/rectorite_fec.mk). This step of the gate edits in release 1.3's
-# routed top runs at commit b06d46c (make top-patched-gds there;
-# runs/function-eco.rst).
 # The third step of the top's gate edits, on the routed database of the
 # second (5_2_2_fix, written by function_eco_fix.tcl). Its final stage
 # missed hold by 5.2 ps at FF from ctrl_reset_pending to the cfg_enable pin
