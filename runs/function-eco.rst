@@ -165,3 +165,45 @@ SS, 1.68 ps at TT, 1.38 ps at FF).
 
 An earlier partition run on the RTL of e154ac9, stopped when that RTL changed, had passed every
 check that it reached.
+
+5 Scan flops for the top's new registers
+========================================
+
+The top's edit (section 3) adds seven registers in ``reset_control`` as plain flops with CLK, D
+and QN only: ``axi_sync_core_n[0]`` and ``[1]``, ``ctrl_stale``, ``restart_count[2:0]``
+(``DFFHQNx1_ASAP7_75t_L``) and ``ctrl_reset_pending`` (``DFFHQNx2_ASAP7_75t_R`` after the swap
+step). No chain passes through them, where the specification puts every flop but the four
+reset-synchronizer stages on a chain (Specification, section 9). The scan test's chain trace
+counted only cells whose names begin with SDF, so ``make scan-shift`` passed on that layout.
+
+Check. From commit 99172ff the trace takes as a flop every cell whose model holds an
+edge-triggered primitive (51 DFF and SDF cells of the three flavours, no latch or clock gate) and
+fails on any flop on no chain except the four stages, which it requires to be found once each.
+``make scan-shift-top`` on the edited top of 93ff8bc (``build/rectorite_fec/patched/6_final.v``)
+now fails in the trace, on the seven registers, each reported as "is on no chain" with its cell.
+The edited partition passes the trace: 9,012 flops on four chains of 2,253. ``scan-shift-fails``
+has a third case, ``plain-flop``: a flop dropped from chain 3 of the partition becomes the
+``DFFHQNx1`` of its drive and flavour. The trace before 99172ff passed that copy (``SCAN-CHAINS
+PASS: 4 chains, 9011 flops``); the new one fails it, and ``make scan-shift-fails`` passes with all
+three cases.
+
+A layout from the current RTL, tried first. The top's own flow was run from synthesis of the
+current RTL (equal to the netlist that sign-off's equivalence check had read) on the views of the
+edited partition (commit 4d2b07a), so that the flow's scan swap takes every flop: placement gave
+3,442 scan flops on two chains of 1,721, setup +10.9 ps and hold -58.3 ps at FF before the tree.
+The clock-tree stage then cloned the divider's clock gate, ``u_divider.u_gate.u_icg``, whose
+output is the root of ``axi_clk``: 21 of its registers hung from ``clone_1_u_divider.u_gate.u_icg``,
+which the SDC's generated clock does not name, so they were timed as ``core_clk`` registers
+(setup -1,285.7 ps at SS before repair, from ``u_reset.core_running[0]`` to ``axi_clk``
+registers), and the ECO stage's detailed route stopped with DRT-0206 on the forwarded ``ctl_clk``
+buffer. Release 1.3's tree stage had not cloned the gate. The try was withdrawn (commit 8dd4cb6);
+keeping the gate whole needs a change of the tree stage that was not made.
+
+Edit. ``flow/rectorite_fec/function_eco_scan.tcl`` (commit 888834a), a fourth step on the swap
+step's database (``5_2_3_swap``), turns every plain ``DFFHQN`` of the top into the ``SDFH`` of
+its drive and flavour under its own name, with SE on the enable of the chain flop that it joins,
+and links it into a chain just ahead of the chain flop nearest to it on its own clock net, else
+the nearest on any net. The six registers at the left edge join ahead of
+``u_reset.core_stage_n`` on their own clock net (0.3 to 1.5 um apart); ``ctrl_reset_pending``
+joins ahead of ``u_bist.fail[46]``, 0.27 um away on another clock net. The step removed 149 fill
+cells around them and routes the touched nets again.

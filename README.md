@@ -33,28 +33,36 @@ bench that fails on the RTL before it:
 The repairs are laid out as gate edits in release 1.3's routed databases (runs/function-eco.rst).
 `make` builds release 1.3's layout from `rtl/` with `flow/function_eco.patch` taken back out, and
 `build/LEVEL/patched` holds the edited layouts, which sign-off, the hand-off and the own checks
-read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with two more
-steps that repair its timing and net names (`flow/rectorite_fec/function_eco.tcl`,
-`function_eco_fix.tcl`, `function_eco_swap.tcl`). No
-earlier flow script fell out of use: the layout underneath is release 1.3's, built by the same
-flow.
+read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with three more
+steps that repair its timing and net names and make its seven new registers scan flops on the
+top's chains (`flow/rectorite_fec/function_eco.tcl`, `function_eco_fix.tcl`,
+`function_eco_swap.tcl`, `function_eco_scan.tcl`). No earlier flow script fell out of use: the
+layout underneath is release 1.3's, built by the same flow.
+
+The project's scan test (`make scan-shift`) takes as a flop every cell whose model holds an
+edge-triggered primitive, and fails on any flop on no chain except the four reset-synchronizer
+stages. On the top's edited layout of 93ff8bc, whose seven new registers are plain flops
+(`DFFHQN`), it fails on those seven; `function_eco_scan.tcl` makes them scan flops
+(runs/function-eco.rst, section 5).
 
 On the edited layouts, with the RTL and bench of d999437 and the flow of 93ff8bc (runs/function-eco.rst,
-section 4):
+section 4), that is, without the scan step:
 
 - `SIGNOFF PASS fec_lane: 28 passed` (d999437; its layout and views are unchanged since). Setup
   +3.7 ps and hold +1.2 ps at their worst corners, mutants 26 of 30 and 17 of 20.
 - `SIGNOFF PASS rectorite_fec: 30 passed` (93ff8bc). Setup +4.4 ps at SS, hold +2.8 ps at SS and
   +4.5 ps at FF, mutants 27 of 30 and 20 of 20.
 - Own checks on the edited layouts: `check-vt` (4.6% SLVT), `check-floorplan`, and `lib-check`
-  (largest 2.25 ps), `scan-shift` (4 and 34 chains), `four-state`, `bist-netlist` (112 of 112) and
-  `flat-timing`, each with its failing case, pass. Flat timing gives setup at SS +7.7 ps inside,
-  +20.1 ps at the top and +15.8 ps across, and hold at FF +2.0, +4.5 and +4.5 ps. The idle-power
-  ratio is 11.21% against 15%. `make handoff` writes both levels' views (17 files).
+  (largest 2.25 ps), `four-state`, `bist-netlist` (112 of 112) and `flat-timing`, each with its
+  failing case, pass. Flat timing gives setup at SS +7.7 ps inside, +20.1 ps at the top and +15.8
+  ps across, and hold at FF +2.0, +4.5 and +4.5 ps. The idle-power ratio is 11.21% against 15%.
+  `make handoff` writes both levels' views (17 files). `scan-shift` passed there before its check
+  counted plain flops; it now fails on the top's seven.
 - Not run on the edited layouts: `signoff run --release` at either level, and a whole `make
   signoff` from a fresh clone; the stages were built step by step in this checkout.
 
-So the design with the repairs is signed off by `signoff` at both levels. The items still open,
+So the design with the repairs is signed off by `signoff` at both levels on the layout without the
+scan step, and the scan step's layout is not signed off yet (runs/function-eco.rst, section 5). The items still open,
 with their figures, are listed in `signoff/pending` and below.
 
 Release 1.3 itself was built in a fresh clone on 2026-12-27 by one `make signoff
@@ -164,7 +172,9 @@ Known weaknesses of the verification so far:
   and after the repairs; the other 119 pass after them. Verilator's behaviour was shown on the
   synchronizer alone; the failing run itself was not traced. The sign-off run uses seed 78.
 - The seven registers that the top's gate edits add (two synchronizer stages, `ctrl_stale`,
-  `restart_count` and `ctrl_reset_pending`) are plain flops outside the scan chains.
+  `restart_count` and `ctrl_reset_pending`) are plain flops outside the scan chains in the layout
+  signed off at 93ff8bc, against the specification's full scan (section 9). `make scan-shift`
+  fails on them. `function_eco_scan.tcl` makes them scan flops; its layout is not signed off yet.
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
   copies of the RTL as they should. A copy whose BIST column start copies lose their control-port
   reset still passes, because no START can reach them while the master is reset with the port
@@ -203,7 +213,7 @@ The following table compares the targets with the measured results.
 | SLVT share | at most 32% of instances | 4.6% (partition, `make check-vt`), 3.6% (top, flow figure) | edited layouts, 93ff8bc |
 | Idle standard-cell power | at most 15% of the workload's | 11.21% (21.36 of 190.67 mW at TT; pass) | `make idle-power` on the edited layouts, 93ff8bc; runs/function-eco.rst |
 | Flat timing across the levels | met | setup +7.7 ps inside, +20.1 ps top, +15.8 ps across at SS; hold +18.3 / +3.6 / +8.7 ps at SS and +2.0 / +4.5 / +4.5 ps at FF (inside / top / across), both modes (pass) | `make flat-timing` on the edited layouts, 93ff8bc; runs/function-eco.rst |
-| Scan chains | at most 2,500 flops | partition 4 of 2,253; top 34 (its own two of 1,718 and 1,717), all shifted; the top's seven new registers are on no chain | `make scan-shift` on the edited layouts, 93ff8bc |
+| Scan chains | at most 2,500 flops, every flop but the four reset-synchronizer stages | partition 4 of 2,253, all shifted; top 34 (its own two of 1,718 and 1,717), all shifted, but its seven new registers on no chain (fail) | `make scan-shift` on the edited layouts of 93ff8bc, with the check of 99172ff |
 | Memory BIST of the 112 macros on the final netlists | every pass bit set | 112 of 112, straight after the power-up reset | `make bist-netlist` on the edited layouts, 93ff8bc |
 | Partition timing model against its own port timing | within 5 ps an arc | largest 2.25 ps at SS, 1.68 ps at TT, 1.38 ps at FF (pass) | `make lib-check` on the edited partition, d999437 |
 | Lane inputs / fabric outputs (port budgets 450 and 400 ps) | positive slack at SS | +4.4 / +123.6 ps | flow figures of the top's final stage at SS, edited layout, 93ff8bc |
