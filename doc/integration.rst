@@ -278,13 +278,13 @@ traced.
 ====================  ===================  ===========================  ======================================
 Ports                 Chains               Flops                        Length
 ====================  ===================  ===========================  ======================================
-``scan_in[4k+3:4k]``  lane k, four chains  its own partition's flops    2,253, 2,253, 2,253 and 2,252
+``scan_in[4k+3:4k]``  lane k, four chains  its own partition's flops    2,253 each
 ``scan_in[33:32]``    top, two chains      the top's own flops          1,718 and 1,717
 ====================  ===================  ===========================  ======================================
 
-``scan_out`` is split the same way. The partition's chains were traced on its first-pass final
-netlist (runs/fec_lane-route.rst, section 6), and the second pass has the same 9,011 registers
-(section 7 there). The top's own chains hold 1,718 and 1,717 flops on the final netlist of
+``scan_out`` is split the same way. The partition's chains hold 9,012 flops on its edited final
+netlist, four of 2,253, traced and shifted by ``make scan-shift`` (runs/function-eco.rst,
+section 5). The top's own chains hold 1,718 and 1,717 flops on the final netlist of
 release 1.3, traced and shifted by ``make scan-shift`` (runs/release-1.3.rst).
 
 9 Hand-off views
