@@ -103,9 +103,8 @@ $(TOP_PATCHED)/hash/5_2_eco: $(TOP_BUILD)/6_final.odb $(TOP_PATCHED)/1_synth.v $
 
 # The edits save 5_2_eco, which is kept as 5_2_1_edit; the timing repairs
 # of flow/rectorite_fec/function_eco_fix.tcl on it are kept as 5_2_2_fix,
-# the threshold-voltage swaps and renames of function_eco_swap.tcl on that
-# as 5_2_3_swap, and the scan flops of function_eco_scan.tcl on that give
-# the 5_2_eco that the final stage reads.
+# and the threshold-voltage swaps of function_eco_swap.tcl on that give the
+# 5_2_eco that the final stage reads.
 $(TOP_PATCHED)/5_2_1_edit.odb: $(TOP_PATCHED)/hash/5_2_eco
 	$(call top_run,$(TOP_BUILD)/logs/patched_5_2_eco.log,$(TOP_PATCHED_RUN) flow/rectorite_fec/function_eco.tcl)
 	@mv $(TOP_PATCHED)/5_2_eco.odb $@
@@ -121,16 +120,8 @@ $(TOP_PATCHED)/5_2_2_fix.odb: $(TOP_PATCHED)/hash/5_2_fix
 $(TOP_PATCHED)/hash/5_2_swap: $(TOP_PATCHED)/5_2_2_fix.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/function_eco_swap.tcl)
 
-$(TOP_PATCHED)/5_2_3_swap.odb: $(TOP_PATCHED)/hash/5_2_swap
+$(TOP_PATCHED)/5_2_eco.odb: $(TOP_PATCHED)/hash/5_2_swap
 	$(call top_run,$(TOP_BUILD)/logs/patched_5_2_swap.log,$(TOP_PATCHED_RUN) flow/rectorite_fec/function_eco_swap.tcl)
-	@mv $(TOP_PATCHED)/5_2_eco.odb $@
-
-$(TOP_PATCHED)/hash/5_2_scan: $(TOP_PATCHED)/5_2_3_swap.odb FORCE
-	$(call content_hash,$< $(TOP_PATCHED_LANE_VIEWS) $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl \
-	  flow/function_eco.tcl flow/rectorite_fec/function_eco_scan.tcl)
-
-$(TOP_PATCHED)/5_2_eco.odb: $(TOP_PATCHED)/hash/5_2_scan
-	$(call top_run,$(TOP_BUILD)/logs/patched_5_2_scan.log,$(TOP_PATCHED_RUN) flow/rectorite_fec/function_eco_scan.tcl)
 
 $(TOP_PATCHED)/hash/6_final: $(TOP_PATCHED)/5_2_eco.odb FORCE
 	$(call content_hash,$< $(LIBRARY) $(TOP_SETUP) $(TOP_SDC) flow/rectorite_fec/clocks.tcl flow/rectorite_fec/finish.tcl flow/rectorite_fec/views.tcl)
@@ -150,13 +141,11 @@ $(TOP_PATCHED)/6_final.gds: $(TOP_PATCHED)/hash/gds
 	$(call top_run,$(TOP_BUILD)/logs/patched_6_gds.log,\
 	  $(NICE) $(PYTHON_EXE) flow/stream.py rectorite_fec $(TOP_PATCHED) $(TOP_PATCHED_VIEWS)/fec_lane.lef $(LANE_PATCHED)/6_final.gds)
 
-.PHONY: top-patched-views top-patched-synth top-patched-edit top-patched-fix top-patched-swap top-patched-eco
-.PHONY: top-patched-final top-patched-gds
+.PHONY: top-patched-views top-patched-synth top-patched-edit top-patched-fix top-patched-eco top-patched-final top-patched-gds
 top-patched-views: $(TOP_PATCHED_LANE_VIEWS)
 top-patched-synth: $(TOP_PATCHED)/1_synth.v
 top-patched-edit:  $(TOP_PATCHED)/5_2_1_edit.odb
 top-patched-fix:   $(TOP_PATCHED)/5_2_2_fix.odb
-top-patched-swap:  $(TOP_PATCHED)/5_2_3_swap.odb
 top-patched-eco:   $(TOP_PATCHED)/5_2_eco.odb
 top-patched-final: $(TOP_PATCHED)/6_final.odb
 top-patched-gds:   $(TOP_PATCHED)/6_final.gds

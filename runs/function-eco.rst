@@ -207,3 +207,17 @@ the nearest on any net. The six registers at the left edge join ahead of
 ``u_reset.core_stage_n`` on their own clock net (0.3 to 1.5 um apart); ``ctrl_reset_pending``
 joins ahead of ``u_bist.fail[46]``, 0.27 um away on another clock net. The step removed 149 fill
 cells around them and routes the touched nets again.
+
+Result. The step ran in ``build/rectorite_fec/patched`` from 03:28 to 04:20 (12 threads): 7 cells
+swapped, 149 fill cells removed, 20 nets routed again, 0 router markers, 0 antenna nets. The scan
+test's trace on its netlist passes: 3,446 flops, the four stages left off, chain 32 of 1,725
+flops and chain 33 of 1,717. The final stage's figures give setup WNS +3.9 ps at SS (TNS 0, as
+before the step), but hold WNS -240.5 ps at SS and -127.3 ps at FF, on one endpoint: the scan
+input of ``u_bist.fail[46]``, an ``axi_clk`` register behind the divider's gate and
+``u_bist.u_fail_gate``, clocked 156.7 ps after ``ctrl_reset_pending`` at FF (a report of the
+final database at FF). No chain flop shares the register's clock net, which comes straight from
+``clkbuf_4_2_0_core_clk``, and the fallback took the nearest flop on any net. The step was taken
+out of the build again (the build's ``5_2_eco`` is the swap step's, as at 93ff8bc); the script
+stays in the tree as a trial that runs at commit 888834a. Not done: a link of
+``ctrl_reset_pending`` to a ``core_clk`` chain flop, with hold buffers on the new scan path where
+its clock comes later, and sign-off of such a layout.

@@ -72,6 +72,8 @@ F1      rectorite_fec  edit final  -893.6      -48,732.7  -46.1     0         0 
 F2      rectorite_fec  edit final  -160.3      -160.3     -29.5     0         0     n/a           function-eco.rst, 3
 F3      rectorite_fec  fix final   +3.9        0.0        -5.2      0         0     n/a           function-eco.rst, 3
 F4      rectorite_fec  swap final  +3.9        0.0        +4.5      0         0     3,572         function-eco.rst, 4
+F5      rectorite_fec  scan final  +3.9        0.0        -127.3    0         0     n/a           function-eco.rst, 5 (trial)
+X11     rectorite_fec  clock tree  -1,059.7    -89,302.7  +4.7      n/a       n/a   3,491         function-eco.rst, 5 (withdrawn)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 
 C2 to E1 are the partition's second pass (commit af24fa5), from the synthesis of the RTL with the

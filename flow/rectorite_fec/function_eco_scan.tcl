@@ -1,6 +1,12 @@
 # =============================================================================
 # function_eco_scan.tcl : rectorite_fec scan flops for the registers of the gate edits
 # =============================================================================
+# Trial, outside the build: it runs at commit 888834a (make top-patched-gds
+# there), where it followed function_eco_swap.tcl. Its layout missed hold in
+# shift mode by 127.3 ps at FF and 240.5 ps at SS on one path: it linked
+# ctrl_reset_pending, a core_clk register, ahead of u_bist.fail[46], an
+# axi_clk register behind two clock gates, because the fallback takes the
+# nearest chain flop on any clock net (runs/function-eco.rst, section 5).
 # The fourth step of the top's gate edits, on the routed database of the
 # third (5_2_3_swap, written by function_eco_swap.tcl). The edits of
 # function_eco.tcl add their registers as plain flops (DFFHQN), which no

@@ -33,20 +33,21 @@ bench that fails on the RTL before it:
 The repairs are laid out as gate edits in release 1.3's routed databases (runs/function-eco.rst).
 `make` builds release 1.3's layout from `rtl/` with `flow/function_eco.patch` taken back out, and
 `build/LEVEL/patched` holds the edited layouts, which sign-off, the hand-off and the own checks
-read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with three more
-steps that repair its timing and net names and make its seven new registers scan flops on the
-top's chains (`flow/rectorite_fec/function_eco.tcl`, `function_eco_fix.tcl`,
-`function_eco_swap.tcl`, `function_eco_scan.tcl`). No earlier flow script fell out of use: the
+read: the partition's edit (`flow/fec_lane/function_eco.tcl`), and the top's edit with two more
+steps that repair its timing and net names (`flow/rectorite_fec/function_eco.tcl`,
+`function_eco_fix.tcl`, `function_eco_swap.tcl`). No earlier flow script fell out of use: the
 layout underneath is release 1.3's, built by the same flow.
 
 The project's scan test (`make scan-shift`) takes as a flop every cell whose model holds an
 edge-triggered primitive, and fails on any flop on no chain except the four reset-synchronizer
-stages. On the top's edited layout of 93ff8bc, whose seven new registers are plain flops
-(`DFFHQN`), it fails on those seven; `function_eco_scan.tcl` makes them scan flops
-(runs/function-eco.rst, section 5).
+stages. On the top's edited layout, whose seven new registers are plain flops (`DFFHQN`), it
+fails on those seven. A fourth step that makes them scan flops, `function_eco_scan.tcl`, is a
+trial outside the build: it runs at commit 888834a, and its final stage missed hold by
+127.3 ps at FF on one scan path that it made across clock domains (runs/function-eco.rst,
+section 5).
 
 On the edited layouts, with the RTL and bench of d999437 and the flow of 93ff8bc (runs/function-eco.rst,
-section 4), that is, without the scan step:
+section 4):
 
 - `SIGNOFF PASS fec_lane: 28 passed` (d999437; its layout and views are unchanged since). Setup
   +3.7 ps and hold +1.2 ps at their worst corners, mutants 26 of 30 and 17 of 20.
@@ -61,8 +62,8 @@ section 4), that is, without the scan step:
 - Not run on the edited layouts: `signoff run --release` at either level, and a whole `make
   signoff` from a fresh clone; the stages were built step by step in this checkout.
 
-So the design with the repairs is signed off by `signoff` at both levels on the layout without the
-scan step, and the scan step's layout is not signed off yet (runs/function-eco.rst, section 5). The items still open,
+So the design with the repairs is signed off by `signoff` at both levels, but the top's seven new
+registers are off the scan chains, against the specification's full scan. The items still open,
 with their figures, are listed in `signoff/pending` and below.
 
 Release 1.3 itself was built in a fresh clone on 2026-12-27 by one `make signoff
@@ -174,7 +175,11 @@ Known weaknesses of the verification so far:
 - The seven registers that the top's gate edits add (two synchronizer stages, `ctrl_stale`,
   `restart_count` and `ctrl_reset_pending`) are plain flops outside the scan chains in the layout
   signed off at 93ff8bc, against the specification's full scan (section 9). `make scan-shift`
-  fails on them. `function_eco_scan.tcl` makes them scan flops; its layout is not signed off yet.
+  fails on them. The trial step `function_eco_scan.tcl` (commit 888834a) put all seven on chain
+  32 (1,725 flops, traced), but linked `ctrl_reset_pending`, a `core_clk` register, ahead of
+  `u_bist.fail[46]`, an `axi_clk` register behind two clock gates: hold -127.3 ps
+  at FF on that scan path (the flow's final figures). A link within the register's own clock domain, with hold buffers where needed, is not
+  made yet.
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
   copies of the RTL as they should. A copy whose BIST column start copies lose their control-port
   reset still passes, because no START can reach them while the master is reset with the port
