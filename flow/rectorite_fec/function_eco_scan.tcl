@@ -1,12 +1,14 @@
 # =============================================================================
 # function_eco_scan.tcl : rectorite_fec scan flops for the registers of the gate edits
 # =============================================================================
-# Trial, outside the build: it runs at commit 888834a (make top-patched-gds
-# there), where it followed function_eco_swap.tcl. Its layout missed hold in
-# shift mode by 127.3 ps at FF and 240.5 ps at SS on one path: it linked
-# ctrl_reset_pending, a core_clk register, ahead of u_bist.fail[46], an
-# axi_clk register behind two clock gates, because the fallback takes the
-# nearest chain flop on any clock net (runs/function-eco.rst, section 5).
+# Trial, outside the build, on a copy of the swap step's database
+# (runs/function-eco.rst, section 5). Its first version ran at commit
+# 888834a (make top-patched-gds there) and missed hold by 127.3 ps at FF on
+# one scan path: it linked ctrl_reset_pending, a core_clk register, ahead of
+# u_bist.fail[46], an axi_clk register behind two clock gates, since its
+# fallback took the nearest chain flop on any clock net. This version links
+# a register with no chain flop on its own clock net to the nearest chain
+# flop on an ungated branch of its own domain, through hold buffers.
 # The fourth step of the top's gate edits, on the routed database of the
 # third (5_2_3_swap, written by function_eco_swap.tcl). The edits of
 # function_eco.tcl add their registers as plain flops (DFFHQN), which no
@@ -14,9 +16,7 @@
 # the four reset-synchronizer stages on a chain (Specification, section 9).
 # Each plain DFFHQN of the top becomes the SDFH of its drive and flavour,
 # under its own name, with SE on the scan enable of the chain flop that it
-# joins, and is linked into a chain of the top just ahead of that flop:
-# the chain flop nearest to it on its own clock net, so that the new scan
-# path has no skew, else the nearest on any net.
+# joins, and is linked into a chain of the top just ahead of that flop.
 source flow/lib/openroad.tcl
 source flow/function_eco.tcl
 source flow/rectorite_fec/clocks.tcl
@@ -60,14 +60,46 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# The chain flop nearest to a flop, on its clock net if one is there
+# The clock domain of a register: axi when its clock passes the divider's
+# gate, which is the root of axi_clk, else core; and whether a clock gate
+# of its own lies on the way
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gated 0
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[$driver getName] eq "u_divider.u_gate.u_icg"} {
+        return [list axi $gated]
+      }
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list core $gated]
+}
+
+# The chain flop nearest to a flop on its own clock net; else the nearest
+# on an ungated branch of its own domain, which the scan path then reaches
+# through hold buffers, since its clock comes later than a register's on a
+# tree net
 proc chain_neighbour {inst candidates} {
-  set clock [[$inst findITerm CLK] getNet]
+  set clock  [[$inst findITerm CLK] getNet]
+  set domain [lindex [clock_domain $inst] 0]
   foreach same_clock {1 0} {
     set best ""
     set best_far inf
     foreach flop $candidates {
-      if {$same_clock && [[$flop findITerm CLK] getNet] ne $clock} {
+      if {$same_clock} {
+        if {[[$flop findITerm CLK] getNet] ne $clock} {
+          continue
+        }
+      } elseif {[clock_domain $flop] ne [list $domain 0]} {
         continue
       }
       set far [distance $inst $flop]
@@ -82,6 +114,9 @@ proc chain_neighbour {inst candidates} {
   }
   error "no chain flop found for [$inst getName]"
 }
+
+# Hold buffers on a scan path to a flop on another clock net
+set hold_buffers 12
 
 # -----------------------------------------------------------------------------
 # Swap and link
@@ -118,7 +153,15 @@ foreach inst $plain {
   set before  [$next_si getNet]
   [$twin findITerm SI] connect $before
   $next_si disconnect
-  $next_si connect [dict get $nets QN]
+  set scan_net [dict get $nets QN]
+  if {!$same_clock} {
+    for {set step 1} {$step <= $hold_buffers} {incr step} {
+      set output [eco_new_net eco_scan_hold_${step}_net]
+      eco_new_cell eco_scan_hold_$step BUFx2_ASAP7_75t_R [$next getName] [list A $scan_net Y $output]
+      set scan_net $output
+    }
+  }
+  $next_si connect $scan_net
   eco_touch $before
 
   $twin setOrient $orient
