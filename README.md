@@ -59,8 +59,11 @@ section 4):
   ps across, and hold at FF +2.0, +4.5 and +4.5 ps. The idle-power ratio is 11.21% against 15%.
   `make handoff` writes both levels' views (17 files). `scan-shift` passed there before its check
   counted plain flops; it now fails on the top's seven.
-- Not run on the edited layouts: `signoff run --release` at either level, and a whole `make
-  signoff` from a fresh clone; the stages were built step by step in this checkout.
+- `signoff run signoff/fec_lane.toml --release` on the edited partition at 5b4f131 (3 cores,
+  04:25 to 05:18 on 29 December) gives `SIGNOFF PASS fec_lane: 29 passed` (not applicable:
+  frozen, rebuilt, antenna, levels, faults), setup +3.7 ps and hold +1.2 ps as above.
+- Not run on the edited layouts: `signoff run --release` at the top, and a whole `make signoff`
+  from a fresh clone; the stages were built step by step in this checkout.
 
 So the design with the repairs is signed off by `signoff` at both levels, but the top's seven new
 registers are off the scan chains, against the specification's full scan. The items still open,
