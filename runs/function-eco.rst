@@ -221,3 +221,15 @@ out of the build again (the build's ``5_2_eco`` is the swap step's, as at 93ff8b
 stays in the tree as a trial that runs at commit 888834a. Not done: a link of
 ``ctrl_reset_pending`` to a ``core_clk`` chain flop, with hold buffers on the new scan path where
 its clock comes later, and sign-off of such a layout.
+
+Second version (commit 5b4f131). A register with no chain flop on its own clock net now joins the
+nearest chain flop on an ungated branch of its own clock domain (``axi`` when its clock passes
+the divider's gate, else ``core``), through twelve ``BUFx2_ASAP7_75t_R`` hold buffers. It ran on
+a copy of the swap step's database in ``build/rectorite_fec/trial_scan``, outside the make chain,
+from 04:27 to 05:22 (12 threads, beside other runs), followed by the final stage and its slow
+and fast figures. The six left-edge registers joined as before; ``ctrl_reset_pending`` joined
+ahead of ``u_bist.armed[4]``, 4.97 um away. 19 cells added, 183 fill cells removed, 0 router
+markers, 0 antenna nets. The final stage's figures: setup WNS +3.9 ps at SS (TNS 0), hold WNS
++4.0 ps at SS and +4.4 ps at FF (TNS 0, no violation). Not run on that layout: sign-off, the
+GDS, and the own checks but the two named in the README. The build's ``5_2_eco`` stays the swap
+step's until such a layout is signed off.

@@ -73,6 +73,7 @@ F2      rectorite_fec  edit final  -160.3      -160.3     -29.5     0         0 
 F3      rectorite_fec  fix final   +3.9        0.0        -5.2      0         0     n/a           function-eco.rst, 3
 F4      rectorite_fec  swap final  +3.9        0.0        +4.5      0         0     3,572         function-eco.rst, 4
 F5      rectorite_fec  scan final  +3.9        0.0        -127.3    0         0     n/a           function-eco.rst, 5 (trial)
+F6      rectorite_fec  scan final  +3.9        0.0        +4.0      0         0     n/a           function-eco.rst, 5 (trial, not signed off)
 X11     rectorite_fec  clock tree  -1,059.7    -89,302.7  +4.7      n/a       n/a   3,491         function-eco.rst, 5 (withdrawn)
 ======  =============  ==========  ==========  =========  ========  ========  ====  ============  ==============================
 

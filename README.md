@@ -42,9 +42,11 @@ The project's scan test (`make scan-shift`) takes as a flop every cell whose mod
 edge-triggered primitive, and fails on any flop on no chain except the four reset-synchronizer
 stages. On the top's edited layout, whose seven new registers are plain flops (`DFFHQN`), it
 fails on those seven. A fourth step that makes them scan flops, `function_eco_scan.tcl`, is a
-trial outside the build: it runs at commit 888834a, and its final stage missed hold by
-127.3 ps at FF on one scan path that it made across clock domains (runs/function-eco.rst,
-section 5).
+trial outside the build (runs/function-eco.rst, section 5). Its first version (commit 888834a)
+missed hold by 127.3 ps at FF on a scan path that it made across clock domains; its second
+(5b4f131), run on a copy of the swap step's database, gives setup +3.9 ps at SS and hold +4.0 ps
+at SS and +4.4 ps at FF in the final stage's figures, with all seven on chain 32 (1,725 flops),
+but its layout is not signed off.
 
 On the edited layouts, with the RTL and bench of d999437 and the flow of 93ff8bc (runs/function-eco.rst,
 section 4):
@@ -180,9 +182,10 @@ Known weaknesses of the verification so far:
   signed off at 93ff8bc, against the specification's full scan (section 9). `make scan-shift`
   fails on them. The trial step `function_eco_scan.tcl` (commit 888834a) put all seven on chain
   32 (1,725 flops, traced), but linked `ctrl_reset_pending`, a `core_clk` register, ahead of
-  `u_bist.fail[46]`, an `axi_clk` register behind two clock gates: hold -127.3 ps
-  at FF on that scan path (the flow's final figures). A link within the register's own clock domain, with hold buffers where needed, is not
-  made yet.
+  `u_bist.fail[46]`, an `axi_clk` register behind two clock gates: hold -127.3 ps at FF on that
+  scan path (the flow's final figures). Its second version (5b4f131) links within the register's
+  own domain through hold buffers and meets the flow's timing figures; sign-off of that layout,
+  and the step's place in the make chain, are not done yet.
 - Both parts of the reset run's BIST case (`+test=reset`, design review case 27) fail on broken
   copies of the RTL as they should. A copy whose BIST column start copies lose their control-port
   reset still passes, because no START can reach them while the master is reset with the port
