@@ -230,6 +230,8 @@ from 04:27 to 05:22 (12 threads, beside other runs), followed by the final stage
 and fast figures. The six left-edge registers joined as before; ``ctrl_reset_pending`` joined
 ahead of ``u_bist.armed[4]``, 4.97 um away. 19 cells added, 183 fill cells removed, 0 router
 markers, 0 antenna nets. The final stage's figures: setup WNS +3.9 ps at SS (TNS 0), hold WNS
-+4.0 ps at SS and +4.4 ps at FF (TNS 0, no violation). Not run on that layout: sign-off, the
-GDS, and the own checks but the two named in the README. The build's ``5_2_eco`` stays the swap
++4.0 ps at SS and +4.4 ps at FF (TNS 0, no violation). On its netlist ``make scan-shift-top``
+passes (3,446 flops, the four stages left off, chain 32 of 1,725 and chain 33 of 1,717, all 34
+chains shifted with no mismatch) and ``make four-state-top`` passes. Not run on that layout:
+sign-off, the GDS and the other own checks. The build's ``5_2_eco`` stays the swap
 step's until such a layout is signed off.

@@ -46,7 +46,7 @@ trial outside the build (runs/function-eco.rst, section 5). Its first version (c
 missed hold by 127.3 ps at FF on a scan path that it made across clock domains; its second
 (5b4f131), run on a copy of the swap step's database, gives setup +3.9 ps at SS and hold +4.0 ps
 at SS and +4.4 ps at FF in the final stage's figures, with all seven on chain 32 (1,725 flops),
-but its layout is not signed off.
+and `scan-shift` and `four-state` pass on its netlist, but its layout is not signed off.
 
 On the edited layouts, with the RTL and bench of d999437 and the flow of 93ff8bc (runs/function-eco.rst,
 section 4):
